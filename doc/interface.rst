@@ -1,0 +1,382 @@
+izumo-mdet interface
+====================
+
+izumo-mdet solves G x = b for one subcarrier at a time. G is the 8x8 regularized
+Gram matrix of a resource block (RB) and b is the subcarrier's matched-filter
+vector. The block starts from the Jacobi guess and runs exactly two
+Gauss-Seidel sweeps, then sends the eight equalized symbols. This note gives
+everything that is seen at the ports and registers. A testbench written from
+it alone must be able to predict every output bit and every ordering rule.
+
+Ports
+-----
+
+All stream ports are on ``clk``. The AHB-Lite ports are on ``hclk``. The two
+clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0625 GHz (941 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     - fabric clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric reset, active low, synchronous to ``hclk``
+   * - ``gram_valid``, ``gram_ready``
+     - in, out
+     - 1, 1
+     - Gram stream handshake
+   * - ``gram_data``
+     - in
+     - 192
+     - one Gram row
+   * - ``gram_last``
+     - in
+     - 1
+     - last row of a Gram set
+   * - ``mf_valid``, ``mf_ready``
+     - in, out
+     - 1, 1
+     - matched-filter stream handshake
+   * - ``mf_data``
+     - in
+     - 256
+     - one subcarrier's matched-filter vector b
+   * - ``mf_last``
+     - in
+     - 1
+     - last subcarrier of a job
+   * - ``sym_valid``, ``sym_ready``
+     - out, in
+     - 1, 1
+     - symbol stream handshake
+   * - ``sym_data``
+     - out
+     - 192
+     - one subcarrier's eight equalized symbols
+   * - ``sym_last``
+     - out
+     - 1
+     - symbol of the subcarrier that carried ``mf_last``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - in
+     -
+     - scan shift enable, test mode, chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - chain outputs, held at 0 unless ``scan_en`` and ``test_mode`` are both 1
+
+In functional use ``scan_en`` and ``test_mode`` are 0. Both resets must be held
+asserted while ``test_mode`` changes.
+
+Streams
+-------
+
+A beat is transferred on a rising edge of ``clk`` at which valid and ready are
+both 1. A source must hold valid and its data stable until the beat is
+transferred, and the block holds ``sym_valid``, ``sym_data`` and ``sym_last``
+the same way. Ready may rise and fall at any time and may depend on valid. When
+ready is high is otherwise free, so a testbench must not expect it in any given
+cycle, except where a rule below says that it is 0.
+
+Every ready and valid output is driven by a flop or by the core reset, so no
+output depends on an input in the same cycle.
+
+Data formats
+------------
+
+All values are two's complement integers with a fixed binary point. A complex
+value is packed with I in the low half and Q in the high half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - fraction bits
+     - range
+     - packing
+   * - Gram entry G[i][j], j not i
+     - 12 + 12 signed
+     - 10
+     - -2 to 2
+     - ``gram_data[24j+11:24j]`` I, ``[24j+23:24j+12]`` Q
+   * - inverse diagonal dinv[i]
+     - 24 unsigned
+     - 20
+     - 0 to 16
+     - ``gram_data[24i+23:24i]`` of row i
+   * - matched filter b[j]
+     - 16 + 16 signed
+     - 10
+     - -32 to 32
+     - ``mf_data[32j+15:32j]`` I, ``[32j+31:32j+16]`` Q
+   * - symbol x[j]
+     - 12 + 12 signed
+     - 8
+     - -8 to 8
+     - ``sym_data[24j+11:24j]`` I, ``[24j+23:24j+12]`` Q
+
+Arithmetic
+----------
+
+The block computes exactly the following, in integers. ``rne(v, n)`` divides
+``v`` by ``2^n`` and rounds the quotient to the nearest integer, with ties to
+the even integer. ``sat(v)`` clips ``v`` to -2048 to 2047. A value is counted
+as saturated when ``rne`` gave a value outside -2048 to 2047 for its I or its Q
+part (one count per update, not per part).
+
+Initial guess, for each layer j::
+
+    x[j] = sat(rne(b[j] * dinv[j], 22))          (I and Q apart)
+
+Two sweeps, each over i = 0 to 7 in order, each update using the newest x::
+
+    s    = sum over j != i of G[i][j] * x[j]      (complex, exact)
+    r    = b[i] * 2^8 - s                         (complex, exact)
+    x[i] = sat(rne(r * dinv[i], 30))              (I and Q apart)
+
+The symbols are x after the second sweep. G[i][i] is never used, because slot
+i of row i carries dinv[i]. Every product and sum is exact: s fits 28 bits,
+r 29 bits and ``r * dinv[i]`` 53 bits.
+
+Examples for ``rne`` at the output point (v / 2^n in output units): 2047.5
+rounds to 2048 and saturates to 2047 and is counted; -2048.5 rounds to -2048
+and is not counted; 2.5 rounds to 2; 3.5 rounds to 4; -2.5 rounds to -2.
+
+Jobs
+----
+
+A job is one Gram set followed by its subcarriers.
+
+A Gram set is 8 x nRB rows, nRB from 1 to 16, in RB order and in row order
+within an RB, with ``gram_last`` on its last row. Row i of an RB carries G[i][j]
+in slot j and dinv[i] in slot i.
+
+The job's subcarriers follow on the matched-filter stream, one beat each, as
+many as the source likes, with ``mf_last`` on the last. Subcarrier k of a job
+(k counted from 0 within the job) uses RB ``(k div 12) mod nRB`` of the job's
+set. Jobs are paired with Gram sets in order: the n-th job uses the n-th
+valid set. The Gram stream may run ahead of the matched-filter stream by up to
+one set, and the matched-filter stream may run ahead of the Gram stream by up
+to two buffers of subcarriers; the other stream's ready then stays 0 until
+space is free.
+
+Symbols leave in the order in which their subcarriers arrived, one beat each,
+with ``sym_last`` set on the symbol of the beat that carried ``mf_last``.
+
+Malformed Gram sets
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - error flag
+   * - ``gram_last`` before the eighth row (no whole RB)
+     - the set is discarded; the next job uses the next valid set
+     - ``SET_EMPTY``
+   * - set of 8 nRB + m rows, m from 1 to 7, at most 128 rows
+     - the m extra rows are dropped; nRB whole RBs are kept
+     - ``SET_PARTIAL``
+   * - set longer than 128 rows
+     - rows after the 128th are dropped up to ``gram_last``; nRB is 16
+     - ``SET_LONG``
+
+The rows of a malformed set are still accepted at the usual rate, so the
+source never stalls on them.
+
+Buffers and rates
+~~~~~~~~~~~~~~~~~
+
+The block holds two Gram sets and two matched-filter buffers of 32
+subcarriers. A set is loaded while the other is in use. A buffer of
+subcarriers becomes available to the solver when it holds 32 subcarriers, when
+the matched-filter stream has transferred no beat for 64 cycles, or when the
+enable falls. Consecutive jobs share buffers.
+
+``mf_ready`` admits at most one beat every 8 cycles, because each beat is
+written as eight 32-bit words. ``gram_ready`` admits one row a cycle while a
+set is free.
+
+The block solves one subcarrier every 32 cycles or faster in steady state
+(at least 33.0 M solves/s). To keep that rate the matched-filter source must
+deliver the 32 beats of a buffer within the time for which the buffer is free,
+which at the full rate is about 770 cycles of every 2,048. A source that
+delivers a beat at least every 24 cycles while ``mf_ready`` is high meets
+this. A slower source only lowers the rate.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``haddr[11:0]`` and takes a transfer when ``hsel``,
+``hready`` and ``htrans[1]`` are 1. Every register is 32 bits wide and must be
+accessed with ``hsize`` = 2 at a word-aligned address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``CTRL``
+     - read/write
+     - 0
+     - [0] ``ENABLE``; [1] ``CLEAR``; [2] ``SNAP`` (write 1 to request a counter snapshot, reads 0); [31:3] read 0
+   * - 0x004
+     - ``STATUS``
+     - read only
+     - see below
+     - [0] ``ARMED``; [1] ``CORE_RESET``; [2] ``IDLE``; [3] ``SNAP_BUSY``; [31:4] 0
+   * - 0x008
+     - ``ERROR``
+     - read only
+     - see below
+     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [31:4] 0
+   * - 0x00C
+     - ``SAT_INIT``
+     - read only
+     - 0
+     - initial-guess updates that saturated, from the last snapshot
+   * - 0x010
+     - ``SAT_UPDATE``
+     - read only
+     - 0
+     - relaxation updates that saturated, from the last snapshot
+   * - 0x014
+     - ``SOLVES``
+     - read only
+     - 0
+     - symbols accepted on the symbol stream, from the last snapshot
+
+Field meanings:
+
+* ``ENABLE`` lets the core accept work (see Enable and arming).
+* ``CLEAR``, while 1, holds the three counters and the four ``ERROR`` flags at
+  0 in the core.
+* ``ARMED`` is 1 while the core accepts new beats.
+* ``CORE_RESET`` is 1 while the core is in reset.
+* ``IDLE`` is 1 when no accepted subcarrier waits or is in flight and no
+  symbol is waiting on the symbol stream.
+* ``SNAP_BUSY`` is 1 from a ``SNAP`` request until its snapshot is in the
+  counter registers.
+* ``RESET_SEEN`` is set by every core reset (it reads 1 after power-up) and
+  stays set until cleared with ``CLEAR``.
+
+Status, flags and counters live in the ``clk`` domain and reach ``STATUS`` and
+``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``ENABLE`` and
+``CLEAR`` reach the core within 3 ``clk`` cycles of the write.
+
+Counter reads
+~~~~~~~~~~~~~
+
+Counter registers never stall the bus. They return the last completed
+snapshot. Software writes ``SNAP``, waits until ``SNAP_BUSY`` is 0, and then
+reads the three counters, which were sampled in the same ``clk`` cycle. The
+counter registers change only when a snapshot completes. A ``SNAP`` write while
+``SNAP_BUSY`` is 1 is ignored.
+
+Responses
+~~~~~~~~~
+
+Every transfer completes with zero wait states and an OKAY response, except
+that a transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not 0, or to
+an address above 0x014 gets the two-cycle ERROR response (``hreadyout`` 0 and
+``hresp`` 1 in the first cycle, both 1 in the second) and has no effect. Writes
+to read-only registers are ignored with OKAY. ``hrdata`` is 0 in every data
+phase that is not an OKAY read.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in the same cycle
+     - outcome
+   * - counter increment and ``CLEAR``
+     - ``CLEAR`` wins; the counter is 0
+   * - new error or core reset event and ``CLEAR``
+     - the event wins; the flag is 1
+   * - two events of one counter
+     - at most one solve and one saturation of each kind can occur per cycle, so none is lost
+   * - counter at 0xFFFFFFFF and an increment
+     - the counter wraps to 0
+   * - ``SNAP`` and a counter increment
+     - the snapshot holds the counter before or after the increment (the order is free)
+   * - ``SNAP`` while ``SNAP_BUSY``
+     - ignored
+   * - ``ENABLE`` falling while a Gram set or a job is half loaded
+     - both readies fall; the half set and the subcarriers already accepted are kept, and loading resumes when the core arms again
+
+Enable and arming
+-----------------
+
+The core accepts beats only while it is armed. It arms on a rising edge of
+``ENABLE`` as seen by the core, and disarms when ``ENABLE`` is 0 or on a core
+reset. An ``ENABLE`` that is already 1 when a core reset ends does not arm the
+core: software must write ``ENABLE`` to 0 and then to 1.
+
+While the core is not armed, ``gram_ready`` and ``mf_ready`` are 0. Work
+already accepted continues: the open matched-filter buffer becomes available,
+every accepted subcarrier whose Gram set is complete is solved, and its symbol
+is sent. ``IDLE`` rises once all of them have left.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` falls
+     - in the same cycle ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 and stay 0 while ``rst_n`` is low; every set, buffer, subcarrier in flight and symbol is lost; ``CORE_RESET`` and ``RESET_SEEN`` read 1
+   * - ``rst_n`` rises
+     - after 2 ``clk`` cycles the core leaves reset, not armed; a beat offered in the first cycle after ``rst_n`` rises is not accepted; counters are 0
+   * - ``hresetn`` low
+     - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
+   * - ``hresetn`` rises
+     - a transfer in the first ``hclk`` cycle after it is accepted normally
+   * - either reset during a snapshot
+     - the snapshot request restarts cleanly; ``SNAP_BUSY`` ends within 10 ``hclk`` cycles once both domains are out of reset
+
+After a core reset alone the sources must start again with a new Gram set and
+a new job once the core is armed: the first row after arming starts a set and
+the first subcarrier starts a job. Symbols of subcarriers accepted before the
+reset are never sent.
+
+Outputs after reset
+-------------------
+
+Once ``rst_n`` has been low for one ``clk`` edge and ``hresetn`` for one
+``hclk`` edge, every output is 0 or 1, never unknown, except ``sym_data``,
+which is known whenever ``sym_valid`` is 1.
