@@ -225,11 +225,12 @@ written as eight 32-bit words. ``gram_ready`` admits one row a cycle while a
 set is free.
 
 The block solves one subcarrier every 32 cycles or faster in steady state
-(at least 33.0 M solves/s). To keep that rate the matched-filter source must
-deliver the 32 beats of a buffer within the time for which the buffer is free,
-which at the full rate is about 770 cycles of every 2,048. A source that
-delivers a beat at least every 24 cycles while ``mf_ready`` is high meets
-this. A slower source only lowers the rate.
+(at least 33.0 M solves/s); at its full rate it takes about 17 cycles a
+subcarrier. To keep the full rate the matched-filter source must deliver the
+32 beats of a buffer while the other buffer is being solved, which takes
+about 530 cycles. A source that delivers a beat at least every 16 cycles
+while ``mf_ready`` is high meets this, and one that delivers a beat every 32
+cycles still meets 33 M solves/s. A slower source only lowers the rate.
 
 Registers
 ---------

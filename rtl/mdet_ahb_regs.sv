@@ -116,6 +116,16 @@ module mdet_ahb_regs (
     .held_data          (held_counts)
   );
 
+  // registered first, so the crossing sees no glitch of the gates that form it
+  logic idle_registered;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      idle_registered <= 1'b0;
+    else
+      idle_registered <= core_idle;
+  end
+
   logic armed_status;
   logic idle_status;
   logic core_running;
@@ -131,7 +141,7 @@ module mdet_ahb_regs (
   mdet_sync_bit u_idle_sync (
     .clk      (hclk),
     .reset    (hreset),
-    .async_in (core_idle),
+    .async_in (idle_registered),
     .sync_out (idle_status)
   );
 

@@ -25,6 +25,7 @@ module mdet_mf_ingest (
 );
 
   // INPUT REGISTER
+  logic [3:0]   words_left;
   logic         accept;
   logic [255:0] beat;
   logic         beat_job_end;
@@ -46,7 +47,6 @@ module mdet_mf_ingest (
   end
 
   // SERIALIZER
-  logic [3:0] words_left;
   logic [3:0] words_next;
   logic [2:0] layer;
 

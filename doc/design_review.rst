@@ -1,0 +1,256 @@
+izumo-mdet design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in it. They
+worked concrete cases through it and reported 35 faults, each with its failing case. The
+plan and the limits were fixed before the RTL was written, and the lane count was settled
+by a synthesis of the lanes and the update before the sequencer was written (R27).
+
+The table gives each finding as built. Several findings were made against the four-lane,
+two-pass schedule, and the row says where the eight-lane design makes one moot. A run
+named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group. A
+run marked planned does not exist yet. Results are kept in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A FIFO entry reserved when a subcarrier enters its slot is held for its whole solve,
+       so four entries cap the rate far below target. An entry checked only at the slot
+       change loses x_7 after ``sym_ready`` was low.
+     - serious
+     - The entry is reserved in arrival order when the last row issues. Without one the
+       slot issues a bubble and retries at its next turn, 8 cycles later. Four entries
+       and the output register.
+     - ``+test=workload``, ``+test=backpressure``
+   * - R2
+     - An initial-guess or diagonal read in the free odd cycle overwrites the Gram read
+       registers before pass 1 uses them.
+     - serious
+     - Moot at eight lanes. A row is one pass, read once, and all eight entries reach the
+       lanes' transport registers at GT. Diagonal reads take whole issue turns, and the
+       read registers load only after a read.
+     - ``+test=jobs``, ``+test=workload`` (nRB from 1 to 16)
+   * - R3
+     - With one x0 staging register the slots lock into waits for x0 and the rate falls
+       below target.
+     - serious
+     - Two staging entries, so the initial guess works a subcarrier ahead.
+     - ``+test=workload`` (rate, and at most 256 cycles per 8 symbols)
+   * - R4
+     - SAT/BYP one cycle before the next row's operand capture leaves the bypass dead,
+       and x_i lands in another slot's operand.
+     - serious
+     - Moot at eight lanes. The loop is exactly eight stages, so SAT/BYP (cycle 10) is
+       the GT cycle of the slot's next row and the bypass is taken on every such row.
+     - every bit-exact run, and the mutants of the bypass select in the bench sign-off
+   * - R5
+     - Locking a whole buffer per job, with buffers closed at ``mf_last``, idles the
+       solver. Closing only when full never runs the last partial buffer.
+     - serious
+     - Jobs share buffers. A buffer closes when full, after 64 idle cycles or when the
+       enable falls. A Gram set is readable at ``gram_last``.
+     - ``+test=workload`` (36-subcarrier jobs), ``+test=jobs``
+   * - R6
+     - A synchronizer on ``hresetn`` keeps the slave in reset for the first cycle after it
+       rises, and a write there is lost.
+     - serious
+     - ``hresetn`` is the synchronous reset of the ``hclk`` domain, timed as an AHB input.
+     - ``+test=fabric_reset``
+   * - R7
+     - Synchronous resets never reach flops behind closed clock gates, and registered
+       ready and valid outputs take a beat in the cycle in which ``rst_n`` falls.
+     - serious
+     - Gates in front of resettable flops (CTRL, counter holding register) include the
+       reset in their enable. Other gates feed flops without reset. Stream ready and
+       valid are ANDed with the reset synchronizer output.
+     - ``+test=core_reset``, ``+test=reset_x``
+   * - R8
+     - A one-cycle error pulse on ``clk`` is missed by the ``hclk`` synchronizer in most
+       runs.
+     - serious
+     - Errors are sticky levels in the core and cross as levels.
+     - ``+test=malformed``, ``+test=random``
+   * - R9
+     - End-of-pipeline decisions taken from the slot's current state write x_7 over the
+       next x0_7 and mark the wrong ``sym_last``.
+     - serious
+     - Every stage carries the tags of its own issue. x_7 goes to the FIFO alone.
+     - ``+test=jobs``, ``+test=nrb1``
+   * - R10
+     - Diagonals reloaded only on an RB change keep the previous set's values across
+       back-to-back jobs with nRB = 1.
+     - serious
+     - Reload at every job start and every RB change. The first job after reset is a job
+       start.
+     - ``+test=nrb1``
+   * - R11
+     - A rate timed from first input to last output misreads a target with 0.6% margin.
+     - minor
+     - Rate over symbols 64 to 416 of the workload, in a window that spans RB changes,
+       buffer swaps and job changes. At eight lanes the margin is about 1.9 times.
+     - ``+test=workload``
+   * - R12
+     - ``gram_last`` before row 8 leaves nRB = 0.
+     - minor
+     - The set is discarded with ``SET_EMPTY``, and the next job uses the next valid set.
+     - ``+test=malformed``
+   * - R13
+     - ``sym_last`` from unreset FIFO entries is unknown after reset.
+     - minor
+     - ``sym_last`` is a reset flop, and every control output is known after reset.
+     - ``+test=reset_x``
+   * - R14
+     - At LANES = 8 both stores are read every cycle and the initial guess gets no read
+       cycles.
+     - minor
+     - Settled by the LANES decision. The b register file serves the relaxation, so the
+       initial guess alone reads the matched-filter store, and the diagonal refresh takes
+       issue turns. The RTL elaborates LANES = 8 only.
+     - lane-count run record, ``+test=workload``
+   * - R15
+     - The kit's 256x32 model ORs writes into the old word, and the 128x64 macro has no
+       model.
+     - minor
+     - Behavioural models of our own for both macros.
+     - every run past the first buffer refill
+   * - R16
+     - A source at exactly the average rate cannot fill a buffer in its free window.
+     - minor
+     - The burst condition is stated in the interface specification, section Buffers and
+       rates. The workload drives the stream at the full rate.
+     - ``+test=workload``
+   * - R17
+     - The limits' pattern ``h*`` also caught ``hclk`` and ``hresetn``.
+     - minor
+     - AHB ports are listed by name.
+     - sign-off early run, sdc
+   * - R18
+     - The four-lane stage table was deeper than the SS delays need.
+     - minor
+     - Moot at eight lanes. The loop is exactly eight stages, and the two spare cycles
+       split the multiply and the scaling.
+     - placed timing run record (planned)
+   * - R19
+     - Area arithmetic gave 6,100 um2 for 50,000 cells at 0.12 um2.
+     - minor
+     - The outline follows from the first synthesis at 52% utilization (the plan, section
+       Floorplan).
+     - run record of the lane count (whole-RTL synthesis)
+   * - R20
+     - A core reset alone in mid-job drops the loaded set while the sources carry on, and
+       every later job is misframed.
+     - serious
+     - After a core reset the core stays disarmed, with both streams not ready, until
+       ``ENABLE`` is written 0 and then 1. ``RESET_SEEN`` records the reset.
+     - ``+test=core_reset``
+   * - R21
+     - 20 subcarriers followed by silence, or an enable cleared in mid-buffer, leave
+       subcarriers in an open buffer for ever.
+     - serious
+     - The buffer also closes after 64 idle cycles and when the enable falls. ``IDLE``
+       shows the drain.
+     - ``+test=jobs``, ``+test=enable``
+   * - R22
+     - A counter read that waits on the handshake stalls AHB during a core reset, and a
+       snapshot reloaded during a short reset tears a read.
+     - serious
+     - Reads never wait and return the last completed snapshot. The holding register
+       loads only on a requested snapshot, and the handshake restarts after either reset.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=ahb``
+   * - R23
+     - Random traffic never meets an exact tie, and saturation before rounding wraps
+       2047.75 to -2048.
+     - serious
+     - Saturation is judged and counted on the rounded value.
+     - ``+test=arith``, whose case generator stops if a tie or edge is missed
+   * - R24
+     - In func each scan output was a timed port path, and the tree of ``scan_en`` was
+       timed in no mode.
+     - minor
+     - ``scan_out`` is gated by ``scan_en`` and ``test_mode``, so it is constant in func.
+       ``scan_en`` is left free in the flow's constraints. Both resets are held while
+       ``test_mode`` changes.
+     - sign-off timing in both modes, chains in the floorplan check, scan shift
+       simulation (planned)
+   * - R25
+     - Register outcomes where requests meet were open.
+     - minor
+     - Given in the interface specification, section Where requests meet.
+     - ``+test=ahb``
+   * - R26
+     - A wide subcarrier counter wraps at a power of two, not at 12, and the kit's SRAM
+       model drives unknown data on cycles without a read.
+     - minor
+     - Wrapping counters per RB (0 to 11) and per set (0 to nRB-1). Read registers load
+       only after a read.
+     - ``+test=workload``, ``+test=jobs``, gate-level runs of the bench sign-off
+   * - R27
+     - The cell estimate puts the block at 31,000 to 35,000 cells at four lanes, so the
+       choice of LANES would come after the sequencer was written, and the plan held that
+       an 8-cycle loop could not fit.
+     - serious
+     - Lanes and update were synthesized alone first (18,517 cells at four lanes, 25,759
+       at eight), and LANES = 8 was chosen. The plan gives the eight-lane schedule.
+     - lane-count run record, ``+test=workload``
+   * - R28
+     - The AHB budgets add up to a whole period and the symbol budgets nearly so, so an
+       input-to-output path fails.
+     - minor
+     - Every output comes from a flop, through at most the core reset gate of a stream
+       handshake.
+     - sign-off timing
+   * - R29
+     - In shift the catch-all load entry bound ``sym_*`` to 10 fF.
+     - minor
+     - Loads are given for both modes ahead of the catch-all.
+     - sign-off sdc in shift
+   * - R30
+     - The limits put IR at the typical corner.
+     - minor
+     - The IR corner is SS, 18.9 mV per rail.
+     - sign-off ir
+   * - R31
+     - 118 x 147 um is a ratio of 1.2458 and off the row and site grid.
+     - minor
+     - The outline is 0.216k by 0.27k um.
+     - floorplan check in CI
+   * - R32
+     - The SRAM inputs need about 50 ps of hold, so about 500 hold buffers.
+     - minor
+     - Budgeted in the channel (estimate, typical-only SRAM model).
+     - FF hold in sign-off timing
+   * - R33
+     - The stock 10 um halo does not fit the channel, the east side is too narrow for the
+       logic side by side, M6 straps miss the SRAM supply pins, and one grid dropped the
+       VSS stacks.
+     - minor
+     - Halos of 2 um. The logic is left to the placer east of the columns. Only M5 straps
+       reach the SRAM pins. The flow checks both rails.
+     - floorplan check in CI, sign-off grid and ir
+   * - R34
+     - The IR analysis counts each macro's power twice, 46 mW against 22 mW.
+     - minor
+     - None. The count is pessimistic, and the plan says so.
+     - sign-off ir
+   * - R35
+     - At 1 ps resolution the 941 ps clock has unequal half periods.
+     - minor
+     - The testbench runs at 1 fs, and the rate is taken from simulation time.
+     - ``+test=workload``
+
+Not adopted
+-----------
+
+* Choosing LANES = 8 to come nearer 50,000 cells would be logic added to reach a size.
+  Eight lanes double the solve rate, so the choice changes function, and the
+  requirements name the lane count as a range that the architects accept.
+* ``cells = 100000`` in the limits is a wrong planned size. It is a ceiling at twice the
+  estimate, because synthesis settings alone move the count by half. The outline added at
+  RTL freeze bounds the area.

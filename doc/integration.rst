@@ -1,0 +1,132 @@
+izumo-mdet integration notes
+============================
+
+izumo-mdet is delivered as one flat hard macro with its eight SRAM macros inside. The SoC
+carries eight instances, four per 100 MHz carrier, and each solves a quarter of its
+carrier's subcarriers. The ports and registers are specified in the interface
+specification, and the design is described in the plan. These notes cover what the top
+must provide and what it receives.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0625 GHz, 941 ps) and ``hclk`` (400 MHz) are asynchronous to each other and
+enter on the north edge. The constraints give both 28 ps of setup and 8 ps of hold
+uncertainty.
+
+* ``rst_n`` is active low and may be asserted at any time, asynchronously. The block
+  releases it through its own synchronizer, so the core leaves reset two ``clk`` cycles
+  after ``rst_n`` rises. Stream ready and valid outputs are 0 from the cycle in which it
+  falls.
+* ``hresetn`` is active low and must be synchronous to ``hclk``, as the AHB system gives
+  it. The block has no synchronizer on it, and it is timed as an AHB input. A transfer in
+  the first ``hclk`` cycle after it rises is taken.
+* Either reset may be asserted alone, and the other domain keeps running.
+* Both resets must be held asserted while ``test_mode`` changes.
+
+After power-up the software writes ``ENABLE`` = 1, and the core arms. After a core reset
+alone the core stays disarmed even if ``ENABLE`` is still 1. The software writes
+``ENABLE`` 0 and then 1, and the sources start again with a new Gram set and a new job.
+Symbols of subcarriers accepted before the reset are never sent. ``RESET_SEEN`` records
+every core reset until it is cleared with ``CLEAR``.
+
+Streams
+-------
+
+The three streams are valid/ready handshakes on ``clk``. The rules are in the interface
+specification, sections Streams, Jobs and Buffers and rates. In short:
+
+* A job is a Gram set of 1 to 16 RBs followed by its subcarriers on the matched-filter
+  stream, with ``mf_last`` on the last. Jobs pair with Gram sets in order.
+* ``gram_ready`` admits one row a cycle while a set is free. ``mf_ready`` admits one beat
+  every 8 cycles at most.
+* Symbols leave in arrival order. ``sym_last`` marks the subcarrier that carried
+  ``mf_last``.
+* Every output comes from a flop or from the core reset gate of a stream handshake, so no
+  path runs through the block from an input to an output.
+
+The block solves about 64 M subcarriers/s at the full input rate by design, against the
+23 M that an instance needs. The measured figure is the workload run's, in the runs table.
+
+Floorplan and layers
+--------------------
+
+The outline is 0.216k um wide by 0.27k um tall, a ratio of 1.25. The value of k is fixed
+at RTL freeze and given in the plan, section Floorplan.
+
+=====  ====  ========================================================  ===============
+edge   pins  ports                                                     layer
+=====  ====  ========================================================  ===============
+west   454   Gram and matched-filter streams                           M4, M6 in front
+                                                                       of the macros
+east   195   symbol stream                                             M4
+north  108   scan, ``rst_n``, ``clk``, ``hclk``, ``hresetn``, AHB      M5
+=====  ====  ========================================================  ===============
+
+Signals use M1 to M7. One third of the M7 tracks over the whole outline is left to the
+SoC for the carrier-aggregation bus. It is kept as eight evenly spaced vertical stripes
+over the full height, each a third of its eighth of the width. The block keeps its M7
+wires and power vias out of them, and the LEF leaves them open.
+
+The supply pins, ``VDD`` and ``VSS``, are the straps of the M8 and M9 mesh on M9 (1.6 um
+wide, 20 um pitch). The block's IR limit of 3% (18.9 mV at SS) is spent from its M9 pins
+down. The drop in the SoC grid up to those pins adds to it, so the top must agree its
+own share.
+
+Port budgets
+------------
+
+The block is timed against the following budgets. The input delay is the time the top
+uses before a block input, and the output delay the time it needs after a block output,
+both from the clock edge. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``.
+
+==========================  ==========  ==========  ============
+interface                   input       output      output load
+==========================  ==========  ==========  ============
+Gram stream                 425 ps      425 ps      10 fF
+matched-filter stream       375 ps      375 ps      5 fF
+symbol stream               470 ps      470 ps      15 fF
+AHB, ``hresetn`` included   1,250 ps    1,250 ps    10 fF
+scan ports in func          470 ps      470 ps      10 fF
+every port in shift         2,500 ps    2,500 ps    as in func
+==========================  ==========  ==========  ============
+
+``rst_n`` has no input delay. Its wire inside the block is bounded to one ``clk`` period.
+
+Scan
+----
+
+The block has eight scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk`` alone. The chain lengths are
+given in the flow's scan chain report.
+
+====================  ===========  =============  ==============================
+mode                  ``scan_en``  ``test_mode``  clocks
+====================  ===========  =============  ==============================
+functional (func)     0            0              941 ps and 2.5 ns
+scan shift (shift)    1            1              both at 10 ns (100 MHz)
+====================  ===========  =============  ==============================
+
+While ``test_mode`` is 1, ``rst_n`` drives the core reset directly, without the
+synchronizer. Each ``scan_out`` is 0 unless ``scan_en`` and ``test_mode`` are both 1.
+These two modes are the signed-off ones.
+
+Hand-off
+--------
+
+The block is handed off as follows:
+
+* GDS of the block
+* LEF abstract, with the pins, the M7 stripes open and the supply pins on M9
+* final netlist
+* Liberty timing models at SS and FF
+* SDC for each mode (func and shift)
+* SPEF of the final layout
+* the measured solve rate of the workload run
+
+These views come from the flow, which builds them from a clean checkout, and none of them
+is kept in the repository.
+
+The SRAM macros have a typical-only timing view, which the block's timing uses with a
+derate of 10% each way. Figures of the Liberty models that rest on the SRAM paths are
+therefore estimates.

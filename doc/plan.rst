@@ -1,0 +1,444 @@
+izumo-mdet plan
+===============
+
+izumo-mdet is the uplink detector of the 64T64R baseband. It solves G x = b for one
+subcarrier at a time, where G is the regularized 8x8 Gram matrix of a resource block (RB)
+and b is the subcarrier's matched-filter vector. It starts from the Jacobi guess
+x0 = D^-1 b, runs exactly two Gauss-Seidel sweeps and sends the eight equalized symbols.
+The block is one flat ASAP7 hard macro with eight SRAM macros, built for 1.0625 GHz
+(941 ps) at SS, 0.63 V and 100 C. Everything seen at the ports and registers is specified
+in the interface specification. This note describes how the block is built.
+
+izumo-mdet is a single level. There is no hierarchy below it, so there is no flat timing
+across levels to run, and the whole IR-drop budget belongs to this level.
+
+Gram rows arrive on the west edge, one row a cycle, and are written into the loading one
+of two Gram sets. Matched-filter beats arrive on the west edge too, at most one every
+8 cycles, and each is written as eight 32-bit words into the open one of two
+matched-filter buffers. The initial guess reads one subcarrier at a time from a closed
+buffer, scales b by the RB's inverse diagonals and stages x0 and b. The sequencer loads a
+staged subcarrier into a free solver slot and runs its 16 rows through the eight lanes
+and the update. The symbol FIFO sends the results east in arrival order.
+
+Units
+-----
+
+There is one module per file. Every SRAM, clock gate and synchronizer sits behind a
+wrapper of its own.
+
+========================  =============================================================
+unit                      contents
+========================  =============================================================
+``izumo_mdet``            top level, LANES check, scan_out gates, reset gate on the
+                          stream handshakes
+``mdet_gram_ingest``      input register, row and RB counting, error events, set state
+``mdet_gram_store``       two sets of three 128x64 SRAMs, a read register per set
+``mdet_mf_ingest``        input register, serializer into eight 32-bit writes, idle close
+``mdet_mf_store``         two 256x32 SRAM buffers, fill counts, job-end flags, read
+                          register
+``mdet_init_guess``       job position, dinv registers and refresh, x0 scaling, two
+                          staging entries of x0 and b
+``mdet_sequencer``        slot turns and states, sweeps, x0 loads, FIFO reservation, tag
+                          pipeline, Gram set release
+``mdet_lane`` (8)         one layer of the solution register file, operand register and
+                          bypass, transport register, complex 12x12 multiply
+``mdet_update``           b register file, reduction, subtraction, scaling, rounding
+``mdet_round``            round half to even and saturate to 12 bits
+``mdet_output``           four FIFO entries, symbol assembly, output register
+``mdet_ahb_regs``         AHB-Lite slave, enable and arming, error flags, counters
+``mdet_sync_bit``,        wrappers of the two-flop synchronizer, the counter snapshot
+``mdet_sync_handshake``,  handshake, the core reset synchronizer, the ICG cell and the
+``mdet_reset_sync``,      two SRAM macros
+``mdet_clock_gate``,
+``mdet_sram_*``
+========================  =============================================================
+
+Solver schedule
+---------------
+
+The solver holds up to eight subcarriers, one per slot. The solution register file is
+8 slots x 8 layers x 24 bits, and lane k's bank holds layer k of every slot, so each lane
+owns the one layer that the bypass must reach. The turn moves to the next slot every
+cycle, and slot s issues in the cycles where cycle mod 8 = s. A row takes one pass through
+the eight lanes, so a slot issues one row every 8 cycles and a subcarrier, two sweeps of
+rows 0 to 7, takes 16 of its turns.
+
+The table follows row i of a slot, issued at cycle 0, and the same slot's next row,
+issued at cycle 8. The sequencer decides in cycle -1 for the slot whose turn comes next.
+
+=====  =======  ========  ==========================================================
+cycle  row i    next row  work
+=====  =======  ========  ==========================================================
+0      IS                 issue register (slot, row, last-row and job-end flags, FIFO
+                          entry), Gram address
+1      RD                 Gram SRAM access, read register beside the macros
+2      GT                 row entries into the lanes' transport registers, bank read
+                          into the operand registers, dinv_i to the update
+3      M1                 four real 12x12 products per lane
+4      M2                 complex product, 25-bit real and imaginary parts
+5      R                  sum of the eight lane products, b_i from the b register file
+6      SB                 b_i x 2^8 minus the sum
+7      S1                 residual times the low and high 12 bits of dinv_i
+8      S2       IS        scaled value
+9      N        RD        round half to even, saturate, clip flag, into the N register
+10     SAT/BYP  GT        x_i through the bypass mux into the operand register of lane
+                          i, bank write at the end of the cycle
+=====  =======  ========  ==========================================================
+
+From the operand capture at the end of cycle 2 to the next row's operand capture at the
+end of cycle 10 the loop is exactly eight stages, so the bypass is live on every row that
+follows a row of the same subcarrier. Rows issued at cycle 16 or later read x_i from the
+bank. The plan review measured single stages at SS, with the 5% derate and 28 ps
+uncertainty, at 698 ps for the complex multiply, 773 ps for the scaling, 504 ps for the
+reduction, 356 ps for the subtraction and 241 ps for rounding. That leaves two spare
+cycles in the loop, and we spend them on splitting the multiply and the scaling. Rounding
+and saturation both sit in N, so the SAT/BYP cycle holds only the layer and slot compare,
+the bypass mux and the wire to the lane. This is the one-cycle path of the requirements.
+
+Every stage carries the tags of its own issue, and decisions at the end of the pipeline
+never look at the slot's current state. A slot's results land in cycles where
+cycle mod 8 = s + 2 and its loads in cycles where cycle mod 8 = s, so a load and a result
+never meet in one bank entry. At its turn a slot does one of the following, in this
+order of priority:
+
+* If the initial guess is refreshing its diagonals, the turn is taken for one Gram read.
+* An active slot issues its next row. Its last row (row 7 of the second sweep) issues only
+  with a FIFO entry reserved, in arrival order. Without one the slot issues a bubble and
+  tries again 8 cycles later, and its state waits in its bank.
+* A slot whose last row has issued starts the symbol assembly, and loads and issues row 0
+  of a staged subcarrier if there is one. An empty slot does the same without the
+  assembly. Loads are kept a cycle apart, so the staging head is the entry being taken.
+
+No stage ever stalls once a row has issued.
+
+The last row, issued at cycle 0, sends x_7 at cycle 10 to its FIFO entry alone, never to
+the bank or the bypass. At the slot's next turn (cycle 8) the assembly reads x_0 to x_6
+from lanes 0 to 6, all written by the end of cycle 2. In the same turn the staged x0 goes
+into the slot's bank entries and b into its b register file entry, and row 0 of the new
+subcarrier issues. The load is written at the end of cycle 8, after the assembly has read
+the old values and before row 0 captures its operands at the end of cycle 10. x0_0 is
+loaded but never read, because row 0 recomputes x_0 first.
+
+Arithmetic
+----------
+
+The exact computation and the binary points are given in the interface specification,
+section Arithmetic. Products and sums are exact, and each update rounds once, half to
+even, then saturates to 12 bits. Saturation is judged and counted on the rounded value.
+
+============================================================  =====  =============
+value                                                         bits   stage
+============================================================  =====  =============
+real 12x12 partial product                                    23     M1
+complex product G[i][j] x[j], real and imaginary              25     M2
+sum of seven products (the diagonal lane multiplies by zero)  28     R
+residual b_i x 2^8 minus the sum                              29     SB
+residual times a 12-bit half of dinv_i                        42     S1
+scaled value, rounded at 2^30                                 53     S2, N
+initial guess b_j dinv_j, rounded at 2^22                     41     initial guess
+============================================================  =====  =============
+
+Buffers, sets and queues
+------------------------
+
+**Matched-filter buffers.** The ingest takes a beat while the last word of the previous
+beat is written, and only if the open buffer has a free place, so ``mf_ready`` admits one
+beat every 8 cycles at most. The open buffer closes when it is full, after 64 cycles
+without a beat, or when the core disarms because the enable fell, provided it holds a
+subcarrier. Ready falls for a cycle at a close, so the next beat goes to the other
+buffer. Consecutive jobs share buffers, and a job-end flag is kept for each subcarrier. A
+closed buffer is read by the initial guess alone, in subcarrier order, and is freed when
+its last subcarrier is taken. The initial guess copies b through its staging entries
+into the b register file, so the relaxation never reads the store.
+
+At the full rate a buffer fills in 32 x 8 = 256 cycles. The initial guess needs
+13 cycles a subcarrier, so it cannot drain a buffer in less than 32 x 13 = 416 cycles,
+and at the solver's pace of about 16.7 cycles a solve it takes about 533 cycles. A freed
+buffer therefore has about 533 cycles to fill while the other drains, against the
+256 cycles it needs. A source that averages one beat every 16.7 cycles keeps the full
+rate, and one beat every 32 cycles still meets the 33 M solves/s target.
+
+**Gram sets.** The ingest writes one row a cycle into the loading set, counts whole RBs
+and raises the error events of the interface specification, section Malformed Gram sets.
+A set becomes readable at ``gram_last`` if it holds a whole RB. Ready falls for the cycle
+after ``gram_last`` and stays low while the next set is still in use. The sets alternate,
+and jobs take them in order. A set is released when its job's last subcarrier issues its
+last row. Last rows issue in arrival order, so every earlier subcarrier of the job has
+read its last Gram row by then. The first write of the next set reaches the SRAM two
+cycles after that last read at the earliest.
+
+**Diagonal refresh.** The initial guess keeps the current RB's eight dinv values in
+registers and reloads them at every job start and every RB change. The first job after
+reset is a job start. A new job always reloads, because its set may lie where an earlier
+set with the same RB number was. The Gram port is busy every cycle at LANES = 8, so each
+of the eight reads takes one slot's turn, and the last diagonal is in 11 cycles after the
+first read.
+
+**Staging entries.** One subcarrier's x0 takes the initial guess 13 cycles (a start
+cycle, eight reads and four cycles of read latency and scaling), or 24 cycles when a
+refresh comes first. Slots finish one every 16.7 cycles on average. With one entry the
+next x0 could start only after the last one was taken, and every refresh would leave a
+finishing slot without x0. Two entries let the initial guess work a subcarrier ahead.
+They cover 2 x 16 = 32 cycles of demand against at most 24 cycles of production.
+
+**Symbol FIFO.** The FIFO has four entries plus the output register. An entry is
+reserved when the last row issues, receives x_0 to x_6 at cycle 8 and x_7 at cycle 10,
+and moves into the output register at cycle 11 at the earliest. An entry is held about
+12 cycles against one solve every 16.7 cycles, so with ``sym_ready`` high one entry would
+do. The four entries let the symbol stream stop for about 4 x 16.7 = 67 cycles before a
+slot has to hold its last row.
+
+Throughput
+----------
+
+A slot issues 16 rows at one row every 8 cycles, so it finishes a subcarrier every
+128 cycles, and eight slots finish one every 16 cycles. The diagonal refresh takes
+8 turns at each RB change, which is every 12 subcarriers, and at each job start. A solve
+therefore takes about (12 x 16 + 8) / 12 = 16.7 cycles, about 64 M solves/s at 941 ps.
+That is 1.9 times the 33 M solves/s target and 2.8 times the 23 M solves/s that an
+instance needs. A scratch run measured 16.6 cycles a solve. The workload run's figure
+will replace it (see Verification).
+
+Lane count
+----------
+
+The requirements accept 4 to 8 lanes. We wrote ``mdet_lane`` and ``mdet_update`` for both
+counts first and synthesized them alone, before the sequencer was written. The last three
+columns are estimates.
+
+=====  ================  ===============  ===============  =============
+LANES  lanes and update  rest             added in layout  block
+=====  ================  ===============  ===============  =============
+4      18,517 cells      8,000 to 12,000  2,000 to 3,000   about 30,000
+8      25,759 cells      8,000 to 12,000  2,000 to 3,000   about 40,000
+=====  ================  ===============  ===============  =============
+
+Eight lanes come nearer the planned size of about 50,000 cells and double the solve
+rate, so LANES = 8, and the RTL stops with an elaboration error at any other value. At
+eight lanes both stores would be read every cycle, leaving the initial guess no read
+cycles. The b register file and the refresh in stolen turns answer that. A synthesis of
+the whole RTL at eight lanes has since given 37,773 cells (9,509 registers, 119 clock
+gates), inside the estimate. Both counts are in the run record of the lane count, and
+nothing is added to reach the size.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (941 ps) and ``hclk`` the fabric clock (2.5 ns). They are
+asynchronous. In scan shift both run at 10 ns. Only the AHB slave and the fabric side of
+the crossings run on ``hclk``.
+
+======================  ===========  ================================================
+signal                  direction    scheme
+======================  ===========  ================================================
+``ENABLE``              hclk to clk  two-flop synchronizer with reset value 1, and a
+                                     rising edge arms the core
+``CLEAR``               hclk to clk  two-flop synchronizer
+snapshot request        hclk to clk  level from a flop, two-flop synchronizer
+snapshot acknowledge    clk to hclk  level from a flop, two-flop synchronizer
+counters, 3 x 32 bits   clk to hclk  held in the snapshot register while the
+                                     acknowledge is high, loaded on ``hclk`` once
+                                     the synchronized acknowledge is seen
+``ARMED``, ``IDLE``,    clk to hclk  levels, a two-flop synchronizer each
+core in reset
+error flags (4)         clk to hclk  sticky levels, a two-flop synchronizer each
+``rst_n``               into clk     asserted asynchronously, released by the core
+                                     reset synchronizer
+======================  ===========  ================================================
+
+The constraints bound every wire between the two clocks to one core period, so that a
+synchronizer keeps its settling time and the held counters settle before they are loaded.
+
+``rst_n`` is asserted asynchronously and released after two ``clk`` edges. The
+synchronizer holds the only asynchronous-reset flops, and its output is the synchronous
+reset of every control flop on ``clk``. The ready and valid outputs of the three streams
+are registered and then ANDed with the synchronizer output, so they fall in the cycle in
+which ``rst_n`` falls. ``hresetn`` is released synchronously by the AHB system, so it
+serves directly as the synchronous reset of the ``hclk`` domain, and a transfer in the
+first cycle after it rises is taken. Datapath flops have no reset.
+
+A reset of one domain leaves the other running. A core reset loses all work in the core,
+disarms it until ``ENABLE`` is written 0 and then 1, and sets ``RESET_SEEN``. A fabric
+reset clears CTRL, so the core disarms and drains. The snapshot handshake restarts
+cleanly after a reset of either side in mid-transfer. The outcomes at the ports are
+listed in the interface specification, section Resets.
+
+Clock gating
+------------
+
+The RTL places a gate wherever a register group loads only now and then: each slot of
+each lane bank, the lane operand and multiply stages, each update stage from GT to N,
+each slot of the b register file, the ingest input registers, the Gram read registers,
+the initial guess product and staging entries, each FIFO entry, the output data register,
+the snapshot register, and on ``hclk`` the CTRL register and the counter holding
+register.
+
+Gates in front of resettable flops include the reset in their enable, so that a reset
+reaches flops behind a closed gate. These are the CTRL register and the counter holding
+register. Every other gate feeds datapath flops without reset, which need no such term.
+Valid bits, states and counters run on the free clock. The test enable of every gate is
+the internal scan enable.
+
+Scan
+----
+
+The flow replaces every flop but the two of the core reset synchronizer with the scan
+flop of the same drive and threshold. The internal scan enable is ``scan_en`` and
+``test_mode`` together. Eight chains are stitched after global placement, in placement
+order. Chain 7 holds the ``hclk`` flops alone. Chains 0 to 6 take the ``clk`` flops in
+seven vertical stripes of equal count, and each runs down the west half of its stripe and
+back up the east half, so that both ends lie near its pins on the north edge. No chain
+mixes the clocks, and no chain ends on the first stage of a synchronizer.
+
+Each ``scan_out`` is gated by the internal scan enable, so the chain ends are constant in
+functional mode. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` drives
+the core reset directly in test. ``scan_en`` is left free in the flow's constraints, so
+its buffer tree is built and timed during layout. Both resets must be held asserted while
+``test_mode`` changes.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                   north: scan 0-6, rst_n, clk, hclk, hresetn, AHB, scan 7
+            +------------------------------------------------------+
+            | G0a |         | G1a |                                |
+            | G0b | channel | G1b |   AHB and crossings  sequencer |
+   west:    | G0c |         | G1c |                                |  east:
+   Gram,    |     |         |     |   initial    lanes      FIFO   |  symbols
+   MF       | MF0 |         | MF1 |   guess      update            |
+            +------------------------------------------------------+
+
+The die is the core. The outline is 0.216k um wide and 0.27k um tall for a whole number
+k, which gives the ratio of 1.25 exactly on the 0.054 um site and 0.27 um row grid.
+
+.. note::
+
+   Outline, to be filled in at RTL freeze. k is the smallest whole number with
+   k >= sqrt((A + 2,869) / (0.52 x 0.216 x 0.27)), where A is the standard-cell area of
+   the first synthesis of the frozen RTL and 2,869 um2 is the area of the eight macros.
+   The measured A, k and outline follow at RTL freeze.
+
+As an estimate, the synthesis of the whole RTL recorded with the lane count has
+A = 5,530 um2, which gives k = 527 and an outline of 113.832 x 142.29 um. Scan flops add
+about 690 um2 after the floorplan, and repair buffers add more, so the runs table records
+the placed utilization as well.
+
+* Macros stand in two columns that face each other across a 14 um channel, with halos of
+  2 um. The west column (Gram set 0 and then matched-filter buffer 0, from the top) is
+  flush with the west edge in MY. The east column (set 1, then buffer 1) stands in R0 at
+  x = 30.726 um, which is 16.72 + 14 um rounded up to the site grid. The SRAM pins are on
+  M4 at one edge, so both columns face their pins into the channel and no macro is
+  rotated. The macro edges along a column lie on a 2.16 um grid, which both the rows and
+  the M4 tracks divide.
+* A column is 3 x 21.6 + 42.0 = 106.8 um tall, which fits every outline that the area
+  allows. The columns end 47.4 um from the west edge, which leaves about 66 um for the
+  logic at k = 527.
+* The channel holds the read registers and write paths of both stores. The SRAM inputs
+  need about 50 ps of hold at every corner, and about 500 hold buffers are budgeted in the
+  channel (estimate, from the typical-only SRAM model).
+* The symbol FIFO and output register are held in a strip against the east edge, twice
+  as wide as their cell area needs. The rest is left to the placer.
+
+Pins are spread evenly along their edge in bus order.
+
+=====  ====  ====================================  ====================================
+edge   pins  ports                                 layer
+=====  ====  ====================================  ====================================
+west   454   Gram and matched-filter streams       M4, or M6 where a macro lies behind
+east   195   symbol stream                         M4
+north  108   ``scan_en``, ``test_mode``, scan 0    M5
+             to 6, ``rst_n``, ``clk``, ``hclk``,
+             ``hresetn``, AHB, scan 7 (from west
+             to east)
+=====  ====  ====================================  ====================================
+
+Signals are routed on M2 to M7, clocks on M4 to M7. The SoC takes one third of the M7
+tracks over the whole outline for the carrier-aggregation bus. The floorplan reserves
+them as eight evenly spaced vertical stripes over the full height, each a whole number of
+M7 tracks (0.064 um pitch) and a third of its eighth of the width. The LEF leaves them
+open for the top.
+
+Power grid and IR drop
+----------------------
+
+* M1 and M2 rails on the rows
+* M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch)
+* M7 straps, one pair in the free tracks of each stripe period, so no via stack to the
+  mesh passes through a reserved stripe
+* M8 and M9 mesh (1.6 um straps, 20 um pitch), with the supply pins on M9
+
+The SRAM supply pins run horizontally on M4, parallel to M6, so only the M5 straps
+connect to them. The flow checks both rails after the grid is built, because a grid
+generator can drop one rail's via stacks without a message.
+
+IR drop is analyzed at the SS corner, where 3% of 0.63 V is 18.9 mV per rail. The
+analysis adds 3 mW for each 128x64 macro and 2 mW for each 256x32 macro on top of the
+power that the macros' Liberty already gives, so each macro counts twice. We keep this
+because it is pessimistic. The macro power comes from the typical-only model and is an
+estimate. The IR figure follows the first routed run.
+
+LVT is the default threshold, and synthesis maps to LVT alone. Repair may also use RVT
+and SLVT, with SLVT on at most 25% of cells.
+
+Port budgets
+------------
+
+The budgets are the locked limits. Minimum delays are 0 ps, every input is driven by
+``BUFx4_ASAP7_75t_L``, and the uncertainty is 28 ps for setup and 8 ps for hold. The last
+column gives what remains inside the block for setup before OCV.
+
+=============================  =====  ========  ========  =======  ===========
+ports                          mode   input     output    load     left inside
+=============================  =====  ========  ========  =======  ===========
+Gram stream (``gram_*``)       func   425 ps    425 ps    10 fF    488 ps
+matched filter (``mf_*``)      func   375 ps    375 ps    5 fF     538 ps
+symbol stream (``sym_*``)      func   470 ps    470 ps    15 fF    443 ps
+AHB, ``hresetn`` included      func   1,250 ps  1,250 ps  10 fF    1,222 ps
+scan ports, ``test_mode``      func   470 ps    470 ps    10 fF
+every port                     shift  2,500 ps  2,500 ps  as func
+=============================  =====  ========  ========  =======  ===========
+
+A stream budget covers both directions of its interface, so ``gram_ready`` and
+``mf_ready`` carry their stream's output delay and ``sym_ready`` the symbol stream's input
+delay. An input-to-output path would keep 1 ps of the 941 ps period on the symbol stream
+and none of the 2.5 ns on AHB, so every output comes from a flop, through at most the
+core reset gate of a stream handshake. ``rst_n`` has no input delay, and its wire to the
+synchronizer is bounded to one core period.
+
+Verification
+------------
+
+The specification and the reference model came before the RTL. The model uses integer
+arithmetic only and has a self-check of the rounding ties, the saturation edges,
+convergence and the framing of malformed sets. A case generator uses it to write every
+run's stimulus and expected symbols. The testbench is written from the specification by
+an engineer other than the RTL's author and compares every symbol bit for bit. It runs
+at a precision of 1 fs, so the 941 ps clock has equal half periods. The workload run
+prints ``FIGURE solve_rate_msps`` as 8j solves over the time from symbol m to symbol
+m+8j, with m = 64 and a window that spans RB changes, buffer swaps and job changes. Runs
+are selected with ``+test=NAME`` and ``+seed=N``.
+
+================  ==============================================================
+run               covers
+================  ==============================================================
+``workload``      sustained rate at the full input rate, jobs of 1 to 16 RBs
+``backpressure``  ``sym_ready`` low for long and short spells
+``core_reset``    core reset alone in mid-traffic, snapshot during it, restart
+``fabric_reset``  fabric reset alone, access right after it, long reset and drain
+``enable``        enable cleared in mid-set and mid-buffer, drain and idle
+``malformed``     empty, partial and long Gram sets
+``jobs``          stream stopped in mid-buffer, jobs of 12 to 168 subcarriers
+``nrb1``          40 back-to-back jobs with nRB = 1
+``arith``         rounding ties of both signs, saturation edges, extreme values
+``ahb``           register access, responses, snapshots, ``CLEAR`` and increments
+``random``        random gaps on all three streams, malformed sets, enable toggles
+``reset_x``       four-state simulation, no control output unknown after reset
+================  ==============================================================
+
+The results of these runs are to be filled in. Our own floorplan check holds the placed
+design and the flow's settings to the targets that the sign-off command does not measure
+(outline, utilization, macros and halos, pin sides, routing layers, the M7 reservation,
+the SLVT share and the scan chains), and CI runs it. The scan shift simulation through
+every chain is planned. All results go into the runs table.
