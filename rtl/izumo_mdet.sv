@@ -274,8 +274,8 @@ module izumo_mdet #(
   logic       gt_set;
   logic [2:0] gt_slot;
   logic [2:0] gt_row;
-  logic [2:0] product_slot;
-  logic [2:0] product_row;
+  logic [2:0] m2_slot;
+  logic [2:0] m2_row;
   logic       result_valid;
   logic       result_write;
   logic       result_last;
@@ -311,8 +311,8 @@ module izumo_mdet #(
     .gt_set               (gt_set),
     .gt_slot              (gt_slot),
     .gt_row               (gt_row),
-    .product_slot         (product_slot),
-    .product_row          (product_row),
+    .m2_slot              (m2_slot),
+    .m2_row               (m2_row),
     .result_valid         (result_valid),
     .result_write         (result_write),
     .result_last          (result_last),
@@ -364,8 +364,8 @@ module izumo_mdet #(
     .scan_enable    (scan_enable),
     .gt_valid       (gt_valid),
     .gt_dinv        (gt_row_data[gt_row*24 +: 24]),
-    .product_slot   (product_slot),
-    .product_row    (product_row),
+    .m2_slot        (m2_slot),
+    .m2_row         (m2_row),
     .product_real   (product_real),
     .product_imag   (product_imag),
     .b_load_valid   (load_valid),

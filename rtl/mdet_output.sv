@@ -97,7 +97,14 @@ module mdet_output (
   end
 
   assign entry_freed = take;
-  assign count_solve = sym_valid && sym_ready;
+  // registered, so the counter is not on the path from sym_ready
+  always_ff @(posedge clk) begin
+    if (reset)
+      count_solve <= 1'b0;
+    else
+      count_solve <= sym_valid && sym_ready;
+  end
+
   assign idle = entry_complete == 4'b0000 && !sym_valid;
 
 endmodule

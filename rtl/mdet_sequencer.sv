@@ -33,9 +33,9 @@ module mdet_sequencer (
   output logic [2:0]  gt_slot,
   output logic [2:0]  gt_row,
 
-  // R stage
-  output logic [2:0]  product_slot,
-  output logic [2:0]  product_row,
+  // M2 stage
+  output logic [2:0]  m2_slot,
+  output logic [2:0]  m2_row,
 
   // SAT/BYP stage
   output logic        result_valid,
@@ -253,8 +253,8 @@ module mdet_sequencer (
   assign gt_slot = tag_slot[2];
   assign gt_row = tag_row[2];
 
-  assign product_slot = tag_slot[5];
-  assign product_row = tag_row[5];
+  assign m2_slot = tag_slot[4];
+  assign m2_row = tag_row[4];
 
   // the last row of a subcarrier goes to the symbol assembly alone, never to the bank or the bypass
   assign result_valid = tag_valid[DEPTH-1];

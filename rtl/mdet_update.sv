@@ -8,9 +8,11 @@ module mdet_update (
   input  logic          gt_valid,
   input  logic [23:0]   gt_dinv,
 
+  // the row of the M2 stage, for the b register file
+  input  logic [2:0]    m2_slot,
+  input  logic [2:0]    m2_row,
+
   // lane products, R stage
-  input  logic [2:0]    product_slot,
-  input  logic [2:0]    product_row,
   input  logic [199:0]  product_real,
   input  logic [199:0]  product_imag,
 
@@ -67,6 +69,7 @@ module mdet_update (
   end
 
   // B REGISTER FILE
+  // Read a stage ahead of the subtraction, because its 64-way select is as slow as the reduction.
   logic [31:0] b_file [8][8];
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_b_slot
@@ -84,6 +87,12 @@ module mdet_update (
         b_file[slot][layer] <= b_load_values[layer*32 +: 32];
       end
     end
+  end
+
+  logic [31:0] b_m2;
+
+  always_ff @(posedge stage_clock[2]) begin
+    b_m2 <= b_file[m2_slot][m2_row];
   end
 
   // R: REDUCTION OF EIGHT PRODUCTS
@@ -108,7 +117,7 @@ module mdet_update (
     sum_real <= reduce_real;
     sum_imag <= reduce_imag;
     sum_dinv <= dinv_m2;
-    sum_b <= b_file[product_slot][product_row];
+    sum_b <= b_m2;
   end
 
   // SB: B ALIGNED MINUS THE SUM
