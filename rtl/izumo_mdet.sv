@@ -276,6 +276,7 @@ module izumo_mdet #(
   logic [2:0] gt_row;
   logic [2:0] m2_slot;
   logic [2:0] m2_row;
+  logic [2:0] product_slot;
   logic       result_valid;
   logic       result_write;
   logic       result_last;
@@ -313,6 +314,7 @@ module izumo_mdet #(
     .gt_row               (gt_row),
     .m2_slot              (m2_slot),
     .m2_row               (m2_row),
+    .product_slot         (product_slot),
     .result_valid         (result_valid),
     .result_write         (result_write),
     .result_last          (result_last),
@@ -366,6 +368,7 @@ module izumo_mdet #(
     .gt_dinv        (gt_row_data[gt_row*24 +: 24]),
     .m2_slot        (m2_slot),
     .m2_row         (m2_row),
+    .product_slot   (product_slot),
     .product_real   (product_real),
     .product_imag   (product_imag),
     .b_load_valid   (load_valid),

@@ -123,10 +123,11 @@ module mdet_lane #(
   end
 
   // M1: FOUR REAL PRODUCTS
-  logic signed [22:0] product_rr;
-  logic signed [22:0] product_ii;
-  logic signed [22:0] product_ri;
-  logic signed [22:0] product_ir;
+  // 24 bits, because -2048 times -2048 is 2^22
+  logic signed [23:0] product_rr;
+  logic signed [23:0] product_ii;
+  logic signed [23:0] product_ri;
+  logic signed [23:0] product_ir;
 
   always_ff @(posedge multiply_clock) begin
     product_rr <= $signed(transport[11:0]) * $signed(operand[11:0]);

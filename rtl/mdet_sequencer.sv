@@ -33,9 +33,10 @@ module mdet_sequencer (
   output logic [2:0]  gt_slot,
   output logic [2:0]  gt_row,
 
-  // M2 stage
+  // M2 and R stages
   output logic [2:0]  m2_slot,
   output logic [2:0]  m2_row,
+  output logic [2:0]  product_slot,
 
   // SAT/BYP stage
   output logic        result_valid,
@@ -255,6 +256,7 @@ module mdet_sequencer (
 
   assign m2_slot = tag_slot[4];
   assign m2_row = tag_row[4];
+  assign product_slot = tag_slot[5];
 
   // the last row of a subcarrier goes to the symbol assembly alone, never to the bank or the bypass
   assign result_valid = tag_valid[DEPTH-1];

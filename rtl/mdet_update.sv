@@ -8,9 +8,10 @@ module mdet_update (
   input  logic          gt_valid,
   input  logic [23:0]   gt_dinv,
 
-  // the row of the M2 stage, for the b register file
+  // the rows of the M2 and R stages, for the b register file
   input  logic [2:0]    m2_slot,
   input  logic [2:0]    m2_row,
+  input  logic [2:0]    product_slot,
 
   // lane products, R stage
   input  logic [199:0]  product_real,
@@ -69,7 +70,6 @@ module mdet_update (
   end
 
   // B REGISTER FILE
-  // Read a stage ahead of the subtraction, because its 64-way select is as slow as the reduction.
   logic [31:0] b_file [8][8];
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_b_slot
@@ -89,10 +89,13 @@ module mdet_update (
     end
   end
 
-  logic [31:0] b_m2;
+  // The 64-way select is split over M2 and R: in M2 each pair of slots picks its word.
+  logic [31:0] b_pair [4];
 
-  always_ff @(posedge stage_clock[2]) begin
-    b_m2 <= b_file[m2_slot][m2_row];
+  for (genvar pair = 0; pair < 4; pair++) begin : g_b_pair
+    always_ff @(posedge stage_clock[2]) begin
+      b_pair[pair] <= b_file[{2'(pair), m2_slot[0]}][m2_row];
+    end
   end
 
   // R: REDUCTION OF EIGHT PRODUCTS
@@ -117,7 +120,7 @@ module mdet_update (
     sum_real <= reduce_real;
     sum_imag <= reduce_imag;
     sum_dinv <= dinv_m2;
-    sum_b <= b_m2;
+    sum_b <= b_pair[product_slot[2:1]];
   end
 
   // SB: B ALIGNED MINUS THE SUM
