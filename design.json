@@ -45,7 +45,32 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "izumo_mdet_tb",
+    "files": [
+      "tb/izumo_mdet_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1fs",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=fabric_reset +seed=4",
+      "+test=enable +seed=5",
+      "+test=malformed +seed=6",
+      "+test=jobs",
+      "+test=nrb1",
+      "+test=arith",
+      "+test=ahb +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/mdet_model.py",
   "macros": [
@@ -56,7 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/izumo_mdet_func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
