@@ -1,0 +1,43 @@
+lassign $argv out_dir top file_list
+file mkdir $out_dir
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+set_dont_use $::env(DONT_USE)
+
+# SOURCES
+set handle [open $file_list]
+set files [split [string trim [read $handle]] "\n"]
+close $handle
+read_rtl -top $top {*}$files
+
+# REGISTERS
+# Every register of the RTL keeps a flip-flop of its own name and polarity, so that the equivalence
+# check and the sign-off register compare pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff constraints/flow.sdc
+
+# CLOCK GATES
+# An instantiated gate whose enable is constant would be removed.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# BUILD
+synthesize -effort high -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 -format end > $out_dir/paths.txt
+report_checks > $out_dir/worst_path.txt
+write_netlist $out_dir/$top.v
