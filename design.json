@@ -81,6 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/func_scan_off.sdc",
       "constraints/func.sdc"
     ]
   },

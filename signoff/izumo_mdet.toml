@@ -3,9 +3,19 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/izumo_mdet.v"
-def = "build/flow/final/izumo_mdet.def"
-gds = "build/flow/final/izumo_mdet.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func_scan_off.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
@@ -13,3 +23,34 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, between scan_in and the gates that drive scan_out"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through the two-flop reset synchronizer, then registered once"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode hands the core reset to the pin, which the tester drives in step with the scan clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.armed", "u_regs.ctrl_clear", "u_regs.ctrl_enable", "u_regs.error_flags", "u_regs.idle_registered", "u_regs.u_snapshot.acknowledge", "u_regs.u_snapshot.request_level", "u_reset_sync.reset_n_out"]
+reason = "levels that cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_snapshot.snapshot"]
+to = ["u_regs.u_snapshot.held_data"]
+reason = "the counter snapshot stays still until the fabric side loads it under the synchronized acknowledge"

@@ -1,0 +1,11 @@
+source constraints/func.sdc
+
+# TEST PORTS
+# The flow leaves scan_en and test_mode free, so that the scan enable tree is built and timed.
+# test_mode is static in both sign-off modes, which hold it by case analysis, so it starts no path.
+set_false_path -from [get_ports test_mode]
+
+# Each scan_out is gated by the internal scan enable, which makes it constant in functional sign-off,
+# and its shift paths are timed in the shift mode. Here they would only count a shift path against
+# the functional budget.
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,28 @@
+source flow/common.tcl
+source flow/report_timing.tcl
+
+open_stage stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# INCREMENTAL PLACEMENT
+# The chains add a short wire to every flop, so placement goes on from where the cells stand.
+global_placement -incremental -timing_driven -density $place_density
+
+# DESIGN RULES
+# This buffers the internal scan enable and the resets, among other nets of high fanout.
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing place
+
+save_stage place
