@@ -362,7 +362,7 @@ Resets
    * - ``rst_n`` falls
      - in the same cycle ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 and stay 0 while ``rst_n`` is low; every set, buffer, subcarrier in flight and symbol is lost; ``CORE_RESET`` and ``RESET_SEEN`` read 1
    * - ``rst_n`` rises
-     - after 2 ``clk`` cycles the core leaves reset, not armed; a beat offered in the first cycle after ``rst_n`` rises is not accepted; counters are 0
+     - after 3 ``clk`` cycles the core leaves reset, not armed; a beat offered in the first cycle after ``rst_n`` rises is not accepted; counters are 0
    * - ``hresetn`` low
      - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
    * - ``hresetn`` rises
@@ -378,6 +378,6 @@ reset are never sent.
 Outputs after reset
 -------------------
 
-Once ``rst_n`` has been low for one ``clk`` edge and ``hresetn`` for one
+Once ``rst_n`` has been low for two ``clk`` edges and ``hresetn`` for one
 ``hclk`` edge, every output is 0 or 1, never unknown, except ``sym_data``,
 which is known whenever ``sym_valid`` is 1.

@@ -405,10 +405,11 @@ module izumo_mdet #(
   );
 
   // HANDSHAKES HELD LOW BY THE CORE RESET
-  // The synchronizer output falls with rst_n, so no beat is taken in the cycle in which the reset is asserted.
-  assign gram_ready = gram_ready_registered && core_reset_n;
-  assign mf_ready = mf_ready_registered && core_reset_n;
-  assign sym_valid = sym_valid_registered && core_reset_n;
+  // The pin itself gates them, so no beat is taken in the cycle in which rst_n falls, before the
+  // synchronized reset has reached the registers behind them.
+  assign gram_ready = gram_ready_registered && rst_n;
+  assign mf_ready = mf_ready_registered && rst_n;
+  assign sym_valid = sym_valid_registered && rst_n;
 
   assign core_idle = sequencer_idle && init_idle && mf_store_idle && mf_ingest_idle && output_idle;
 
