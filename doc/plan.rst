@@ -437,7 +437,25 @@ run               covers
 ``reset_x``       four-state simulation, no control output unknown after reset
 ================  ==============================================================
 
-The results of these runs are to be filled in. Our own floorplan check holds the placed
+On RTL 61c6d54 all twelve runs pass in about 47 s under the sign-off command, and the
+workload measures 64.14 M solves/s. Coverage is 100% of lines and 99.1% of branches. The
+two branches not taken are the test-mode arm of the reset bypass and one wait of the
+snapshot handshake for a late acknowledge. The mutant check passes, with four
+survivors that no functional run can see:
+
+* a clock gate's test enable stuck at 0, which shows only in scan mode (the scan shift
+  simulation covers it on the netlist);
+* one Gram macro's chip enable stuck at 1, which only adds reads whose data the read
+  register never takes;
+* an index of the sequencer's refresh tags, which at worst makes a diagonal read return
+  at power-up before any job, while the diagonal registers are still marked invalid;
+* a lane's stage-valid reset lost, which only opens the lane's own clock gates before
+  the first row, while the update's valids ignore what they load.
+
+Known weaknesses of the bench: counter wrap at 0xFFFFFFFF is not reached, scan mode is
+checked only through ``scan_out`` being 0 in functional use, the core reset is never
+asserted exactly on a rising clock edge, and the exact three-cycle latencies of the
+status crossings are checked only as upper bounds. Our own floorplan check holds the placed
 design and the flow's settings to the targets that the sign-off command does not measure
 (outline, utilization, macros and halos, pin sides, routing layers, the M7 reservation,
 the SLVT share and the scan chains), and CI runs it. The scan shift simulation through
