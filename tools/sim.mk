@@ -4,15 +4,15 @@ POPPY_DIR   = build/tb/poppy
 POPPY_LIST  = $(POPPY_DIR)/files.f
 POPPY_FLAGS = --top $(TB_TOP) --seed 1 --timescale 1ns/1fs --threads 4 --build-threads 4
 
-.PHONY: sim-poppy reset-x
+.PHONY: sim-four-state reset-x
 
 $(POPPY_LIST): $(TB_JSON) tb/tb.mk tools/sim.mk
 	@mkdir -p $(POPPY_DIR)
 	printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $@
 
-sim-poppy: $(addprefix sim-poppy-,$(TB_RUNS))
+sim-four-state: $(addprefix sim-four-state-,$(TB_RUNS))
 
-sim-poppy-%: $(POPPY_LIST)
+sim-four-state-%: $(POPPY_LIST)
 	@poppy sim -f $(POPPY_LIST) $(POPPY_FLAGS) $(call tb_args,$*) +period_ns=$(TB_PERIOD) \
 	  > $(POPPY_DIR)/$*.log 2>&1; \
 	  if $(call tb_verdict,$(POPPY_DIR)/$*.log); then echo "$* PASS (four-state)"; \

@@ -8,6 +8,16 @@ SYNTH_UNMATCHED = SDC-002\] constraints/
 # The router takes OpenROAD's Tcl. Its databases open only in the router itself, so other tools get DEF.
 PNR_RUN = laypnr -exit
 
+# The router's own bounds on the clock tree, which OpenROAD's tree builder lacks. Without a skew
+# bound the router spends skew on timing. A tree within 30 ps keeps the port registers well inside
+# 5% of the core period of the mean arrival, and leaves aimed at 45 ps at SS stay under the 60 ps
+# limit at TT (the first tree, aimed at 65 ps, reached 78.5 ps there).
+export CTS_TOOL_ARGS = -max_skew 30 -max_slew 45
+
+# In an ECO the router's hold repair pads every end under the margin, not only those that fail: one
+# failing end in shift brought 736 buffers. The ECO keeps its hold repair to the ends that fail.
+export ECO_HOLD_TOOL_ARGS = -hold_missed_only
+
 # Warnings of the timer when a constraint names an object that the design lacks, or does nothing.
 PNR_UNMATCHED = STA-0(349|363|366|367|471|472|473)|not found|does nothing
 
