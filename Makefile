@@ -7,10 +7,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 FLOW_SDC ?= constraints/flow.sdc
 
-export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS SLOW_LIBS DONT_USE
+export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS SLOW_LIBS DONT_USE \
+       TYPICAL_LIBS FAST_LIBS CELL_GDS KLAYOUT_TECH
 
 .PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
-        image check-floorplan test clean-flow FORCE
+        image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
+        check-skew-cts final-image signoff signoff-checks check-floorplan-final
 .DELETE_ON_ERROR:
 
 all: place
@@ -24,19 +26,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One run of a script in the router, with its log and its time.
+# One run of a script in the router, with its log and its time, and the environment given as $(3).
 define layout_run
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "== $(2)"
 	@start=$$(date +%s); \
-	  $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	  $(3) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(2).time; \
 	  cat $(FLOW_DIR)/logs/$(2).time
 endef
 
-FLOW_TCL := flow/common.tcl flow/settings.tcl flow/settings.mk $(FLOW_SDC) constraints/func.sdc \
-            constraints/ports.sdc constraints/crossings.sdc constraints/derates.sdc
+FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc \
+                    constraints/derates.sdc
+FLOW_TCL := flow/common.tcl flow/settings.tcl flow/settings.mk $(FLOW_CONSTRAINTS)
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 comma := ,
@@ -44,7 +47,7 @@ comma := ,
 include tools/tools.mk
 
 # SYNTHESIS
-$(FLOW_DIR)/stamps/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_CONSTRAINTS) FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE))
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/stamps/synth
@@ -94,6 +97,84 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place
 	@python3 flow/path_summary.py $(FLOW_DIR)/reports/place.paths.json 20 > $(FLOW_DIR)/reports/place.summary.txt
 	@cat $(FLOW_DIR)/reports/place.wns.txt
 
+# Behind the tree every stage times setup at SS and hold at SS and FF.
+CLOCKED_TCL := flow/clock_common.tcl flow/report_timing.tcl
+
+$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/place.odb flow/cts.tcl $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+	$(call stamp)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts
+	$(call layout_run,cts,cts)
+	@cat $(FLOW_DIR)/reports/cts.wns.txt $(FLOW_DIR)/reports/cts.hold.txt
+
+$(FLOW_DIR)/stamps/groute: $(FLOW_DIR)/cts.odb flow/groute.tcl $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+	$(call stamp)
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/stamps/groute
+	$(call layout_run,groute,groute)
+	@cat $(FLOW_DIR)/reports/groute.wns.txt $(FLOW_DIR)/reports/groute.hold.txt
+
+$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/groute.odb flow/route.tcl $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+	$(call stamp)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/stamps/route
+	$(call layout_run,route,route)
+	@cat $(FLOW_DIR)/reports/route.wns.txt $(FLOW_DIR)/reports/route.hold.txt
+
+# ECO
+# The last misses on the routed database are repaired in place, on extracted wires: first under the
+# flow's functional constraints, then hold under the shift mode's, whose test multiplexers and
+# scan-clocked reset the functional pass does not time.
+$(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/route.odb flow/eco.tcl $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+	$(call stamp)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco
+	$(call layout_run,eco,eco,ECO_FROM=route ECO_TO=eco)
+	@cat $(FLOW_DIR)/reports/eco.wns.txt $(FLOW_DIR)/reports/eco.hold.txt
+
+$(FLOW_DIR)/stamps/eco_shift: $(FLOW_DIR)/eco.odb flow/eco.tcl constraints/shift.sdc $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+	$(call stamp)
+$(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/stamps/eco_shift
+	$(call layout_run,eco,eco_shift,ECO_FROM=eco ECO_TO=eco_shift FLOW_SDC=constraints/shift.sdc)
+	@cat $(FLOW_DIR)/reports/eco_shift.wns.txt $(FLOW_DIR)/reports/eco_shift.hold.txt
+
+# FINAL DATABASE, NETLIST AND GDS
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco_shift.odb flow/final.tcl
+	$(call layout_run,final,final)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	@echo "== gds"
+	@klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top_name=$(TOP) -r flow/gds.py \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco_shift.odb
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+gds: $(FLOW_DIR)/final.gds
+
+# HAND-OFF VIEWS
+# Liberty at SS and FF, each corner in a session of its own.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).func.sdc \
+              $(VIEWS_DIR)/$(TOP).shift.sdc $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
+
+define view_run
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	@$(2) $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/logs/view_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/view_$(1).log; exit 1; }
+	@echo "view $(1)"
+endef
+
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views.tcl
+	$(call view_run,lef,VIEW=lef)
+$(VIEWS_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb flow/views.tcl
+	$(call view_run,spef,VIEW=spef)
+$(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func_scan_off.sdc constraints/shift.sdc
+	$(call view_run,sdc_$*,VIEW=sdc MODE=$*)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).spef
+	$(call view_run,lib_$*,VIEW=lib CORNER=$*)
+
+views: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
@@ -130,8 +211,31 @@ check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 
 ci-flow: ci-checks equivalence early check-floorplan
 
+# SKEW, INSERTION AND UTILIZATION
+# At each corner in a session of its own: behind the tree on estimated wires, on the final layout
+# with its extracted wires.
+SKEW_CORNERS := SS TT FF
+
+check-skew-cts: $(FLOW_DIR)/cts.odb scripts/check_skew.tcl
+	@for corner in $(SKEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(FLOW_DIR)/cts.def openroad -exit -no_init -threads $(THREADS) \
+	    scripts/check_skew.tcl > $(FLOW_DIR)/logs/skew_cts_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|   )|checks' $(FLOW_DIR)/logs/skew_cts_$$corner.log; \
+	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
+
+check-skew: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef scripts/check_skew.tcl
+	@for corner in $(SKEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/$(TOP).spef \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_skew.tcl > $(FLOW_DIR)/logs/skew_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|   )|checks' $(FLOW_DIR)/logs/skew_$$corner.log; \
+	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
+
 # PICTURE
 image: $(FLOW_DIR)/place.png
+final-image: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=final openroad -exit -no_init -threads $(THREADS) flow/image.tcl \
+	  > $(FLOW_DIR)/logs/final_image.log 2>&1
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_init -threads $(THREADS) flow/image.tcl \
 	  > $(FLOW_DIR)/logs/image.log 2>&1
@@ -139,6 +243,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 # SIMULATION, MODEL AND SIGN-OFF
 include tb/tb.mk
 include tools/sim.mk
+include tools/scan.mk
 
 .PHONY: model function ci
 
@@ -150,6 +255,33 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/function
 
+# WHOLE SIGN-OFF
+# The layout rebuilt from nothing to GDS with its views, the project's own checks, and every check
+# of the sign-off command in both modes at SS, TT and FF. All parts run, and any failure fails the
+# target.
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff-checks: final views
+	@failed=; \
+	  $(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-shift"; \
+	  $(MAKE) --no-print-directory check-floorplan-final || failed="$$failed floorplan"; \
+	  $(MAKE) --no-print-directory check-skew || failed="$$failed skew"; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory final views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@failed=; \
+	  $(MAKE) --no-print-directory signoff-checks || failed="own checks"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed sign-off"; \
+	  tail -40 $(SIGNOFF_OUT).log; \
+	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
+
 # TESTS
 # The README's test command; CI runs it on a clean clone.
 ci: model function ci-flow
@@ -158,7 +290,8 @@ test: ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
-	  $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(PROOF_DIR)
+	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
+	  $(PROOF_DIR)
 
 print-%:
 	@echo '$($*)'

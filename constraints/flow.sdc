@@ -9,3 +9,9 @@ set_false_path -from [get_ports test_mode]
 # and its shift paths are timed in the shift mode. Here they would only count a shift path against
 # the functional budget.
 set_false_path -to [get_ports scan_out*]
+
+# scan_en carries a delay on each clock, so that the enable pins of each domain are timed against
+# their own clock. Its pairing with the registers of the other clock would fall under the crossing
+# bound of one core period, and it is bounded by the shift period as in the shift mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PORTS
-# Shift holds scan_en and test_mode high, which also hands the core reset to rst_n directly.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode high, which hands the core reset to rst_n directly. scan_en is left free, so
+# that its buffer tree and the paths through the scan multiplexers are timed here.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.sdc
@@ -39,6 +39,18 @@ set_input_delay {*}$core -max 2500 $test_in
 set_input_delay {*}$core -min 0 $test_in
 set_input_delay {*}$fabric -max 2500 -add_delay $test_in
 set_input_delay {*}$fabric -min 0 -add_delay $test_in
+
+# scan_en carries a delay on each clock, so that the enable pins of each domain are timed against
+# their own clock. Its pairing with the registers of the other clock would fall under the crossing
+# bound of one core period, which no shift needs: that pairing is bounded by the shift period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# CORE RESET
+# With test_mode at 1 the synchronizer's output multiplexer selects rst_n itself (the RTL's
+# release_n = test_mode ? reset_n_in : stages[1]), so the two stages feed no register in this mode
+# and their release against the clock is not timed.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stages*/RESETN]
 
 source constraints/crossings.sdc
 source constraints/derates.sdc

@@ -13,9 +13,19 @@ proc read_kit {} {
   read_libraries
 }
 
-proc read_libraries {} {
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# With corners given, each gets its own libraries: ss for setup, ff for hold, tt for clock slew.
+proc read_libraries {{corners {}}} {
+  if {![llength $corners]} {
+    foreach lib $::env(SLOW_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([dict get {ss SLOW_LIBS tt TYPICAL_LIBS ff FAST_LIBS} $corner]) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -25,8 +35,8 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
-proc open_stage {stage} {
-  read_libraries
+proc open_stage {stage {corners {}}} {
+  read_libraries $corners
   read_db $::flow_dir/$stage.odb
   read_constraints
 }
@@ -34,6 +44,11 @@ proc open_stage {stage} {
 proc save_stage {stage} {
   write_db $::flow_dir/$stage.odb
   write_def $::flow_dir/$stage.def
+}
+
+# Options that only the tool at hand knows, from its make include; none for another tool.
+proc tool_args {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
 
 proc block {} {
@@ -70,4 +85,20 @@ proc macros_of {master pattern} {
 
 proc compare_names {a b} {
   string compare [$a getName] [$b getName]
+}
+
+# A stage behind the clock tree: both timing corners, propagated clocks and port delays that count
+# from the mean arrival at the registers.
+proc open_clocked_stage {stage} {
+  set ::clock_tree_built 1
+  open_stage $stage $::timing_corners
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The timer takes the extracted wires only through a SPEF file.
+proc extract_stage {stage} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::flow_dir/$stage.spef
+  read_spef $::flow_dir/$stage.spef
 }

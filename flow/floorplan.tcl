@@ -57,7 +57,7 @@ foreach {column x orientation} [list $west_column 0.0 MY $east_column $east_x R0
     set y [snap_down [expr {$top_edge - [microns [[$inst getMaster] getHeight]]}] $macro_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
-    set top_edge $y
+    set top_edge [expr {$y - $macro_gap}]
   }
 }
 

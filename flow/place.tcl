@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The chains add a short wire to every flop, so placement goes on from where the cells stand.
 global_placement -incremental -timing_driven -density $place_density
 
+# PORT BUFFERS
+# Every switching port meets a buffer and nothing else, so that the block presents one known pin
+# load and drive at each port.
+buffer_ports -inputs -outputs
+
 # DESIGN RULES
 # This buffers the internal scan enable and the resets, among other nets of high fanout.
 estimate_parasitics -placement

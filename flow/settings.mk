@@ -25,7 +25,13 @@ SYNTH_LIBS    = $(foreach vt,$(SYNTH_VT),$(call cell_libs,SS,$(patsubst %VT,%,$(
 # Repair may take any of the three thresholds. The SLVT share is held to 25% by the floorplan check.
 LAYOUT_VT     = L R SL
 SLOW_LIBS     = $(foreach vt,$(LAYOUT_VT),$(call cell_libs,SS,$(vt))) $(MACRO_LIBS)
+TYPICAL_LIBS  = $(foreach vt,$(LAYOUT_VT),$(call cell_libs,TT,$(vt))) $(MACRO_LIBS)
+FAST_LIBS     = $(foreach vt,$(LAYOUT_VT),$(call cell_libs,FF,$(vt))) $(MACRO_LIBS)
 
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# GDS
+CELL_GDS      = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 THREADS      ?= 8

@@ -10,6 +10,9 @@ set macro_halo 2.0
 set macro_channel 14.0
 # Macro corners go on a grid that both the rows (0.27 um) and the M4 tracks of the pins (0.048 um) step on.
 set macro_grid 2.16
+# Stacked macros stand one grid step apart. Abutting, the wire into a pin at a macro's bottom edge
+# broke M4 spacing to the obstruction of the macro below.
+set macro_gap 2.16
 
 # PINS
 set west_pin_layers {M4 M6}
@@ -33,8 +36,10 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap_width 0.544
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0}
+# At a pitch of 20 um the top 18 um of the die had no VDD strap on M8, and the SRAM in the
+# north-west corner dropped 4.2% at SS. At 10 um both rails reach within 9 um of every edge.
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0}
 
 # PLACEMENT
 set place_density 0.62
@@ -47,3 +52,39 @@ set update_spread 3.0
 set scan_chains 8
 set fabric_chain 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# CLOCK TREE
+# Setup is repaired at SS, hold at SS and FF.
+set timing_corners {ss ff}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# Clock wires are estimated on M5 (19 ohm/um), not at the platform's blend of 51 ohm/um.
+set clock_wire_layer M5
+# Leaves of 64 pins reached 78.5 ps of clock slew at TT against the limit of 60 ps.
+set clock_leaf_size 24
+# The SRAM inputs ask 50 ps of hold against a flop that launches in about 31 ps at FF. The margin
+# is kept for the routed wires and the extraction.
+set hold_margin 12
+set setup_margin 10
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25
+# Detailed routing starts only from a global route with no overflow and at most this much negative slack at SS.
+set route_gate_wns -20
+
+# FILL
+# Plain fillers only: they carry nothing but the rails, so they can go in after detailed routing.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO
+set eco_setup_margin 3
+set eco_hold_margin 5
+
+# MODES
+set mode_constraints {
+  func {constraints/func_scan_off.sdc constraints/func.sdc}
+  shift {constraints/shift.sdc}
+}

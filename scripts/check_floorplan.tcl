@@ -52,6 +52,7 @@ verdict outline $ok [format "%.3f x %.3f um for k = %d, which needs %.3f x %.3f 
 
 # UTILIZATION
 # At synthesis the cells and macros fill 52% of the core; the placed design may add taps, scan and buffers.
+# Fill is left out.
 set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [area_of [$inst getMaster]]}]
@@ -70,6 +71,7 @@ close $handle
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
 }
 set synth_share [expr {($synth_area + $macro_area) / $core_area}]
@@ -234,11 +236,14 @@ foreach term [$block getBTerms] {
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer {M8 M9} {
-      if {[$wire getLength [$tech findLayer $layer]] > 0} {
-        lappend high [$net getName]
-      }
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > $m7_level} {
+      lappend high [$net getName]
+      break
     }
   }
 }
@@ -438,7 +443,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend problems "chain $chain has no ports"
     continue
   }
+  # The gate may stand behind the port's output buffer.
   set gate [[driver_of [$out getNet]] getInst]
+  while {[single_input $gate] ne ""} {
+    set gate [[driver_of [[single_input $gate] getNet]] getInst]
+  }
   set expected [expr {$chain == $fabric_chain ? "hclk" : "clk"}]
   set net [$term getNet]
   set length 0

@@ -31,6 +31,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, between scan_in and the gates that drive scan_out"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
+  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+  "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+  "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+  "hwdata[30]", "hwdata[31]"
+]
+reason = "every writable field of the register block lies in bits 2 to 0 of the write data, and a transfer is taken on htrans[1] alone (NONSEQ or SEQ)"
+
 # CLOCK AND RESET CROSSINGS
 [[crossing]]
 scheme = "reset"
