@@ -1,4 +1,6 @@
 name,figure,value
+izumo_mdet,bench_cycles,7582
+izumo_mdet,bench_solve_rate_msps,64.14
 izumo_mdet,cell_area_um2,8159.38
 izumo_mdet,core_area_um2,17386.1
 izumo_mdet,die_area_um2,17386.1
