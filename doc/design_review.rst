@@ -9,7 +9,7 @@ by a synthesis of the lanes and the update before the sequencer was written (R27
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
 named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group. A
-run marked planned does not exist yet. Results are kept in the runs table.
+Results are kept in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ run marked planned does not exist yet. Results are kept in the runs table.
      - minor
      - Moot at eight lanes. The loop is exactly eight stages, and the two spare cycles
        split the multiply and the scaling.
-     - placed timing run record (planned)
+     - placement record in the runs (place-1 to place-4)
    * - R19
      - Area arithmetic gave 6,100 um2 for 50,000 cells at 0.12 um2.
      - minor
@@ -177,8 +177,8 @@ run marked planned does not exist yet. Results are kept in the runs table.
      - ``scan_out`` is gated by ``scan_en`` and ``test_mode``, so it is constant in func.
        ``scan_en`` is left free in the flow's constraints. Both resets are held while
        ``test_mode`` changes.
-     - sign-off timing in both modes, chains in the floorplan check, scan shift
-       simulation (planned)
+     - sign-off timing in both modes, chains in the floorplan check, the scan shift
+       simulation of the final netlist
    * - R25
      - Register outcomes where requests meet were open.
      - minor

@@ -313,17 +313,13 @@ Floorplan
 The die is the core. The outline is 0.216k um wide and 0.27k um tall for a whole number
 k, which gives the ratio of 1.25 exactly on the 0.054 um site and 0.27 um row grid.
 
-.. note::
-
-   Outline, to be filled in at RTL freeze. k is the smallest whole number with
-   k >= sqrt((A + 2,869) / (0.52 x 0.216 x 0.27)), where A is the standard-cell area of
-   the first synthesis of the frozen RTL and 2,869 um2 is the area of the eight macros.
-   The measured A, k and outline follow at RTL freeze.
-
-As an estimate, the synthesis of the whole RTL recorded with the lane count has
-A = 5,530 um2, which gives k = 527 and an outline of 113.832 x 142.29 um. Scan flops add
-about 690 um2 after the floorplan, and repair buffers add more, so the runs table records
-the placed utilization as well.
+The RTL is frozen at commit 61c6d54. Its first synthesis has 38,010 cells and
+A = 6,148 um2 of standard cells by their LEF area, so k is the smallest whole number with
+k >= sqrt((A + 2,869) / (0.52 x 0.216 x 0.27)), which is 546. The outline is therefore
+117.936 um wide and 147.420 um tall, and the starting utilization is 51.9%. Scan flops
+and repair buffers raise the placed utilization to 57.8%, and the clock tree and hold
+buffers to about 64% after routing. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, which is recorded with it.
 
 * Macros stand in two columns that face each other across a 14 um channel, with halos of
   2 um. The west column (Gram set 0 and then matched-filter buffer 0, from the top) is
@@ -333,8 +329,8 @@ the placed utilization as well.
   rotated. The macro edges along a column lie on a 2.16 um grid, which both the rows and
   the M4 tracks divide.
 * A column is 3 x 21.6 + 42.0 = 106.8 um tall, which fits every outline that the area
-  allows. The columns end 47.4 um from the west edge, which leaves about 66 um for the
-  logic at k = 527.
+  allows. The columns end 47.4 um from the west edge, which leaves about 70 um for the
+  logic at k = 546.
 * The channel holds the read registers and write paths of both stores. The SRAM inputs
   need about 50 ps of hold at every corner, and about 500 hold buffers are budgeted in the
   channel (estimate, from the typical-only SRAM model).
@@ -458,5 +454,8 @@ asserted exactly on a rising clock edge, and the exact three-cycle latencies of 
 status crossings are checked only as upper bounds. Our own floorplan check holds the placed
 design and the flow's settings to the targets that the sign-off command does not measure
 (outline, utilization, macros and halos, pin sides, routing layers, the M7 reservation,
-the SLVT share and the scan chains), and CI runs it. The scan shift simulation through
-every chain is planned. All results go into the runs table.
+the SLVT share and the scan chains), and CI runs it. The scan shift simulation shifts a
+random pattern through all eight chains of the final netlist and checks ``scan_out``
+gated to 0 outside shift. A skew script reports insertion and port-register skew at SS,
+TT and FF. ``make signoff`` runs all of them with the whole sign-off, which passed on
+commit f26e841 (the runs table, run signoff-4).

@@ -10,3 +10,4 @@ eco-1,61c6d54,ECO,0.0,0.0,-23.9,0,0,11083,extraction never reached the timer; 55
 signoff-1,61c6d54,sign-off,+39.6,0.0,-33.8,0,0,11083,whole run; structure; ir 4.24% at the NW SRAM; removal in shift; constrained; record
 signoff-2,61c6d54,sign-off,+37.3,0.0,-3.1,0,0,11087,timing layout decks logic gatesim; ir 2.36%; one hold miss in shift (rst_n into the reset register)
 signoff-3,61c6d54,sign-off,+37.3,0.0,+5.7,0,0,11087,same groups after the shift ECO pass (2 hold buffers); every check passes
+signoff-4,61c6d54,sign-off,+37.3,0.0,+5.7,0,0,11087,make signoff from a clean tree on f26e841: SIGNOFF PASS, 29 checks, own checks pass
