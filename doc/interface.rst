@@ -28,7 +28,7 @@ clocks are asynchronous.
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, asynchronous to ``clk``
    * - ``hclk``
      - in
      - 1
@@ -103,8 +103,9 @@ the same way. Ready may rise and fall at any time and may depend on valid. When
 ready is high is otherwise free, so a testbench must not expect it in any given
 cycle, except where a rule below says that it is 0.
 
-Every ready and valid output is driven by a flop or by the core reset, so no
-output depends on an input in the same cycle.
+Every ready and valid output is driven directly by a flop on ``clk``, so no
+output depends on an input in the same cycle and none changes between clock
+edges, a core reset included.
 
 Data formats
 ------------
@@ -199,7 +200,7 @@ Malformed Gram sets
      - outcome
      - error flag
    * - ``gram_last`` before the eighth row (no whole RB)
-     - the set is discarded; the next job uses the next valid set
+     - the set stays in the job order as a void set; its job's subcarriers are taken as usual and each gives a symbol of zeros
      - ``SET_EMPTY``
    * - set of 8 nRB + m rows, m from 1 to 7, at most 128 rows
      - the m extra rows are dropped; nRB whole RBs are kept
@@ -209,7 +210,10 @@ Malformed Gram sets
      - ``SET_LONG``
 
 The rows of a malformed set are still accepted at the usual rate, so the
-source never stalls on them.
+source never stalls on them. A void set keeps the pairing of later jobs with
+their sets, so only its own job is lost. Its symbols leave in order like any
+others (``sym_last`` on the one whose subcarrier carried ``mf_last``), are
+counted in ``SOLVES`` and never saturate.
 
 Buffers and rates
 ~~~~~~~~~~~~~~~~~
@@ -256,7 +260,7 @@ accessed with ``hsize`` = 2 at a word-aligned address.
      - ``STATUS``
      - read only
      - see below
-     - [0] ``ARMED``; [1] ``CORE_RESET``; [2] ``IDLE``; [3] ``SNAP_BUSY``; [31:4] 0
+     - [0] ``ARMED``; [1] ``CORE_RESET``; [2] ``IDLE``; [3] ``SNAP_BUSY``; [4] ``SET_OPEN``; [5] ``JOB_OPEN``; [31:6] 0
    * - 0x008
      - ``ERROR``
      - read only
@@ -289,11 +293,17 @@ Field meanings:
   symbol is waiting on the symbol stream.
 * ``SNAP_BUSY`` is 1 from a ``SNAP`` request until its snapshot is in the
   counter registers.
+* ``SET_OPEN`` is 1 while a Gram set is open: at least one of its rows has been
+  accepted and its ``gram_last`` has not.
+* ``JOB_OPEN`` is 1 while a job is open: at least one of its subcarriers has
+  been accepted and its ``mf_last`` has not.
 * ``RESET_SEEN`` is set by every core reset (it reads 1 after power-up) and
   stays set until cleared with ``CLEAR``.
 
 Status, flags and counters live in the ``clk`` domain and reach ``STATUS`` and
-``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``ENABLE`` and
+``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``CORE_RESET``
+reaches ``STATUS`` within 3 ``hclk`` cycles of the core entering or leaving
+reset. After a core reset ``SET_OPEN`` and ``JOB_OPEN`` are 0. ``ENABLE`` and
 ``CLEAR`` reach the core within 3 ``clk`` cycles of the write.
 
 Counter reads
@@ -335,16 +345,29 @@ Where requests meet
      - the snapshot holds the counter before or after the increment (the order is free)
    * - ``SNAP`` while ``SNAP_BUSY``
      - ignored
-   * - ``ENABLE`` falling while a Gram set or a job is half loaded
-     - both readies fall; the half set and the subcarriers already accepted are kept, and loading resumes when the core arms again
+   * - ``ENABLE`` falling, or ``hresetn`` low, while a Gram set or a job is open
+     - both readies fall; the open set and the subcarriers already accepted are kept, ``SET_OPEN`` and ``JOB_OPEN`` stay 1, and the next row and the next subcarrier after the core arms again continue the open set and job
 
 Enable and arming
 -----------------
 
 The core accepts beats only while it is armed. It arms on a rising edge of
 ``ENABLE`` as seen by the core, and disarms when ``ENABLE`` is 0 or on a core
-reset. An ``ENABLE`` that is already 1 when a core reset ends does not arm the
-core: software must write ``ENABLE`` to 0 and then to 1.
+reset. The core leaves reset as if it had seen ``ENABLE`` at 1, so an
+``ENABLE`` that is already 1 when a core reset ends does not arm the core. This
+holds at power-up too, when ``ENABLE`` may have been written while ``rst_n``
+was still low. Software arms the core by writing ``ENABLE`` to 0 and then to 1
+once ``CORE_RESET`` reads 0. ``ENABLE`` must stay 0 for at least two ``clk``
+cycles to be seen, which one ``hclk`` cycle covers, so two consecutive writes
+are enough. A core reset in mid-job never re-arms the core by itself.
+
+Disarming keeps an open set and an open job, and the core does not know
+whether the sources have stopped or restarted. The sources must therefore
+continue an open set or job with their next beat once the core arms again. A
+new set or job cannot replace an open one. To abandon it, software asserts
+``rst_n``, which empties the core, and the sources start again with a new set
+and a new job. After a fabric reset, software reads ``SET_OPEN`` and
+``JOB_OPEN`` to learn whether a set or a job was left open.
 
 While the core is not armed, ``gram_ready`` and ``mf_ready`` are 0. Work
 already accepted continues: the open matched-filter buffer becomes available,
@@ -360,15 +383,21 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` falls
-     - in the same cycle ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 and stay 0 while ``rst_n`` is low; every set, buffer, subcarrier in flight and symbol is lost; ``CORE_RESET`` and ``RESET_SEEN`` read 1
+     - with edge 1 the first ``clk`` edge that samples it low, ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 from edge 3 on and stay 0 while the core is in reset, and the core is reset at edge 4; every set, buffer, subcarrier in flight and symbol is lost, beats transferred up to edge 3 included; ``CORE_RESET`` and ``RESET_SEEN`` read 1
    * - ``rst_n`` rises
-     - after 3 ``clk`` cycles the core leaves reset, not armed; a beat offered in the first cycle after ``rst_n`` rises is not accepted; counters are 0
+     - with edge 1 the first ``clk`` edge that samples it high, the core leaves reset at edge 3, not armed; a beat offered in the first cycle after ``rst_n`` rises is not accepted; counters are 0
    * - ``hresetn`` low
      - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
    * - ``hresetn`` rises
      - a transfer in the first ``hclk`` cycle after it is accepted normally
    * - either reset during a snapshot
      - the snapshot request restarts cleanly; ``SNAP_BUSY`` ends within 10 ``hclk`` cycles once both domains are out of reset
+
+``rst_n`` reaches the core only through a two-flop synchronizer on ``clk``,
+so that the stream ports and the logic behind them enter and leave reset on
+``clk`` edges. ``clk`` must run while ``rst_n`` is low. ``rst_n`` must stay
+low for at least two ``clk`` cycles to be certain of resetting the core. A
+shorter pulse either resets the whole core as above or has no effect.
 
 After a core reset alone the sources must start again with a new Gram set and
 a new job once the core is armed: the first row after arming starts a set and
@@ -378,6 +407,6 @@ reset are never sent.
 Outputs after reset
 -------------------
 
-Once ``rst_n`` has been low for two ``clk`` edges and ``hresetn`` for one
+Once ``rst_n`` has been low for four ``clk`` edges and ``hresetn`` for one
 ``hclk`` edge, every output is 0 or 1, never unknown, except ``sym_data``,
 which is known whenever ``sym_valid`` is 1.

@@ -131,8 +131,9 @@ def solve(gram, dinv, b):
 def split_gram_sets(rows):
     """Frame (word, last) Gram beats into sets.
 
-    Returns the valid sets (each a list of RBs, each RB eight row words) and
-    the error flags raised: SET_EMPTY, SET_PARTIAL, SET_LONG.
+    Returns the sets in order (each a list of RBs, each RB eight row words,
+    or None for a void set without a whole RB) and the error flags raised:
+    SET_EMPTY, SET_PARTIAL, SET_LONG.
     """
     sets = []
     flags = set()
@@ -152,6 +153,7 @@ def split_gram_sets(rows):
             flags.add("SET_PARTIAL")
         if whole == 0:
             flags.add("SET_EMPTY")
+            sets.append(None)
         else:
             sets.append([current[LAYERS * rb:LAYERS * rb + LAYERS]
                          for rb in range(whole)])
@@ -175,10 +177,12 @@ def run(gram_beats, mf_beats):
 
     gram_beats and mf_beats are lists of (word, last). Returns a dict with
     the symbols as (word, last), the counters and the error flags. Jobs
-    without a complete Gram set produce no symbols.
+    whose Gram set has not arrived produce no symbols, and the job of a void
+    set gives a symbol of zeros for each subcarrier.
     """
     sets, flags = split_gram_sets(gram_beats)
-    decoded = [[decode_rb(rb) for rb in gram_set] for gram_set in sets]
+    decoded = [None if gram_set is None else [decode_rb(rb) for rb in gram_set]
+               for gram_set in sets]
     symbols = []
     sat_init = 0
     sat_update = 0
@@ -188,10 +192,13 @@ def run(gram_beats, mf_beats):
         if job >= len(decoded):
             break
         gram_set = decoded[job]
-        gram, dinv = gram_set[(k // RB_SUBCARRIERS) % len(gram_set)]
-        x, s_init, s_update = solve(gram, dinv, unpack_mf(word))
-        sat_init += s_init
-        sat_update += s_update
+        if gram_set is None:
+            x = [(0, 0)] * LAYERS
+        else:
+            gram, dinv = gram_set[(k // RB_SUBCARRIERS) % len(gram_set)]
+            x, s_init, s_update = solve(gram, dinv, unpack_mf(word))
+            sat_init += s_init
+            sat_update += s_update
         symbols.append((pack_symbols(x), bool(last)))
         k += 1
         if last:
@@ -268,7 +275,18 @@ def self_check():
     gram, dinv = random_rb(rng)
     rows = rb_rows(gram, dinv)
     beats = [(w, False) for w in rows[:5]] + [(rows[5], True)]
-    expect("empty set", split_gram_sets(beats)[1], {"SET_EMPTY"})
+    expect("empty set", split_gram_sets(beats), ([None], {"SET_EMPTY"}))
+
+    # a void set keeps its place, so the next job still gets the next set
+    other_gram, other_dinv = random_rb(rng)
+    void_rows = [(w, False) for w in rows[:2]] + [(rows[2], True)]
+    set_rows = [(w, n == 7) for n, w in enumerate(rb_rows(other_gram, other_dinv))]
+    b = random_b(rng, 400)
+    mf = [(pack_mf(b), True), (pack_mf(b), True)]
+    result = run(void_rows + set_rows, mf)
+    solved, _, _ = solve(other_gram, other_dinv, b)
+    expect("void job", result["symbols"][0], (pack_symbols([(0, 0)] * LAYERS), True))
+    expect("job after void", result["symbols"][1], (pack_symbols(solved), True))
     beats = [(w, False) for w in rows] + [(rows[0], False), (rows[1], True)]
     sets, flags = split_gram_sets(beats)
     expect("partial set", (len(sets), len(sets[0]), flags), (1, 1, {"SET_PARTIAL"}))
