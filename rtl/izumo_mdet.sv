@@ -50,17 +50,21 @@ module izumo_mdet #(
   end
 
   // RESET AND TEST CONTROL
+  logic port_reset_n;
   logic core_reset_n;
+  logic port_reset;
   logic reset;
   logic scan_enable;
 
   mdet_reset_sync u_reset_sync (
-    .clk         (clk),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_reset_n)
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .test_mode    (test_mode),
+    .port_reset_n (port_reset_n),
+    .reset_n_out  (core_reset_n)
   );
 
+  assign port_reset = !port_reset_n;
   assign reset = !core_reset_n;
   assign scan_enable = scan_en && test_mode;
 
@@ -73,6 +77,8 @@ module izumo_mdet #(
   logic event_set_empty;
   logic event_set_partial;
   logic event_set_long;
+  logic set_open;
+  logic job_open;
   logic count_sat_init;
   logic count_sat_update;
   logic count_solve;
@@ -98,6 +104,8 @@ module izumo_mdet #(
     .event_set_empty   (event_set_empty),
     .event_set_partial (event_set_partial),
     .event_set_long    (event_set_long),
+    .set_open          (set_open),
+    .job_open          (job_open),
     .count_sat_init    (count_sat_init),
     .count_sat_update  (count_sat_update),
     .count_solve       (count_solve),
@@ -105,7 +113,6 @@ module izumo_mdet #(
   );
 
   // GRAM INGEST AND STORE
-  logic         gram_ready_registered;
   logic         gram_write_enable;
   logic         gram_write_set;
   logic [6:0]   gram_write_address;
@@ -114,6 +121,7 @@ module izumo_mdet #(
   logic         release_set;
   logic [1:0]   set_loaded;
   logic [1:0][4:0] set_blocks;
+  logic [1:0]   set_void;
   logic         gram_read_enable;
   logic         gram_read_set;
   logic [6:0]   gram_read_address;
@@ -123,12 +131,13 @@ module izumo_mdet #(
   mdet_gram_ingest u_gram_ingest (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_enable       (scan_enable),
     .armed             (armed),
     .gram_valid        (gram_valid),
     .gram_data         (gram_data),
     .gram_last         (gram_last),
-    .gram_ready        (gram_ready_registered),
+    .gram_ready        (gram_ready),
     .write_enable      (gram_write_enable),
     .write_set         (gram_write_set),
     .write_address     (gram_write_address),
@@ -137,6 +146,8 @@ module izumo_mdet #(
     .release_set       (release_set),
     .set_loaded        (set_loaded),
     .set_blocks        (set_blocks),
+    .set_void          (set_void),
+    .set_open          (set_open),
     .event_set_empty   (event_set_empty),
     .event_set_partial (event_set_partial),
     .event_set_long    (event_set_long)
@@ -150,6 +161,7 @@ module izumo_mdet #(
     .write_set     (gram_write_set),
     .write_address (gram_write_address),
     .write_data    (gram_write_data),
+    .set_void      (set_void),
     .read_enable   (gram_read_enable),
     .read_set      (gram_read_set),
     .read_address  (gram_read_address),
@@ -158,7 +170,6 @@ module izumo_mdet #(
   );
 
   // MATCHED-FILTER INGEST AND STORE
-  logic        mf_ready_registered;
   logic [5:0]  mf_write_count;
   logic        mf_write_closed;
   logic        mf_write_enable;
@@ -180,12 +191,13 @@ module izumo_mdet #(
   mdet_mf_ingest u_mf_ingest (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (port_reset),
     .scan_enable   (scan_enable),
     .armed         (armed),
     .mf_valid      (mf_valid),
     .mf_data       (mf_data),
     .mf_last       (mf_last),
-    .mf_ready      (mf_ready_registered),
+    .mf_ready      (mf_ready),
     .write_count   (mf_write_count),
     .write_closed  (mf_write_closed),
     .write_enable  (mf_write_enable),
@@ -195,6 +207,7 @@ module izumo_mdet #(
     .beat_done     (mf_beat_done),
     .beat_last     (mf_beat_last),
     .close_request (mf_close_request),
+    .job_open      (job_open),
     .idle          (mf_ingest_idle)
   );
 
@@ -381,12 +394,12 @@ module izumo_mdet #(
   assign count_sat_update = result_valid && result_clipped;
 
   // OUTPUT
-  logic sym_valid_registered;
   logic output_idle;
 
   mdet_output u_output (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .scan_enable     (scan_enable),
     .assembly_valid  (assembly_valid),
     .assembly_entry  (assembly_entry),
@@ -395,7 +408,7 @@ module izumo_mdet #(
     .last_entry      (result_entry),
     .last_job_end    (result_job_end),
     .last_value      (result_value),
-    .sym_valid       (sym_valid_registered),
+    .sym_valid       (sym_valid),
     .sym_ready       (sym_ready),
     .sym_data        (sym_data),
     .sym_last        (sym_last),
@@ -403,13 +416,6 @@ module izumo_mdet #(
     .count_solve     (count_solve),
     .idle            (output_idle)
   );
-
-  // HANDSHAKES HELD LOW BY THE CORE RESET
-  // The pin itself gates them, so no beat is taken in the cycle in which rst_n falls, before the
-  // synchronized reset has reached the registers behind them.
-  assign gram_ready = gram_ready_registered && rst_n;
-  assign mf_ready = mf_ready_registered && rst_n;
-  assign sym_valid = sym_valid_registered && rst_n;
 
   assign core_idle = sequencer_idle && init_idle && mf_store_idle && mf_ingest_idle && output_idle;
 

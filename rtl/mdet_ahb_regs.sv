@@ -23,6 +23,8 @@ module mdet_ahb_regs (
   input  logic        event_set_empty,
   input  logic        event_set_partial,
   input  logic        event_set_long,
+  input  logic        set_open,
+  input  logic        job_open,
   input  logic        count_sat_init,
   input  logic        count_sat_update,
   input  logic        count_solve,
@@ -128,6 +130,8 @@ module mdet_ahb_regs (
 
   logic armed_status;
   logic idle_status;
+  logic set_open_status;
+  logic job_open_status;
   logic core_running;
   logic [3:0] error_status;
 
@@ -143,6 +147,20 @@ module mdet_ahb_regs (
     .reset    (hreset),
     .async_in (idle_registered),
     .sync_out (idle_status)
+  );
+
+  mdet_sync_bit u_set_open_sync (
+    .clk      (hclk),
+    .reset    (hreset),
+    .async_in (set_open),
+    .sync_out (set_open_status)
+  );
+
+  mdet_sync_bit u_job_open_sync (
+    .clk      (hclk),
+    .reset    (hreset),
+    .async_in (job_open),
+    .sync_out (job_open_status)
   );
 
   mdet_sync_bit u_running_sync (
@@ -205,7 +223,8 @@ module mdet_ahb_regs (
     read_next = '0;
     case (haddr[4:2])
       3'd0: read_next = ctrl_write ? {30'b0, hwdata[1:0]} : {30'b0, ctrl_clear, ctrl_enable};
-      3'd1: read_next = {28'b0, snapshot_busy || snapshot_request, idle_status, !core_running, armed_status};
+      3'd1: read_next = {26'b0, job_open_status, set_open_status, snapshot_busy || snapshot_request, idle_status,
+                         !core_running, armed_status};
       3'd2: read_next = {28'b0, error_status};
       3'd3: read_next = held_counts[31:0];
       3'd4: read_next = held_counts[63:32];

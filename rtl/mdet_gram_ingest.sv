@@ -2,6 +2,7 @@
 module mdet_gram_ingest (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,       // a cycle ahead of reset
   input  logic         scan_enable,
   input  logic         armed,
 
@@ -9,7 +10,7 @@ module mdet_gram_ingest (
   input  logic         gram_valid,
   input  logic [191:0] gram_data,
   input  logic         gram_last,
-  output logic         gram_ready,       // registered; the top gates it with the reset
+  output logic         gram_ready,
 
   // writes into the loading set
   output logic         write_enable,
@@ -22,6 +23,8 @@ module mdet_gram_ingest (
   input  logic         release_set,
   output logic [1:0]   set_loaded,
   output logic [1:0][4:0] set_blocks,     // whole RBs in each loaded set
+  output logic [1:0]   set_void,         // loaded set without a whole RB
+  output logic         set_open,
 
   // error events
   output logic         event_set_empty,
@@ -65,11 +68,13 @@ module mdet_gram_ingest (
   logic       row_fits;
   logic [7:0] rows_total;
   logic [4:0] blocks;
+  logic       void_set;
   logic       finish;
 
   assign row_fits = row_count[7] == 1'b0;
   assign rows_total = row_count + 8'(row_fits);
   assign blocks = rows_total[7:3];
+  assign void_set = blocks == 5'd0;
   assign finish = input_valid && input_last;
 
   assign write_enable = input_valid && row_fits;
@@ -85,7 +90,8 @@ module mdet_gram_ingest (
     load_set_next = load_set;
     if (release_valid)
       loaded_next[release_set] = 1'b0;
-    if (finish && blocks != 0) begin
+    // a void set keeps its place in the job order
+    if (finish) begin
       loaded_next[load_set] = 1'b1;
       load_set_next = !load_set;
     end
@@ -97,7 +103,7 @@ module mdet_gram_ingest (
       overflow <= 1'b0;
       load_set <= 1'b0;
       set_loaded <= '0;
-      gram_ready <= 1'b0;
+      set_open <= 1'b0;
       event_set_empty <= 1'b0;
       event_set_partial <= 1'b0;
       event_set_long <= 1'b0;
@@ -114,9 +120,8 @@ module mdet_gram_ingest (
 
       load_set <= load_set_next;
       set_loaded <= loaded_next;
-
-      // one cycle without ready after a set's last row, so the next set is known before the next beat
-      gram_ready <= armed && !(accept && gram_last) && !loaded_next[load_set_next];
+      if (accept)
+        set_open <= !gram_last;
 
       event_set_empty <= finish && blocks == 0;
       event_set_partial <= finish && blocks != 0 && rows_total[2:0] != 0 && !overflow && row_fits;
@@ -124,9 +129,27 @@ module mdet_gram_ingest (
     end
   end
 
+  // READY
+  // One cycle without ready after a set's last row, so the next set is known before the next beat.
   always_ff @(posedge clk) begin
-    if (finish && blocks != 0)
-      set_blocks[load_set] <= blocks;
+    if (reset || port_reset)
+      gram_ready <= 1'b0;
+    else
+      gram_ready <= armed && !(accept && gram_last) && !loaded_next[load_set_next];
+  end
+
+  // Every RB of a void set reads as zeros, so one RB serves its whole job.
+  always_ff @(posedge clk) begin
+    if (finish)
+      set_blocks[load_set] <= void_set ? 5'd1 : blocks;
+  end
+
+  // reset, because it selects the Gram read data even before the first set
+  always_ff @(posedge clk) begin
+    if (reset)
+      set_void <= '0;
+    else if (finish)
+      set_void[load_set] <= void_set;
   end
 
 endmodule

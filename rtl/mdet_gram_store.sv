@@ -9,6 +9,7 @@ module mdet_gram_store (
   input  logic         write_set,
   input  logic [6:0]   write_address,
   input  logic [191:0] write_data,
+  input  logic [1:0]   set_void,
 
   // read port, IS stage
   input  logic         read_enable,
@@ -22,6 +23,7 @@ module mdet_gram_store (
 
   logic [191:0] macro_data [2];
   logic [1:0]   read_done;
+  logic [1:0]   read_void;
 
   // SET 0
   logic       enable_0;
@@ -104,6 +106,15 @@ module mdet_gram_store (
       read_done <= {read_enable && read_set, read_enable && !read_set};
   end
 
+  // A void set reads as zeros, so its job's symbols are zero and no unwritten word reaches the lanes.
+  // The set cannot be reloaded before its last read has passed this register.
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_void <= '0;
+    else
+      read_void <= set_void;
+  end
+
   logic [1:0] read_clock;
 
   for (genvar set = 0; set < 2; set++) begin : g_read
@@ -116,11 +127,11 @@ module mdet_gram_store (
   end
 
   always_ff @(posedge read_clock[0]) begin
-    read_row_0 <= macro_data[0];
+    read_row_0 <= read_void[0] ? '0 : macro_data[0];
   end
 
   always_ff @(posedge read_clock[1]) begin
-    read_row_1 <= macro_data[1];
+    read_row_1 <= read_void[1] ? '0 : macro_data[1];
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module mdet_mf_ingest (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,       // a cycle ahead of reset
   input  logic         scan_enable,
   input  logic         armed,
 
@@ -9,7 +10,7 @@ module mdet_mf_ingest (
   input  logic         mf_valid,
   input  logic [255:0] mf_data,
   input  logic         mf_last,
-  output logic         mf_ready,         // registered; the top gates it with the reset
+  output logic         mf_ready,
 
   // store write side
   input  logic [5:0]   write_count,      // subcarriers complete in the open buffer
@@ -21,6 +22,7 @@ module mdet_mf_ingest (
   output logic         beat_done,
   output logic         beat_last,
   output logic         close_request,
+  output logic         job_open,
   output logic         idle
 );
 
@@ -88,10 +90,18 @@ module mdet_mf_ingest (
   assign places_used = 7'(write_count) + 7'(words_left == 4'd1) + 7'(words_next != 0);
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || port_reset)
       mf_ready <= 1'b0;
     else
       mf_ready <= armed && words_next <= 4'd1 && !write_closed && places_used < 7'd32 && !close_request;
+  end
+
+  // JOB STATE
+  always_ff @(posedge clk) begin
+    if (reset)
+      job_open <= 1'b0;
+    else if (accept)
+      job_open <= !mf_last;
   end
 
   assign idle = words_left == 0;

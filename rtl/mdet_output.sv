@@ -2,6 +2,7 @@
 module mdet_output (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,       // a cycle ahead of reset
   input  logic         scan_enable,
 
   // x_0 to x_6 from the banks, at the slot's turn after its last row
@@ -16,7 +17,7 @@ module mdet_output (
   input  logic [23:0]  last_value,
 
   // stream
-  output logic         sym_valid,       // registered; the top gates it with the reset
+  output logic         sym_valid,
   input  logic         sym_ready,
   output logic [191:0] sym_data,
   output logic         sym_last,
@@ -67,7 +68,6 @@ module mdet_output (
     if (reset) begin
       entry_complete <= '0;
       head <= '0;
-      sym_valid <= 1'b0;
       sym_last <= 1'b0;
     end else begin
       for (int entry = 0; entry < 4; entry++) begin
@@ -78,11 +78,18 @@ module mdet_output (
       end
       if (take) begin
         head <= head + 2'd1;
-        sym_valid <= 1'b1;
         sym_last <= entry_job_end[head];
-      end else if (sym_ready)
-        sym_valid <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || port_reset)
+      sym_valid <= 1'b0;
+    else if (take)
+      sym_valid <= 1'b1;
+    else if (sym_ready)
+      sym_valid <= 1'b0;
   end
 
   mdet_clock_gate u_output_gate (

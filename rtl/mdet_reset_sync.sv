@@ -1,28 +1,27 @@
-// Core reset synchronizer: asserted asynchronously, released after two clock edges, then registered once more.
+// Core reset synchronizer: both edges of rst_n taken through two flops on clk, then registered once more.
 module mdet_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
+  output logic port_reset_n,       // a cycle ahead of reset_n_out, for the stream handshake registers
   output logic reset_n_out
 );
 
   logic [1:0] stages;
-  logic       release_n;
 
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in)
-      stages <= 2'b00;
-    else
-      stages <= {stages[0], 1'b1};
+  // Assertion is synchronized as well as release, so the handshake registers of the streams
+  // fall on a clk edge and the neighbours never see them change inside their setup window.
+  always_ff @(posedge clk) begin
+    stages <= {stages[0], reset_n_in};
   end
 
   // scan controls the reset directly from the pin
-  assign release_n = test_mode ? reset_n_in : stages[1];
+  assign port_reset_n = test_mode ? reset_n_in : stages[1];
 
-  // The synchronous resets take this flop, so their assertion is synchronous too and the
-  // asynchronous stages feed nothing else.
+  // The synchronous resets take this flop. The handshake registers take port_reset_n, so they
+  // are 0 from the edge at which this flop falls and no beat is taken into logic in reset.
   always_ff @(posedge clk) begin
-    reset_n_out <= release_n;
+    reset_n_out <= port_reset_n;
   end
 
 endmodule
