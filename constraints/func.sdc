@@ -58,8 +58,8 @@ set_output_delay {*}$fabric -max 470 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # CORE RESET
-# rst_n is asserted asynchronously and released through the core reset synchronizer, so it carries no
-# input delay. Its wire to the synchronizer is bounded to one core period, and hold has no meaning for it.
+# rst_n is asynchronous to clk and enters only the first stage of the core reset synchronizer, so it
+# carries no input delay. Its wire there is bounded to one core period, and hold has no meaning for it.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -48,9 +48,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_
 
 # CORE RESET
 # With test_mode at 1 the synchronizer's output multiplexer selects rst_n itself (the RTL's
-# release_n = test_mode ? reset_n_in : stages[1]), so the two stages feed no register in this mode
-# and their release against the clock is not timed.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stages*/RESETN]
+# port_reset_n = test_mode ? reset_n_in : stages[1]), so the first stage's capture of rst_n feeds no
+# register in this mode and its hold against the clock is not timed.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stages*/D]
 
 source constraints/crossings.sdc
 source constraints/derates.sdc

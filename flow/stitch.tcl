@@ -18,8 +18,8 @@ foreach inst [[block] getInsts] {
 puts "Scan flops: [llength $core_flops] on clk, [llength $fabric_flops] on hclk"
 
 # FIRST STAGES
-# A flop that reads a flop of the other clock through a few gates is taken for a synchronizer's first
-# stage (or the holding register of a handshake), and no chain may end on one.
+# A flop that reads a flop of the other clock, or the asynchronous rst_n, through a few gates is taken
+# for a synchronizer's first stage (or the holding register of a handshake), and no chain may end on one.
 proc cone_clocks {inst} {
   set clocks {}
   set frontier [list [$inst findITerm D]]
@@ -31,7 +31,12 @@ proc cone_clocks {inst} {
       if {$net eq "" || [dict exists $seen [$net getName]]} continue
       dict set seen [$net getName] 1
       set driver [driver_of $net]
-      if {$driver eq ""} continue
+      if {$driver eq ""} {
+        if {[port_of $net] eq "rst_n"} {
+          dict set clocks rst_n 1
+        }
+        continue
+      }
       set source [$driver getInst]
       set master [$source getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {

@@ -48,7 +48,7 @@ reason = "every writable field of the register block lies in bits 2 to 0 of the 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released through the two-flop reset synchronizer, then registered once"
+reason = "both edges of the core reset pass through the two-flop reset synchronizer on clk, then a register"
 
 [[crossing]]
 scheme = "other"
@@ -58,7 +58,7 @@ reason = "test_mode hands the core reset to the pin, which the tester drives in 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.armed", "u_regs.ctrl_clear", "u_regs.ctrl_enable", "u_regs.error_flags", "u_regs.idle_registered", "u_regs.u_snapshot.acknowledge", "u_regs.u_snapshot.request_level", "u_reset_sync.reset_n_out"]
+from = ["u_regs.armed", "u_regs.ctrl_clear", "u_regs.ctrl_enable", "u_regs.error_flags", "u_regs.idle_registered", "u_regs.u_snapshot.acknowledge", "u_regs.u_snapshot.request_level", "u_reset_sync.reset_n_out", "u_gram_ingest.set_open", "u_mf_ingest.job_open"]
 reason = "levels that cross through two-flop synchronizers"
 
 [[crossing]]
