@@ -59,7 +59,6 @@ module izumo_mdet #(
   mdet_reset_sync u_reset_sync (
     .clk          (clk),
     .reset_n_in   (rst_n),
-    .test_mode    (test_mode),
     .port_reset_n (port_reset_n),
     .reset_n_out  (core_reset_n)
   );

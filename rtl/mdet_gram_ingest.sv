@@ -138,18 +138,16 @@ module mdet_gram_ingest (
       gram_ready <= armed && !(accept && gram_last) && !loaded_next[load_set_next];
   end
 
-  // Every RB of a void set reads as zeros, so one RB serves its whole job.
+  // Every RB of a void set reads as zeros, so one RB serves its whole job. Both are reset, because
+  // they select the Gram read data and the RB count even before the first set.
   always_ff @(posedge clk) begin
-    if (finish)
-      set_blocks[load_set] <= void_set ? 5'd1 : blocks;
-  end
-
-  // reset, because it selects the Gram read data even before the first set
-  always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      set_blocks <= '0;
       set_void <= '0;
-    else if (finish)
+    end else if (finish) begin
+      set_blocks[load_set] <= void_set ? 5'd1 : blocks;
       set_void[load_set] <= void_set;
+    end
   end
 
 endmodule

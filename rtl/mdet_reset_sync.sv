@@ -2,7 +2,6 @@
 module mdet_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
-  input  logic test_mode,
   output logic port_reset_n,       // a cycle ahead of reset_n_out, for the stream handshake registers
   output logic reset_n_out
 );
@@ -11,12 +10,12 @@ module mdet_reset_sync (
 
   // Assertion is synchronized as well as release, so the handshake registers of the streams
   // fall on a clk edge and the neighbours never see them change inside their setup window.
+  // Both stages are scan flops, so test reaches the core reset through the chains.
   always_ff @(posedge clk) begin
     stages <= {stages[0], reset_n_in};
   end
 
-  // scan controls the reset directly from the pin
-  assign port_reset_n = test_mode ? reset_n_in : stages[1];
+  assign port_reset_n = stages[1];
 
   // The synchronous resets take this flop. The handshake registers take port_reset_n, so they
   // are 0 from the edge at which this flop falls and no beat is taken into logic in reset.
