@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PORTS
-# Shift holds test_mode high, which hands the core reset to rst_n directly. scan_en is left free, so
-# that its buffer tree and the paths through the scan multiplexers are timed here.
+# Shift holds test_mode high. scan_en is left free, so that its buffer tree and the paths through
+# the scan multiplexers are timed here.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.sdc
@@ -47,9 +47,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_p
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # CORE RESET
-# With test_mode at 1 the synchronizer's output multiplexer selects rst_n itself (the RTL's
-# port_reset_n = test_mode ? reset_n_in : stages[1]), so the first stage's capture of rst_n feeds no
-# register in this mode and its hold against the clock is not timed.
+# rst_n is asynchronous, and the first stage of the core reset synchronizer is a scan flop that
+# takes its chain input while shifting, so its capture of rst_n is not timed for hold in this mode.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stages*/D]
 
 source constraints/crossings.sdc

@@ -54,7 +54,7 @@ reason = "both edges of the core reset pass through the two-flop reset synchroni
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode hands the core reset to the pin, which the tester drives in step with the scan clock"
+reason = "in shift the first stage of the core reset synchronizer is a scan flop that takes its chain input, not rst_n"
 
 [[crossing]]
 scheme = "synchroniser"
