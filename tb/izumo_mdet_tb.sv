@@ -25,7 +25,11 @@ module izumo_mdet_tb;
   localparam logic [31:0] CORE_RESET = 32'h2;
   localparam logic [31:0] IDLE = 32'h4;
   localparam logic [31:0] SNAP_BUSY = 32'h8;
+  localparam logic [31:0] SET_OPEN = 32'h10;
+  localparam logic [31:0] JOB_OPEN = 32'h20;
+  localparam logic [31:0] STATUS_BITS = 32'h3F;
   localparam logic [31:0] RESET_SEEN = 32'h8;
+  localparam logic [31:0] ERROR_BITS = 32'hF;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_BUSY = 2'b01;
@@ -176,8 +180,23 @@ module izumo_mdet_tb;
   bit sym_held;
   logic [191:0] held_data;
   logic held_last;
-  bit reset_since_edge;
   int hreset_low_edges;
+
+  // CORE RESET EDGES
+  // Edge 1 is the first clk edge that samples rst_n low, and release edge 1 the first that
+  // samples it high again. Both counts return to 0 once the core has been out of reset for a while.
+  int fall_edges;
+  int rise_edges;
+  realtime fall_edge_time;          // edge 1
+  realtime core_entry_time;         // edge 4, the core is reset
+  realtime core_exit_time;          // release edge 3, the core leaves reset
+  int busy_at_edge3;                // resets with a handshake output at 1 when edge 3 sampled it
+  int offered_after_release;        // resets with a beat offered in the first cycle after rst_n rose
+
+  // OUTPUT TIMING
+  realtime clk_rise;
+  bit timing_known;
+  bit netlist_delays;
 
   // FAILURES
   function automatic void fail(string message);
@@ -207,11 +226,18 @@ module izumo_mdet_tb;
   endfunction
 
   // CLOCKS
+  // The rising edge's time is set before the edge, so every process woken by it sees it.
   initial begin
     clk = 1'b0;
+    clk_rise = 0.0;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.941;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (!clk)
+        clk_rise = $realtime;
+      clk = ~clk;
+    end
   end
 
   initial begin
@@ -298,9 +324,30 @@ module izumo_mdet_tb;
     end
   end
 
-  // SCOREBOARD
-  always @(posedge clk) begin
-    if (sym_valid === 1'b1 && sym_ready && rst_n === 1'b1) begin
+  // CORE RESET, SCOREBOARD AND STREAM PROTOCOL
+  // One process, so that the edge counts are settled before the checks at the same edge use them.
+  function automatic void count_reset_edges();
+    if (rst_n === 1'b0) begin
+      if (fall_edges == 0 || rise_edges > 0) begin
+        fall_edges = 1;
+        rise_edges = 0;
+        fall_edge_time = $realtime;
+      end else begin
+        fall_edges++;
+      end
+    end else if (fall_edges > 0) begin
+      fall_edges++;
+      rise_edges++;
+    end
+    if (fall_edges == 4)
+      core_entry_time = $realtime;
+    if (rise_edges == 3)
+      core_exit_time = $realtime;
+  endfunction
+
+  // Symbols are checked up to edge 3 of a core reset; the core and its counters are reset after it.
+  function automatic void score_symbol();
+    if (sym_valid === 1'b1 && sym_ready) begin
       sym_total++;
       last_sym_time = $realtime;
       if (sym_blocked) begin
@@ -321,18 +368,26 @@ module izumo_mdet_tb;
         sym_pos++;
       end
     end
-  end
+    if (fall_edges == 3 && started) begin
+      sym_blocked = 1'b1;
+      sat_init_sum = 0;
+      sat_update_sum = 0;
+      solves_sum = 0;
+    end
+  endfunction
 
-  // STREAM PROTOCOL
-  always @(negedge rst_n) begin
-    reset_since_edge = 1'b1;
-    may_arm = 1'b0;
-    core_in_reset = 1'b1;
-  end
-
-  always @(posedge clk) begin
-    if (rst_n === 1'b0)
-      rst_seen = 1'b1;
+  function automatic void check_protocol();
+    bit in_reset;
+    in_reset = fall_edges >= 4 && rise_edges <= 4;
+    if (fall_edges == 3 && (gram_ready === 1'b1 || mf_ready === 1'b1 || sym_valid === 1'b1))
+      busy_at_edge3++;
+    // A release at edge 3 or earlier meets the rule that beats up to edge 3 may be transferred.
+    if (rise_edges == 1 && fall_edges > 3 && started) begin
+      if (gram_valid || mf_valid)
+        offered_after_release++;
+      if ((gram_valid && gram_ready === 1'b1) || (mf_valid && mf_ready === 1'b1))
+        fail("a beat was accepted in the first cycle after rst_n rose");
+    end
     if (checking) begin
       if ($isunknown({gram_ready, mf_ready, sym_valid, sym_last}))
         fail($sformatf("unknown control output: gram_ready %b mf_ready %b sym_valid %b sym_last %b",
@@ -341,25 +396,64 @@ module izumo_mdet_tb;
         fail("unknown sym_data while sym_valid");
       if (scan_out !== 8'h00)
         fail($sformatf("scan_out %h outside scan shift", scan_out));
-      if (rst_n === 1'b0) begin
+      if (in_reset) begin
         if (gram_ready !== 1'b0 || mf_ready !== 1'b0 || sym_valid !== 1'b0)
-          fail("a stream handshake is not 0 while rst_n is low");
+          fail($sformatf("a stream handshake is not 0 at edge %0d of a core reset (release edge %0d)",
+                         fall_edges, rise_edges));
       end else if (!may_arm && $realtime > disarm_by) begin
         if (gram_ready !== 1'b0 || mf_ready !== 1'b0)
           fail($sformatf("ready while the core is not armed: gram_ready %b mf_ready %b",
                          gram_ready, mf_ready));
       end
-      if (sym_held && !reset_since_edge) begin
+      if (sym_blocked && started && sym_valid === 1'b1)
+        fail("sym_valid after a core reset before any new subcarrier");
+      if (sym_held && fall_edges < 4) begin
         if (sym_valid !== 1'b1)
           fail("sym_valid fell before the symbol was taken");
         else if (sym_data !== held_data || sym_last !== held_last)
           fail("symbol changed while sym_valid was held");
       end
     end
-    sym_held = sym_valid === 1'b1 && sym_ready === 1'b0 && rst_n === 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    count_reset_edges();
+    score_symbol();
+    check_protocol();
+    if (fall_edges >= 4)
+      rst_seen = 1'b1;
+    if (rise_edges > 8) begin
+      fall_edges = 0;
+      rise_edges = 0;
+    end
+    sym_held = sym_valid === 1'b1 && sym_ready === 1'b0;
     held_data = sym_data;
     held_last = sym_last;
-    reset_since_edge = 1'b0;
+  end
+
+  // A core reset disarms the core, and the readies may stay up to edge 3.
+  always @(negedge rst_n) begin
+    may_arm = 1'b0;
+    core_in_reset = 1'b1;
+    if (disarm_by < $realtime + 3.0 * clk_period)
+      disarm_by = $realtime + 3.0 * clk_period;
+  end
+
+  // Outputs change only in the time step of a rising clk edge. A netlist with delays moves every
+  // change after its edge, so the first change after power-up tells which kind of model runs, and
+  // a model with delays may change up to half a clk period after the edge.
+  always @(gram_ready or mf_ready or sym_valid or sym_last or sym_data) begin
+    realtime after;
+    after = $realtime - clk_rise;
+    if (checking && !timing_known && rst_n === 1'b1 && !core_in_reset) begin
+      timing_known = 1'b1;
+      netlist_delays = after > 0.0;
+      if (netlist_delays)
+        $display("outputs change %0.3f ns after the clk edge, taken as a netlist with delays", after);
+    end
+    if (timing_known && after > (netlist_delays ? clk_period / 2.0 : 0.0))
+      fail($sformatf("stream output changed %0.3f ns after the clk edge: rst_n %b sym_valid %b",
+                     after, rst_n, sym_valid));
   end
 
   // AHB PROTOCOL
@@ -444,24 +538,28 @@ module izumo_mdet_tb;
 
   // One process runs every transfer, which keeps the bench small; tasks hand it requests.
   bit ahb_go;
-  bit ahb_three;
+  int ahb_mode;                     // 0 one transfer, 1 back-to-back reads, 2 back-to-back writes
   bit request_write;
   int request_count;
   logic [11:0] request_address [READS];
   logic [2:0] request_size;
   logic [31:0] request_data;
+  logic [31:0] request_values [2];
   bit request_aligned;
   logic [1:0] request_trans;
   logic [31:0] reply_data [READS];
   int reply_symbols [READS];        // symbols accepted when each read was sampled
+  realtime reply_time [READS];      // hclk edge that launched each read's data
   bit reply_error;
 
   initial begin
     ahb_go = 1'b0;
     forever begin
       wait (ahb_go);
-      if (ahb_three)
+      if (ahb_mode == 1)
         run_reads();
+      else if (ahb_mode == 2)
+        run_writes();
       else
         run_transfer();
       ahb_go = 1'b0;
@@ -487,6 +585,8 @@ module izumo_mdet_tb;
     if (ready === 1'b1 && response === 1'b0) begin
       if (request_write && rdata !== 32'h0)
         fail($sformatf("hrdata %h in a write data phase", rdata));
+      if (!request_write && request_size == 3'd2)
+        check_reserved(request_address[0], rdata);
       if (request_write && request_trans[1] && request_address[0] == CTRL && request_size == 3'd2)
         note_ctrl(request_data);
     end else if (ready === 1'b0 && response === 1'b1) begin
@@ -516,6 +616,8 @@ module izumo_mdet_tb;
                          request_address[n - 1], hreadyout, hresp));
         reply_data[n - 1] = hrdata;
         reply_symbols[n - 1] = sym_total;
+        reply_time[n - 1] = $realtime - HCLK_PERIOD / 2.0;
+        check_reserved(request_address[n - 1], hrdata);
       end
       if (n < request_count)
         ahb_address(1'b0, request_address[n], 3'd2, TRANS_NONSEQ);
@@ -525,12 +627,44 @@ module izumo_mdet_tb;
     end
   endtask
 
+  // Two writes with the second address phase in the first one's data phase.
+  task automatic run_writes();
+    @(negedge hclk);
+    while (hready !== 1'b1)
+      @(negedge hclk);
+    for (int n = 0; n <= 2; n++) begin
+      if (n > 0) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("write to %h: hreadyout %b hresp %b", request_address[n - 1], hreadyout,
+                         hresp));
+        if (hrdata !== 32'h0)
+          fail($sformatf("hrdata %h in a write data phase", hrdata));
+        hwdata = request_values[n - 1];
+        if (request_address[n - 1] == CTRL)
+          note_ctrl(request_values[n - 1]);
+      end
+      if (n < 2)
+        ahb_address(1'b1, request_address[n], 3'd2, TRANS_NONSEQ);
+      else
+        ahb_idle();
+      @(negedge hclk);
+    end
+  endtask
+
+  // STATUS and ERROR read 0 above their fields.
+  function automatic void check_reserved(logic [11:0] address, logic [31:0] value);
+    if (address == STATUS && (value & ~STATUS_BITS) != 0)
+      fail($sformatf("STATUS %h has a reserved bit set", value));
+    if (address == ERROR && (value & ~ERROR_BITS) != 0)
+      fail($sformatf("ERROR %h has a reserved bit set", value));
+  endfunction
+
   // Starts at the next falling edge, or at once when aligned is set.
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] wdata, output logic [31:0] rdata,
                               output bit error_response, input bit aligned = 1'b0,
                               input logic [1:0] trans = TRANS_NONSEQ);
-    ahb_three = 1'b0;
+    ahb_mode = 0;
     request_write = write;
     request_address[0] = address;
     request_size = size;
@@ -568,7 +702,7 @@ module izumo_mdet_tb;
 
   task automatic ahb_read_three(input logic [11:0] first, input logic [11:0] second,
                                 input logic [11:0] third, output logic [31:0] values [3]);
-    ahb_three = 1'b1;
+    ahb_mode = 1;
     request_count = 3;
     request_address[0] = first;
     request_address[1] = second;
@@ -581,12 +715,24 @@ module izumo_mdet_tb;
 
   // Reads STATUS in every cycle, READS times.
   task automatic poll_status();
-    ahb_three = 1'b1;
+    ahb_mode = 1;
     request_count = READS;
     for (int n = 0; n < READS; n++)
       request_address[n] = STATUS;
     ahb_go = 1'b1;
     wait (!ahb_go);
+  endtask
+
+  // ENABLE written 0 and then 1 in consecutive transfers, so it is 0 for one hclk cycle.
+  task automatic rearm();
+    ahb_mode = 2;
+    request_address[0] = CTRL;
+    request_address[1] = CTRL;
+    request_values[0] = ctrl_value & ~(ENABLE | CLEAR);
+    request_values[1] = (ctrl_value | ENABLE) & ~CLEAR;
+    ahb_go = 1'b1;
+    wait (!ahb_go);
+    settle();
   endtask
 
   task automatic wait_hclk(int cycles);
@@ -831,15 +977,26 @@ module izumo_mdet_tb;
     wait_hclk(4);
     @(negedge hclk);
     hresetn = 1'b1;
+
+    // ENABLE written while the core is still in reset must not arm it later
+    if (test_name == "enable_reset") begin
+      wait_status(CORE_RESET | ARMED, CORE_RESET, 8, "power-up with rst_n low");
+      ahb_write(CTRL, ENABLE);
+      expect_read(CTRL, ENABLE);
+      wait_clk(10);
+      @(posedge clk);
+    end
+
     #(0.29);
     rst_n = 1'b1;
     release_time = $realtime;
+    wait_clk(3);
     core_in_reset = 1'b0;
-    wait_clk(6);
+    wait_clk(3);
     wait_hclk(2);
 
     // reset values
-    expect_read(CTRL, 32'h0);
+    expect_read(CTRL, ctrl_value);
     expect_read(STATUS, IDLE);
     expect_read(ERROR, RESET_SEEN);
     expect_read(SAT_INIT, 32'h0);
@@ -857,30 +1014,124 @@ module izumo_mdet_tb;
     ahb_write(CTRL, ctrl_value & ~ENABLE);
   endtask
 
-  // Falls while a Gram set is loading, so that gram_ready would be 1 at the next edge.
-  task automatic core_reset_pulse(realtime offset, int low_cycles);
+  // With mode 2 rst_n falls while a Gram set is loading, so that gram_ready would be 1 at the next
+  // edge, with mode 1 while subcarriers are in flight, and with mode 0 at once. The fall and the
+  // rise are placed after a rising clk edge, and rst_n is sampled low at low_edges edges.
+  task automatic core_reset_at(realtime fall_after, int low_edges, realtime rise_after,
+                               int mode = 2);
     int waited;
+    bit found;
     waited = 0;
     do begin
       @(posedge clk);
+      #(fall_after);
       waited++;
-    end while ($realtime - gram_time > 1.5 * clk_period && waited < 20000);
-    #(offset);
-    if (!(gram_valid && mf_valid))
-      fail("core reset: both sources should be offering a beat");
+      found = mode == 0 || (mf_valid && mf_pos > sym_pos
+                            && (mode == 1 || (gram_valid && $realtime - gram_time < 2.0 * clk_period)));
+    end while (!found && waited < 20000);
+    if (!found)
+      fail($sformatf("core reset: no time found for a reset of mode %0d", mode));
     rst_n = 1'b0;
-    sym_blocked = 1'b1;
     flags_expected |= RESET_SEEN;
-    sat_init_sum = 0;
-    sat_update_sum = 0;
-    solves_sum = 0;
-    wait_clk(low_cycles);
-    #(clk_period * 0.37);
+    wait_clk(low_edges);
+    #(rise_after);
     rst_n = 1'b1;
     release_time = $realtime;
     wait_clk(3);
     core_in_reset = 1'b0;
   endtask
+
+  task automatic core_reset_pulse(realtime offset, int low_cycles);
+    core_reset_at(offset, low_cycles, clk_period * 0.37);
+  endtask
+
+  // CORE_RESET follows the core within 3 hclk cycles of edge 4 and of release edge 3. Each read
+  // is judged by the hclk edge that launched its data.
+  task automatic check_core_reset_reads(string where);
+    int high;
+    int low;
+    realtime launch;
+    high = 0;
+    low = 0;
+    for (int n = 0; n < READS; n++) begin
+      launch = reply_time[n];
+      if (launch < fall_edge_time + 2.0 * clk_period) begin
+        if (reply_data[n] & CORE_RESET)
+          fail($sformatf("%s: CORE_RESET read 1 before edge 3 of the core reset", where));
+      end else if (launch >= core_entry_time + 3.0 * HCLK_PERIOD
+                   && (core_exit_time < core_entry_time || launch < core_exit_time)) begin
+        high++;
+        if (!(reply_data[n] & CORE_RESET))
+          fail($sformatf("%s: CORE_RESET read 0 %0.2f ns after the core entered reset", where,
+                         launch - core_entry_time));
+      end else if (core_exit_time > core_entry_time
+                   && launch >= core_exit_time + 3.0 * HCLK_PERIOD) begin
+        low++;
+        if (reply_data[n] & CORE_RESET)
+          fail($sformatf("%s: CORE_RESET read 1 %0.2f ns after the core left reset", where,
+                         launch - core_exit_time));
+      end
+      if (launch >= core_entry_time + 3.0 * HCLK_PERIOD && (reply_data[n] & ARMED))
+        fail($sformatf("%s: ARMED read 1 in a core reset", where));
+    end
+    $display("%s: CORE_RESET read 1 in %0d and 0 in %0d of the timed reads", where, high, low);
+  endtask
+
+  // Nothing is accepted for a while although the sources offer beats and ENABLE reads 1. The
+  // sources may offer beats of later segments, which are never taken.
+  task automatic expect_not_armed(string where, int cycles);
+    int rows;
+    int subcarriers;
+    @(negedge clk);
+    gram_limit = cp_gram[checkpoints - 1];
+    mf_limit = cp_mf[checkpoints - 1];
+    gram_stop = 1'b0;
+    mf_stop = 1'b0;
+    rows = gram_pos;
+    subcarriers = mf_pos;
+    wait_clk(cycles);
+    if (gram_pos != rows || mf_pos != subcarriers)
+      fail($sformatf("%s: %0d rows and %0d subcarriers accepted while not armed", where,
+                     gram_pos - rows, mf_pos - subcarriers));
+    if (!(gram_valid && mf_valid))
+      fail($sformatf("%s: both sources should be offering a beat", where));
+    expect_read(CTRL, ENABLE, ENABLE);
+    expect_read(STATUS, 32'h0, ARMED | CORE_RESET);
+  endtask
+
+  task automatic expect_open(bit set_open, bit job_open, string where);
+    logic [31:0] expected;
+    expected = (set_open ? SET_OPEN : 32'h0) | (job_open ? JOB_OPEN : 32'h0);
+    settle();
+    wait_status(SET_OPEN | JOB_OPEN, expected, 8, where);
+  endtask
+
+  // Rows to the end of the n-th Gram set, and subcarriers to the end of the n-th job.
+  function automatic int set_end(int count);
+    int n;
+    n = 0;
+    for (int row = 0; row < GRAM_DEPTH; row++) begin
+      if (gram_mem[row][192] === 1'b1) begin
+        if (n == count)
+          return row + 1;
+        n++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int job_end(int count);
+    int n;
+    n = 0;
+    for (int subcarrier = 0; subcarrier < MF_DEPTH; subcarrier++) begin
+      if (mf_mem[subcarrier][256] === 1'b1) begin
+        if (n == count)
+          return subcarrier + 1;
+        n++;
+      end
+    end
+    return -1;
+  endfunction
 
   // END OF RUN
   task automatic finish_run();
@@ -1323,6 +1574,189 @@ module izumo_mdet_tb;
     quiet_end();
   endtask
 
+  task automatic test_reset_edges();
+    realtime fall_after [6];
+    realtime rise_after [6];
+    int low_edges [6];
+    string where;
+    int first;
+
+    // rst_n falls and rises at several distances from a rising clk edge
+    fall_after = '{clk_period - 0.5, clk_period - 0.2, 0.02, clk_period - 0.05, 0.3,
+                   clk_period / 2.0};
+    rise_after = '{clk_period - 0.5, 0.8, clk_period - 0.04, 0.02, 0.6, clk_period / 2.0};
+    low_edges = '{40, 2, 7, 120, 3, 2};
+    sym_mode = 0;
+    enable_core();
+    clear_all();
+    for (int n = 0; n < 6; n++) begin
+      where = $sformatf("core reset %0d", n);
+      sym_mode = n % 2;
+      first = n == 0 ? 0 : cp_mf[n - 1];
+      open_streams(n);
+      while (sym_pos < first + 4)
+        @(posedge clk);
+      fork
+        core_reset_at(fall_after[n], low_edges[n], rise_after[n]);
+        if (low_edges[n] >= 7) begin
+          wait (rst_n === 1'b0);
+          if (low_edges[n] > 60)
+            wait_clk(low_edges[n] - 60);
+          poll_status();
+        end
+      join
+      if (low_edges[n] >= 7)
+        check_core_reset_reads(where);
+
+      // the work is lost and the core stays disarmed with ENABLE at 1
+      sym_mode = 0;
+      expect_not_armed(where, 600);
+      settle();
+      wait_status(ARMED | IDLE | CORE_RESET | SET_OPEN | JOB_OPEN, IDLE, 8, where);
+      check_counters(where);
+      check_flags(where);
+      clear_all();
+      next_segment(n + 1);
+      rearm();
+    end
+    run_checkpoint(6, 1'b1);
+    $display("core resets with a handshake output at 1 at edge 3: %0d", busy_at_edge3);
+    if (busy_at_edge3 == 0)
+      fail("no core reset had a handshake output at 1 at edge 3");
+    if (offered_after_release < 4)
+      fail($sformatf("a beat was offered in the first cycle after only %0d of 4 long resets",
+                     offered_after_release));
+    quiet_end();
+  endtask
+
+  task automatic test_enable_reset();
+    sym_mode = 0;
+
+    // ENABLE was written 1 before rst_n rose at power-up
+    open_streams(0);
+    expect_not_armed("ENABLE written in reset", 2000);
+    wait_status(CORE_RESET, 32'h0, 8, "power-up");
+    rearm();
+    expect_read(STATUS, ARMED, ARMED);
+    run_checkpoint(0, 1'b1);
+    clear_all();
+
+    // a core reset in mid-job with ENABLE at 1, and a write of 1 over 1
+    open_streams(1);
+    while (sym_pos < cp_mf[0] + 20)
+      @(posedge clk);
+    core_reset_at(0.3, 30, 0.6, 1);
+    sym_mode = 0;
+    expect_not_armed("ENABLE at 1 across a core reset", 2000);
+    ahb_write(CTRL, ctrl_value | ENABLE);
+    settle();
+    expect_not_armed("ENABLE written 1 again", 500);
+    wait_status(ARMED | IDLE | CORE_RESET | SET_OPEN | JOB_OPEN, IDLE, 8, "after core reset");
+    check_counters("after core reset");
+    check_flags("after core reset");
+    next_segment(2);
+    rearm();
+    expect_read(STATUS, ARMED, ARMED);
+    run_checkpoint(2, 1'b1);
+    quiet_end();
+  endtask
+
+  task automatic open_to(int rows, int subcarriers);
+    @(negedge clk);
+    gram_limit = rows;
+    mf_limit = subcarriers;
+    gram_stop = 1'b0;
+    mf_stop = 1'b0;
+  endtask
+
+  task automatic wait_positions(int rows, int subcarriers, string where);
+    realtime start;
+    start = $realtime;
+    while ((gram_pos < rows || mf_pos < subcarriers) && $realtime - start < 100000.0)
+      @(posedge clk);
+    if (gram_pos < rows || mf_pos < subcarriers) begin
+      fail($sformatf("%s: streams stuck at row %0d of %0d, subcarrier %0d of %0d", where,
+                     gram_pos, rows, mf_pos, subcarriers));
+      finish_run();
+    end
+  endtask
+
+  // Readies fall, accepted work drains, and the open set and job wait for the sources.
+  task automatic pause_open_job(string where, bit fabric);
+    int rows;
+    int subcarriers;
+    expect_open(1'b1, 1'b1, {where, ", before"});
+    if (fabric) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      wait_hclk(3);
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end else begin
+      disable_core();
+    end
+    wait_clk(8);
+    wait_drain(where, 1'b0, 20000.0);
+    if (sym_pos != mf_pos)
+      fail($sformatf("%s: %0d of %0d accepted subcarriers drained", where, sym_pos, mf_pos));
+    check_idle(where, 1'b0);
+    expect_open(1'b1, 1'b1, where);
+    rows = gram_pos;
+    subcarriers = mf_pos;
+    wait_clk(300);
+    if (gram_pos != rows || mf_pos != subcarriers)
+      fail($sformatf("%s: beats accepted while not armed", where));
+    $display("%s: paused at row %0d and subcarrier %0d", where, gram_pos, mf_pos);
+    rearm();
+  endtask
+
+  task automatic test_open_job();
+    int rows [5];
+    int ends [4];
+    sym_mode = 0;
+    for (int n = 0; n < 5; n++)
+      rows[n] = set_end(n);
+    for (int n = 0; n < 4; n++)
+      ends[n] = job_end(n);
+    enable_core();
+    clear_all();
+
+    // job A open across a fabric reset, with set B part-loaded
+    open_to(rows[0] + 30, ends[0]);
+    wait_positions(rows[0] + 30, 100, "job A");
+    pause_open_job("fabric reset in job A", 1'b1);
+    wait_positions(rows[0] + 30, ends[0], "rest of job A");
+    expect_open(1'b1, 1'b0, "job A done");
+    open_to(rows[1], ends[0]);
+    wait_positions(rows[1], ends[0], "rest of set B");
+    expect_open(1'b0, 1'b0, "set B done");
+
+    // job C open across a disarm, with set D part-loaded
+    open_to(rows[2] + 10, ends[2]);
+    wait_positions(rows[2] + 10, ends[1] + 100, "job C");
+    pause_open_job("disarm in job C", 1'b0);
+    wait_positions(rows[2] + 10, ends[2], "rest of job C");
+    expect_open(1'b1, 1'b0, "job C done");
+    open_to(rows[3], ends[2]);
+    wait_positions(rows[3], ends[2], "rest of set D");
+    expect_open(1'b0, 1'b0, "set D done");
+    wait_drain("jobs A to C", 1'b1);
+    check_counters("jobs A to C");
+    check_flags("jobs A to C");
+
+    // job D and set E open across a core reset
+    open_to(rows[4] - 5, ends[3] - 10);
+    wait_positions(rows[4] - 5, ends[3] - 10, "job D");
+    expect_open(1'b1, 1'b1, "job D and set E");
+    core_reset_at(0.3, 20, 0.5, 0);
+    settle();
+    wait_status(ARMED | IDLE | CORE_RESET | SET_OPEN | JOB_OPEN, IDLE, 8, "after core reset");
+    next_segment(1);
+    rearm();
+    run_checkpoint(1, 1'b1);
+    quiet_end();
+  endtask
+
   task automatic test_reset_x();
     sym_mode = 0;
     enable_core();
@@ -1338,8 +1772,16 @@ module izumo_mdet_tb;
     rst_seen = 1'b0;
     hreset_seen = 1'b0;
     sym_held = 1'b0;
-    reset_since_edge = 1'b0;
     hreset_low_edges = 0;
+    fall_edges = 0;
+    rise_edges = 0;
+    fall_edge_time = 0.0;
+    core_entry_time = 0.0;
+    core_exit_time = 0.0;
+    busy_at_edge3 = 0;
+    offered_after_release = 0;
+    timing_known = 1'b0;
+    netlist_delays = 1'b0;
     ctrl_value = 32'h0;
     may_arm = 1'b0;
     core_in_reset = 1'b1;
@@ -1402,7 +1844,8 @@ module izumo_mdet_tb;
     wait (started);
     case (test_name)
       "workload", "backpressure", "core_reset", "fabric_reset", "enable", "malformed", "jobs",
-      "nrb1", "arith", "ahb", "random", "reset_x": ;
+      "nrb1", "arith", "ahb", "random", "reset_x", "void_set", "reset_edges", "enable_reset",
+      "open_job": ;
       default: begin
         fail({"unknown test ", test_name});
         test_done = 1'b1;
@@ -1452,7 +1895,7 @@ module izumo_mdet_tb;
 
   initial begin
     wait (started);
-    if (test_name == "malformed" || test_name == "arith") begin
+    if (test_name == "malformed" || test_name == "arith" || test_name == "void_set") begin
       test_checkpoints(1'b1, 1'b1);
       test_done = 1'b1;
     end
@@ -1478,6 +1921,30 @@ module izumo_mdet_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "enable_reset") begin
+      test_enable_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "open_job") begin
+      test_open_job();
       test_done = 1'b1;
     end
   end

@@ -40,21 +40,24 @@ class Case:
     def _open_segment(self):
         self.segment_gram = []
         self.segment_mf = []
+        self.segment_void = []
         self.segment_first_mf = len(self.mf)
         self.set_ends = []
+        self.void_jobs = []
         self.job = 0
         self.job_open = False
 
     def add_set(self, words):
         beats = [(word, n == len(words) - 1) for n, word in enumerate(words)]
         sets, flags = model.split_gram_sets(beats)
+        assert len(sets) == 1
         bits = sum(FLAG_BITS[flag] for flag in flags)
         for word, last in beats:
             self.gram.append((word, last, bits if last else 0))
         self.segment_gram += beats
         self.checkpoint_flags |= bits
-        if sets:
-            self.set_ends.append(len(self.gram))
+        self.set_ends.append(len(self.gram))
+        self.void_jobs.append(sets[0] is None)
 
     def add_beats(self, vectors, close=True):
         needed = self.set_ends[self.job]
@@ -64,6 +67,7 @@ class Case:
             word = model.pack_mf(b)
             self.mf.append((word, last, needed))
             self.segment_mf.append((word, last))
+            self.segment_void.append(self.void_jobs[self.job])
         if close:
             self.job += 1
 
@@ -73,6 +77,11 @@ class Case:
         done = len(self.sym) - self.segment_first_mf
         for (word, last), (sat_init, sat_update) in zip(symbols[done:], counts[done:]):
             self.sym.append((word, last, sat_init, sat_update))
+
+        # every subcarrier of a void set's job gives a symbol of zeros
+        for n, void in enumerate(self.segment_void):
+            if void:
+                assert self.sym[self.segment_first_mf + n][0] == 0
         assert len(self.sym) == len(self.mf)
         self.checkpoints.append((len(self.gram), len(self.mf), self.checkpoint_flags,
                                  self.segment))
@@ -116,8 +125,18 @@ def run_model(gram_beats, mf_beats):
         result = model.run(gram_beats, mf_beats)
     finally:
         model.solve = solve
-    assert len(result["symbols"]) == len(mf_beats) == len(counts)
-    return result["symbols"], counts
+    assert len(result["symbols"]) == len(mf_beats)
+
+    # a void set's subcarriers are not solved and never saturate
+    sets, _ = model.split_gram_sets(gram_beats)
+    per_symbol = []
+    job = 0
+    solved = iter(counts)
+    for _, last in mf_beats:
+        per_symbol.append((0, 0) if sets[job] is None else next(solved))
+        job += bool(last)
+    assert next(solved, None) is None
+    return result["symbols"], per_symbol
 
 
 def trace_rounding(gram_beats, mf_beats):
@@ -221,6 +240,7 @@ def malformed():
     rng = case.rng
 
     case.add_set(malformed_set(rng, "empty"))
+    case.add_beats(random_vectors(rng, 12))
     add_job(case, 2, 30)
     add_job(case, 16, 12)
     case.checkpoint()
@@ -234,7 +254,9 @@ def malformed():
     case.checkpoint()
 
     case.add_set(random_set(rng, 1)[:1])
+    case.add_beats(random_vectors(rng, 5))
     case.add_set(random_set(rng, 1)[:7])
+    case.add_beats(random_vectors(rng, 3))
     add_job(case, 1, 13)
     case.add_set(random_set(rng, 2)[:9])
     case.add_beats(random_vectors(rng, 14))
@@ -406,11 +428,82 @@ def mixed():
         if rng.random() < 0.35:
             kind = rng.choice(("empty", "partial", "long"))
             case.add_set(malformed_set(rng, kind))
-            if kind != "empty":
-                case.add_beats(random_vectors(rng, rng.randint(1, 30), (300, 2000, 20000)))
+            case.add_beats(random_vectors(rng, rng.randint(1, 30), (300, 2000, 20000)))
         rbs = rng.randint(1, 6)
         case.add_set(random_set(rng, rbs, rng.choice((0.5, 1.0, 3.0))))
         case.add_beats(random_vectors(rng, rng.randint(1, 48), (300, 2000, 20000)))
+    case.checkpoint()
+    return case
+
+
+def void_set():
+    case = Case("void_set", 13)
+    rng = case.rng
+    loud = (2000, 20000)
+
+    # the first set after power-up is void, so its Gram memory has never been written
+    case.add_set(random_set(rng, 1)[:6])
+    case.add_beats(random_vectors(rng, 12, loud))
+    add_job(case, 3, 36, 3.0, loud)
+    add_job(case, 5, 30, 3.0, loud)
+    case.checkpoint()
+
+    case.add_set(random_set(rng, 1)[:1])
+    case.add_beats(random_vectors(rng, 12, loud))
+    add_job(case, 1, 24, 3.0, loud)
+    add_job(case, 7, 20, 3.0, loud)
+    case.checkpoint()
+
+    # void sets behind full ones, with stale rows in both set buffers
+    add_job(case, 16, 14, 3.0, loud)
+    case.add_set(random_set(rng, 1)[:7])
+    case.add_beats(random_vectors(rng, 12, loud))
+    add_job(case, 2, 24, 3.0, loud)
+    case.add_set(random_set(rng, 1)[:3])
+    case.add_beats(random_vectors(rng, 1, loud))
+    add_job(case, 4, 13, 3.0, loud)
+    case.checkpoint()
+    return case
+
+
+def reset_edges():
+    case = Case("reset_edges", 14)
+
+    # the third set loads while subcarriers still arrive, where each core reset falls
+    for _ in range(6):
+        add_job(case, 1, 12)
+        add_job(case, 2, 20)
+        add_job(case, 16, 36)
+        case.checkpoint()
+        case.new_segment()
+    add_job(case, 2, 30)
+    add_job(case, 6, 30)
+    case.checkpoint()
+    return case
+
+
+def enable_reset():
+    case = Case("enable_reset", 15)
+    add_job(case, 3, 36)
+    case.checkpoint()
+    case.new_segment()
+    add_job(case, 4, 60)
+    add_job(case, 2, 24)
+    case.checkpoint()
+    case.new_segment()
+    add_job(case, 2, 30)
+    add_job(case, 5, 20)
+    case.checkpoint()
+    return case
+
+
+def open_job():
+    case = Case("open_job", 16)
+    for rbs, subcarriers in ((16, 192), (8, 40), (16, 192), (2, 24), (2, 12)):
+        add_job(case, rbs, subcarriers)
+    case.checkpoint()
+    case.new_segment()
+    add_job(case, 3, 30)
     case.checkpoint()
     return case
 
@@ -423,7 +516,7 @@ def reset_x():
 
 
 CASES = [workload, backpressure, core_reset, fabric_reset, enable, malformed, jobs,
-         nrb1, arith, ahb, mixed, reset_x]
+         nrb1, arith, ahb, mixed, reset_x, void_set, reset_edges, enable_reset, open_job]
 
 
 def main():
