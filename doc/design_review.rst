@@ -245,6 +245,60 @@ Results are kept in the runs table.
      - The testbench runs at 1 fs, and the rate is taken from simulation time.
      - ``+test=workload``
 
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first full pass, gave
+four more cases. All four held for the plan as it stood. R36 and R37 were faults of the
+design and R38 and R39 gaps of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R36
+     - A set with ``gram_last`` before row 8 was dropped, but its job's subcarriers still
+       came, so every later job was solved with the next job's set and the last job
+       never left. The reference model followed the same rule.
+     - serious
+     - The set is kept in the job order as a void set of one RB whose rows read as zeros,
+       so its job gives zero symbols and later jobs keep their own sets. Specification,
+       model and RTL changed.
+     - ``+test=void_set``, ``+test=malformed``, ``+test=random``
+   * - R37
+     - ``rst_n`` gated the three stream handshakes directly, so a reset asserted between
+       clock edges changed ``gram_ready``, ``mf_ready`` and ``sym_valid`` inside the
+       setup window of neighbours that are not reset with the core. No timing check can
+       see an edge unrelated to ``clk``.
+     - serious
+     - Both edges of ``rst_n`` go through the synchronizer. Its second stage resets the
+       handshake registers, one edge before the register that resets the rest of the
+       core. The design has no asynchronous reset left, and the minimum pulse is stated.
+     - ``+test=reset_edges``, ``+test=core_reset``, sign-off crossings
+   * - R38
+     - Whether an enable already high when the core leaves reset arms it was open. Either
+       answer breaks one case: a core reset in mid-job re-arms on the middle of a set, or
+       a power-up with the enable written before ``rst_n`` rises never arms.
+     - moderate
+     - The design already reset the edge history to 1, so neither case re-arms by
+       itself. The specification now says that software writes ``ENABLE`` 0 and then 1
+       once ``CORE_RESET`` reads 0, at power-up too.
+     - ``+test=enable_reset``
+   * - R39
+     - After a disable or a fabric reset in mid-job the specification did not say whether
+       the next beats resume the open job or start a new one. A new job would take the
+       old job's place and set, with no error.
+     - moderate
+     - The design resumes. The specification now says that the sources must continue an
+       open set and job, that only a core reset abandons them, and ``STATUS`` gains
+       ``SET_OPEN`` and ``JOB_OPEN`` so that software can tell after a fabric reset.
+     - ``+test=open_job``, ``+test=fabric_reset``, ``+test=enable``
+
 Not adopted
 -----------
 

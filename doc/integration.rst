@@ -14,21 +14,30 @@ Clocks and resets
 enter on the north edge. The constraints give both 28 ps of setup and 8 ps of hold
 uncertainty.
 
-* ``rst_n`` is active low and may be asserted at any time, asynchronously. The block
-  releases it through its own synchronizer, so the core leaves reset two ``clk`` cycles
-  after ``rst_n`` rises. Stream ready and valid outputs are 0 from the cycle in which it
-  falls.
+* ``rst_n`` is active low and may change at any time, asynchronously to ``clk``. The
+  block takes both edges through its own two-flop synchronizer, so the stream ready and
+  valid outputs change only on ``clk`` edges. They are 0 from the third ``clk`` edge
+  that samples ``rst_n`` low, and the core leaves reset at the third edge that samples it
+  high. ``clk`` must run during the reset, and a pulse must last at least two ``clk``
+  cycles to be certain of being seen.
 * ``hresetn`` is active low and must be synchronous to ``hclk``, as the AHB system gives
   it. The block has no synchronizer on it, and it is timed as an AHB input. A transfer in
   the first ``hclk`` cycle after it rises is taken.
 * Either reset may be asserted alone, and the other domain keeps running.
 * Both resets must be held asserted while ``test_mode`` changes.
 
-After power-up the software writes ``ENABLE`` = 1, and the core arms. After a core reset
-alone the core stays disarmed even if ``ENABLE`` is still 1. The software writes
-``ENABLE`` 0 and then 1, and the sources start again with a new Gram set and a new job.
-Symbols of subcarriers accepted before the reset are never sent. ``RESET_SEEN`` records
-every core reset until it is cleared with ``CLEAR``.
+The core never arms on an ``ENABLE`` that is already 1 when it leaves reset. After
+power-up, and after every core reset, the software waits until ``CORE_RESET`` reads 0
+and then writes ``ENABLE`` 0 and then 1; two consecutive writes are enough. After a core
+reset the sources start again with a new Gram set and a new job. Symbols of subcarriers
+accepted before the reset are never sent. ``RESET_SEEN`` records every core reset until
+it is cleared with ``CLEAR``.
+
+Clearing ``ENABLE``, or a fabric reset, stops the streams but keeps an open Gram set and
+an open job. The sources must continue them with their next beats once the core is armed
+again, because the core takes the next row and subcarrier as part of them. After a
+fabric reset the software reads ``SET_OPEN`` and ``JOB_OPEN`` in ``STATUS``. If the
+sources cannot continue, the software asserts ``rst_n`` to abandon the open set and job.
 
 Streams
 -------
@@ -37,13 +46,15 @@ The three streams are valid/ready handshakes on ``clk``. The rules are in the in
 specification, sections Streams, Jobs and Buffers and rates. In short:
 
 * A job is a Gram set of 1 to 16 RBs followed by its subcarriers on the matched-filter
-  stream, with ``mf_last`` on the last. Jobs pair with Gram sets in order.
+  stream, with ``mf_last`` on the last. Jobs pair with Gram sets in order. A set without
+  a whole RB still pairs with its job, whose symbols are then zero, and sets
+  ``SET_EMPTY``.
 * ``gram_ready`` admits one row a cycle while a set is free. ``mf_ready`` admits one beat
   every 8 cycles at most.
 * Symbols leave in arrival order. ``sym_last`` marks the subcarrier that carried
   ``mf_last``.
-* Every output comes from a flop or from the core reset gate of a stream handshake, so no
-  path runs through the block from an input to an output.
+* Every output comes from a flop, so no path runs through the block from an input to an
+  output.
 
 The block solves about 64 M subcarriers/s at the full input rate by design, against the
 23 M that an instance needs. The measured figure is the workload run's, in the runs table.
@@ -107,8 +118,8 @@ functional (func)     0            0              941 ps and 2.5 ns
 scan shift (shift)    1            1              both at 10 ns (100 MHz)
 ====================  ===========  =============  ==============================
 
-While ``test_mode`` is 1, ``rst_n`` drives the core reset directly, without the
-synchronizer. Each ``scan_out`` is 0 unless ``scan_en`` and ``test_mode`` are both 1.
+The core reset synchronizer's stages are scan flops, so test controls the core reset
+through the chains. Each ``scan_out`` is 0 unless ``scan_en`` and ``test_mode`` are both 1.
 These two modes are the signed-off ones.
 
 Hand-off

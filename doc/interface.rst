@@ -303,7 +303,8 @@ Field meanings:
 Status, flags and counters live in the ``clk`` domain and reach ``STATUS`` and
 ``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``CORE_RESET``
 reaches ``STATUS`` within 3 ``hclk`` cycles of the core entering or leaving
-reset. After a core reset ``SET_OPEN`` and ``JOB_OPEN`` are 0. ``ENABLE`` and
+reset. A core reset shorter than two ``hclk`` cycles may not show in
+``CORE_RESET``, but always sets ``RESET_SEEN``. After a core reset ``SET_OPEN`` and ``JOB_OPEN`` are 0. ``ENABLE`` and
 ``CLEAR`` reach the core within 3 ``clk`` cycles of the write.
 
 Counter reads
@@ -385,7 +386,7 @@ Resets
    * - ``rst_n`` falls
      - with edge 1 the first ``clk`` edge that samples it low, ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 from edge 3 on and stay 0 while the core is in reset, and the core is reset at edge 4; every set, buffer, subcarrier in flight and symbol is lost, beats transferred up to edge 3 included; ``CORE_RESET`` and ``RESET_SEEN`` read 1
    * - ``rst_n`` rises
-     - with edge 1 the first ``clk`` edge that samples it high, the core leaves reset at edge 3, not armed; a beat offered in the first cycle after ``rst_n`` rises is not accepted; counters are 0
+     - with edge 1 the first ``clk`` edge that samples it high, the core leaves reset at edge 3, not armed; counters are 0; a beat offered in the first cycle after ``rst_n`` rises is not accepted if ``rst_n`` was sampled low at three edges or more (after a shorter pulse the rule of the falling edge holds, so a beat may be transferred at its edge 3 and is lost)
    * - ``hresetn`` low
      - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
    * - ``hresetn`` rises

@@ -29,11 +29,13 @@ wrapper of its own.
 ========================  =============================================================
 unit                      contents
 ========================  =============================================================
-``izumo_mdet``            top level, LANES check, scan_out gates, reset gate on the
-                          stream handshakes
-``mdet_gram_ingest``      input register, row and RB counting, error events, set state
-``mdet_gram_store``       two sets of three 128x64 SRAMs, a read register per set
-``mdet_mf_ingest``        input register, serializer into eight 32-bit writes, idle close
+``izumo_mdet``            top level, LANES check, scan_out gates
+``mdet_gram_ingest``      input register, row and RB counting, error events, set state,
+                          void sets, open-set flag
+``mdet_gram_store``       two sets of three 128x64 SRAMs, a read register per set that
+                          reads zeros from a void set
+``mdet_mf_ingest``        input register, serializer into eight 32-bit writes, idle close,
+                          open-job flag
 ``mdet_mf_store``         two 256x32 SRAM buffers, fill counts, job-end flags, read
                           register
 ``mdet_init_guess``       job position, dinv registers and refresh, x0 scaling, two
@@ -160,7 +162,12 @@ rate, and one beat every 32 cycles still meets the 33 M solves/s target.
 
 **Gram sets.** The ingest writes one row a cycle into the loading set, counts whole RBs
 and raises the error events of the interface specification, section Malformed Gram sets.
-A set becomes readable at ``gram_last`` if it holds a whole RB. Ready falls for the cycle
+A set becomes readable at ``gram_last``. One without a whole RB is kept as a void set of
+one RB, so that every job keeps the set that was sent for it. The read registers load
+zeros instead of a void set's rows, which makes dinv and G zero and every x of its job
+exactly zero, without saturation. The void flag of a set changes only when the set is
+loaded again, which is at least two cycles after its last read has passed the read
+register. Ready falls for the cycle
 after ``gram_last`` and stays low while the next set is still in use. The sets alternate,
 and jobs take them in order. A set is released when its job's last subcarrier issues its
 last row. Last rows issue in arrival order, so every earlier subcarrier of the job has
@@ -240,26 +247,36 @@ counters, 3 x 32 bits   clk to hclk  held in the snapshot register while the
                                      acknowledge is high, loaded on ``hclk`` once
                                      the synchronized acknowledge is seen
 ``ARMED``, ``IDLE``,    clk to hclk  levels, a two-flop synchronizer each
-core in reset
+``SET_OPEN``,
+``JOB_OPEN``, core in
+reset
 error flags (4)         clk to hclk  sticky levels, a two-flop synchronizer each
-``rst_n``               into clk     asserted asynchronously, released by the core
-                                     reset synchronizer
+``rst_n``               into clk     both edges through the core reset synchronizer
+                                     and a register
 ======================  ===========  ================================================
 
 The constraints bound every wire between the two clocks to one core period, so that a
 synchronizer keeps its settling time and the held counters settle before they are loaded.
 
-``rst_n`` is asserted asynchronously and released after two ``clk`` edges. The
-synchronizer holds the only asynchronous-reset flops, and its output is the synchronous
-reset of every control flop on ``clk``. The ready and valid outputs of the three streams
-are registered and then ANDed with the synchronizer output, so they fall in the cycle in
-which ``rst_n`` falls. ``hresetn`` is released synchronously by the AHB system, so it
+``rst_n`` passes through a two-flop synchronizer on ``clk`` on both edges, and the design
+has no asynchronous reset. An asynchronous assertion would change the stream handshakes
+at any time, inside the setup window of the sources and the demapper, which keep running
+and are not reset with the core. The synchronizer's second stage resets the ready and
+valid registers of the three streams, and a register after it is the synchronous reset of
+every other control flop on ``clk``. The handshakes therefore fall on the edge before the
+logic behind them is reset, and no beat is taken into logic in reset. A pulse shorter
+than two ``clk`` cycles resets the whole core or nothing, since one flop drives every
+reset. ``hresetn`` is released synchronously by the AHB system, so it
 serves directly as the synchronous reset of the ``hclk`` domain, and a transfer in the
 first cycle after it rises is taken. Datapath flops have no reset.
 
 A reset of one domain leaves the other running. A core reset loses all work in the core,
-disarms it until ``ENABLE`` is written 0 and then 1, and sets ``RESET_SEEN``. A fabric
-reset clears CTRL, so the core disarms and drains. The snapshot handshake restarts
+disarms it until ``ENABLE`` is written 0 and then 1, and sets ``RESET_SEEN``. The enable
+synchronizer and the edge register reset to 1, so an enable that is high when the core
+leaves reset, whether written during a power-up reset or held through a core reset in
+mid-job, never arms the core. A fabric reset clears CTRL, so the core disarms and drains.
+It keeps an open set and job, which the sources continue when the core arms again, and
+``SET_OPEN`` and ``JOB_OPEN`` tell software after the fabric reset whether one is open. The snapshot handshake restarts
 cleanly after a reset of either side in mid-transfer. The outcomes at the ports are
 listed in the interface specification, section Resets.
 
@@ -282,18 +299,19 @@ the internal scan enable.
 Scan
 ----
 
-The flow replaces every flop but the two of the core reset synchronizer with the scan
-flop of the same drive and threshold. The internal scan enable is ``scan_en`` and
-``test_mode`` together. Eight chains are stitched after global placement, in placement
-order. Chain 7 holds the ``hclk`` flops alone. Chains 0 to 6 take the ``clk`` flops in
+The flow replaces every flop with the scan flop of the same drive and threshold. The
+internal scan enable is ``scan_en`` and ``test_mode`` together. Eight chains are stitched
+after global placement, in placement order. Chain 7 holds the ``hclk`` flops alone. Chains 0 to 6 take the ``clk`` flops in
 seven vertical stripes of equal count, and each runs down the west half of its stripe and
 back up the east half, so that both ends lie near its pins on the north edge. No chain
-mixes the clocks, and no chain ends on the first stage of a synchronizer.
+mixes the clocks, and no chain ends on the first stage of a synchronizer, the core reset
+synchronizer's included.
 
 Each ``scan_out`` is gated by the internal scan enable, so the chain ends are constant in
-functional mode. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` drives
-the core reset directly in test. ``scan_en`` is left free in the flow's constraints, so
-its buffer tree is built and timed during layout. Both resets must be held asserted while
+functional mode. The core reset synchronizer has no bypass, because every flop has a
+synchronous reset and its two stages are scan flops, so test controls the core reset
+through the chains. ``scan_en`` is left free in the flow's constraints, so its buffer
+tree is built and timed during layout. Both resets must be held asserted while
 ``test_mode`` changes.
 
 Floorplan
@@ -399,9 +417,8 @@ every port                     shift  2,500 ps  2,500 ps  as func
 A stream budget covers both directions of its interface, so ``gram_ready`` and
 ``mf_ready`` carry their stream's output delay and ``sym_ready`` the symbol stream's input
 delay. An input-to-output path would keep 1 ps of the 941 ps period on the symbol stream
-and none of the 2.5 ns on AHB, so every output comes from a flop, through at most the
-core reset gate of a stream handshake. ``rst_n`` has no input delay, and its wire to the
-synchronizer is bounded to one core period.
+and none of the 2.5 ns on AHB, so every output comes from a flop. ``rst_n`` has no input
+delay, and its wire to the synchronizer's first stage is bounded to one core period.
 
 Verification
 ------------
