@@ -68,11 +68,7 @@
       "+test=arith",
       "+test=ahb +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=void_set +seed=13",
-      "+test=reset_edges +seed=14",
-      "+test=enable_reset +seed=15",
-      "+test=open_job +seed=16"
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

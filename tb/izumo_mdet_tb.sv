@@ -2,8 +2,8 @@
 
 module izumo_mdet_tb;
 
-  localparam int GRAM_DEPTH = 1024;
-  localparam int MF_DEPTH = 512;
+  localparam int GRAM_DEPTH = 2048;
+  localparam int MF_DEPTH = 1024;
   localparam int INFO_DEPTH = 64;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_OFFSET = 0.37;
@@ -223,6 +223,13 @@ module izumo_mdet_tb;
     if (state == 0)
       state = 32'h1234567;
     return state;
+  endfunction
+
+  function automatic void seed_streams(int unsigned value);
+    gram_random = mix_seed(value, 1);
+    mf_random = mix_seed(value, 2);
+    sym_random = mix_seed(value, 3);
+    run_random = mix_seed(value, 4);
   endfunction
 
   // CLOCKS
@@ -979,7 +986,7 @@ module izumo_mdet_tb;
     hresetn = 1'b1;
 
     // ENABLE written while the core is still in reset must not arm it later
-    if (test_name == "enable_reset") begin
+    if (test_name == "enable") begin
       wait_status(CORE_RESET | ARMED, CORE_RESET, 8, "power-up with rst_n low");
       ahb_write(CTRL, ENABLE);
       expect_read(CTRL, ENABLE);
@@ -1106,11 +1113,12 @@ module izumo_mdet_tb;
     wait_status(SET_OPEN | JOB_OPEN, expected, 8, where);
   endtask
 
-  // Rows to the end of the n-th Gram set, and subcarriers to the end of the n-th job.
-  function automatic int set_end(int count);
+  // Rows to the end of the n-th Gram set, and subcarriers to the end of the n-th job, both
+  // counted from a given row or subcarrier.
+  function automatic int set_end(int from, int count);
     int n;
     n = 0;
-    for (int row = 0; row < GRAM_DEPTH; row++) begin
+    for (int row = from; row < GRAM_DEPTH; row++) begin
       if (gram_mem[row][192] === 1'b1) begin
         if (n == count)
           return row + 1;
@@ -1120,10 +1128,10 @@ module izumo_mdet_tb;
     return -1;
   endfunction
 
-  function automatic int job_end(int count);
+  function automatic int job_end(int from, int count);
     int n;
     n = 0;
-    for (int subcarrier = 0; subcarrier < MF_DEPTH; subcarrier++) begin
+    for (int subcarrier = from; subcarrier < MF_DEPTH; subcarrier++) begin
       if (mf_mem[subcarrier][256] === 1'b1) begin
         if (n == count)
           return subcarrier + 1;
@@ -1342,21 +1350,21 @@ module izumo_mdet_tb;
     quiet_end();
   endtask
 
-  task automatic test_enable();
+  task automatic test_enable(int checkpoint);
     int target;
     sym_mode = 0;
     enable_core();
-    open_streams(0);
+    open_streams(checkpoint);
     for (int round = 0; round < 6; round++) begin
       if (round % 2 == 0) begin
         // in mid-set
         while (!(gram_in_set >= 4 && gram_in_set <= 40 && gram_valid)
-               && gram_pos < cp_gram[0])
+               && gram_pos < cp_gram[checkpoint])
           @(posedge clk);
       end else begin
         wait_clk(between(run_random, 50, 700));
       end
-      if (mf_pos >= cp_mf[0] && gram_pos >= cp_gram[0])
+      if (mf_pos >= cp_mf[checkpoint] && gram_pos >= cp_gram[checkpoint])
         break;
       disable_core();
       wait_clk(8);
@@ -1368,7 +1376,7 @@ module izumo_mdet_tb;
       wait_clk(between(run_random, 0, 300));
       enable_core();
     end
-    wait_streams(0, 200000.0);
+    wait_streams(checkpoint, 200000.0);
     wait_drain("enable", 1'b1);
     check_idle("enable", 1'b1);
     check_counters("enable");
@@ -1376,11 +1384,11 @@ module izumo_mdet_tb;
     quiet_end();
   endtask
 
-  task automatic test_checkpoints(bit bounded, bit clear_after);
+  task automatic test_checkpoints(int first, int last, bit bounded, bit clear_after);
     sym_mode = 0;
     enable_core();
     clear_all();
-    for (int n = 0; n < checkpoints; n++)
+    for (int n = first; n <= last; n++)
       run_checkpoint(n, bounded, clear_after);
     quiet_end();
   endtask
@@ -1574,7 +1582,7 @@ module izumo_mdet_tb;
     quiet_end();
   endtask
 
-  task automatic test_reset_edges();
+  task automatic test_reset_edges(int base);
     realtime fall_after [6];
     realtime rise_after [6];
     int low_edges [6];
@@ -1589,11 +1597,16 @@ module izumo_mdet_tb;
     sym_mode = 0;
     enable_core();
     clear_all();
+
+    // only these six resets count towards the edge 3 and release checks
+    busy_at_edge3 = 0;
+    offered_after_release = 0;
+
     for (int n = 0; n < 6; n++) begin
       where = $sformatf("core reset %0d", n);
       sym_mode = n % 2;
-      first = n == 0 ? 0 : cp_mf[n - 1];
-      open_streams(n);
+      first = (base + n == 0) ? 0 : cp_mf[base + n - 1];
+      open_streams(base + n);
       while (sym_pos < first + 4)
         @(posedge clk);
       fork
@@ -1616,10 +1629,10 @@ module izumo_mdet_tb;
       check_counters(where);
       check_flags(where);
       clear_all();
-      next_segment(n + 1);
+      next_segment(base + n + 1);
       rearm();
     end
-    run_checkpoint(6, 1'b1);
+    run_checkpoint(base + 6, 1'b1);
     $display("core resets with a handshake output at 1 at edge 3: %0d", busy_at_edge3);
     if (busy_at_edge3 == 0)
       fail("no core reset had a handshake output at 1 at edge 3");
@@ -1710,20 +1723,24 @@ module izumo_mdet_tb;
     rearm();
   endtask
 
-  task automatic test_open_job();
+  task automatic test_open_job(int base);
     int rows [5];
     int ends [4];
+    int first_row;
+    int first_subcarrier;
     sym_mode = 0;
+    first_row = base == 0 ? 0 : cp_gram[base - 1];
+    first_subcarrier = base == 0 ? 0 : cp_mf[base - 1];
     for (int n = 0; n < 5; n++)
-      rows[n] = set_end(n);
+      rows[n] = set_end(first_row, n);
     for (int n = 0; n < 4; n++)
-      ends[n] = job_end(n);
+      ends[n] = job_end(first_subcarrier, n);
     enable_core();
     clear_all();
 
     // job A open across a fabric reset, with set B part-loaded
     open_to(rows[0] + 30, ends[0]);
-    wait_positions(rows[0] + 30, 100, "job A");
+    wait_positions(rows[0] + 30, first_subcarrier + 100, "job A");
     pause_open_job("fabric reset in job A", 1'b1);
     wait_positions(rows[0] + 30, ends[0], "rest of job A");
     expect_open(1'b1, 1'b0, "job A done");
@@ -1751,9 +1768,9 @@ module izumo_mdet_tb;
     core_reset_at(0.3, 20, 0.5, 0);
     settle();
     wait_status(ARMED | IDLE | CORE_RESET | SET_OPEN | JOB_OPEN, IDLE, 8, "after core reset");
-    next_segment(1);
+    next_segment(base + 1);
     rearm();
-    run_checkpoint(1, 1'b1);
+    run_checkpoint(base + 1, 1'b1);
     quiet_end();
   endtask
 
@@ -1820,10 +1837,7 @@ module izumo_mdet_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    gram_random = mix_seed(seed, 1);
-    mf_random = mix_seed(seed, 2);
-    sym_random = mix_seed(seed, 3);
-    run_random = mix_seed(seed, 4);
+    seed_streams(seed);
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period);
 
     if (!$value$plusargs("case=%s", case_name))
@@ -1844,8 +1858,7 @@ module izumo_mdet_tb;
     wait (started);
     case (test_name)
       "workload", "backpressure", "core_reset", "fabric_reset", "enable", "malformed", "jobs",
-      "nrb1", "arith", "ahb", "random", "reset_x", "void_set", "reset_edges", "enable_reset",
-      "open_job": ;
+      "nrb1", "arith", "ahb", "random", "reset_x": ;
       default: begin
         fail({"unknown test ", test_name});
         test_done = 1'b1;
@@ -1873,6 +1886,11 @@ module izumo_mdet_tb;
     wait (started);
     if (test_name == "core_reset") begin
       test_core_reset();
+
+      // Seed 14 drives the streams of the reset edges, so the sink's spells in them do not
+      // depend on the part before.
+      seed_streams(14);
+      test_reset_edges(3);
       test_done = 1'b1;
     end
   end
@@ -1881,6 +1899,7 @@ module izumo_mdet_tb;
     wait (started);
     if (test_name == "fabric_reset") begin
       test_fabric_reset();
+      test_open_job(1);
       test_done = 1'b1;
     end
   end
@@ -1888,15 +1907,26 @@ module izumo_mdet_tb;
   initial begin
     wait (started);
     if (test_name == "enable") begin
-      test_enable();
+      test_enable_reset();
+      test_enable(3);
       test_done = 1'b1;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "malformed" || test_name == "arith" || test_name == "void_set") begin
-      test_checkpoints(1'b1, 1'b1);
+    if (test_name == "malformed") begin
+      // malformed sets, then void sets
+      test_checkpoints(0, 3, 1'b1, 1'b1);
+      test_checkpoints(4, checkpoints - 1, 1'b1, 1'b1);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "arith") begin
+      test_checkpoints(0, checkpoints - 1, 1'b1, 1'b1);
       test_done = 1'b1;
     end
   end
@@ -1904,7 +1934,7 @@ module izumo_mdet_tb;
   initial begin
     wait (started);
     if (test_name == "jobs" || test_name == "nrb1") begin
-      test_checkpoints(1'b1, 1'b0);
+      test_checkpoints(0, checkpoints - 1, 1'b1, 1'b0);
       test_done = 1'b1;
     end
   end
@@ -1921,30 +1951,6 @@ module izumo_mdet_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reset_edges") begin
-      test_reset_edges();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "enable_reset") begin
-      test_enable_reset();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "open_job") begin
-      test_open_job();
       test_done = 1'b1;
     end
   end

@@ -16,8 +16,8 @@ GRAM_DIGITS = 50
 MF_DIGITS = 69
 SYM_DIGITS = 52
 SLOTS = model.LAYERS
-GRAM_DEPTH = 1024
-MF_DEPTH = 512
+GRAM_DEPTH = 2048
+MF_DEPTH = 1024
 ONE = 1 << 20
 
 
@@ -211,11 +211,25 @@ def core_reset():
     segments = (((2, 30), (3, 30), (2, 30), (4, 30), (2, 30)),
                 ((1, 24), (2, 24), (1, 24), (2, 24), (1, 24)),
                 ((2, 36), (5, 36)))
-    for jobs in segments:
+    for n, jobs in enumerate(segments):
+        if n > 0:
+            case.new_segment()
         for rbs, subcarriers in jobs:
             add_job(case, rbs, subcarriers)
         case.checkpoint()
+
+    # reset edges on their own seed, in the same segment until their first core reset
+    case.rng.seed(14)
+    for _ in range(6):
+        # the third set loads while subcarriers still arrive, where each core reset falls
+        add_job(case, 1, 12)
+        add_job(case, 2, 20)
+        add_job(case, 16, 36)
+        case.checkpoint()
         case.new_segment()
+    add_job(case, 2, 30)
+    add_job(case, 6, 30)
+    case.checkpoint()
     return case
 
 
@@ -224,11 +238,35 @@ def fabric_reset():
     for _ in range(4):
         add_job(case, case.rng.randint(1, 16), 36)
     case.checkpoint()
+
+    # open jobs, ended by a core reset
+    case.rng.seed(16)
+    for rbs, subcarriers in ((16, 192), (8, 40), (16, 192), (2, 24), (2, 12)):
+        add_job(case, rbs, subcarriers)
+    case.checkpoint()
+    case.new_segment()
+    add_job(case, 3, 30)
+    case.checkpoint()
     return case
 
 
 def enable():
-    case = Case("enable", 5)
+    case = Case("enable", 15)
+
+    # ENABLE held across the power-up reset, then across a core reset in mid-job
+    add_job(case, 3, 36)
+    case.checkpoint()
+    case.new_segment()
+    add_job(case, 4, 60)
+    add_job(case, 2, 24)
+    case.checkpoint()
+    case.new_segment()
+    add_job(case, 2, 30)
+    add_job(case, 5, 20)
+    case.checkpoint()
+
+    # enable toggles in the same segment
+    case.rng.seed(5)
     for rbs in (16, 4, 16, 3, 16):
         add_job(case, rbs, case.rng.randint(28, 40))
     case.checkpoint()
@@ -239,6 +277,7 @@ def malformed():
     case = Case("malformed", 6)
     rng = case.rng
 
+    # the first set after power-up is void, so its Gram memory has never been written
     case.add_set(malformed_set(rng, "empty"))
     case.add_beats(random_vectors(rng, 12))
     add_job(case, 2, 30)
@@ -262,6 +301,31 @@ def malformed():
     case.add_beats(random_vectors(rng, 14))
     case.add_set(random_set(rng, 17)[:129])
     case.add_beats(random_vectors(rng, 30))
+    case.checkpoint()
+
+    # void sets with loud neighbours, behind the long set
+    rng.seed(13)
+    loud = (2000, 20000)
+    case.add_set(random_set(rng, 1)[:6])
+    case.add_beats(random_vectors(rng, 12, loud))
+    add_job(case, 3, 36, 3.0, loud)
+    add_job(case, 5, 30, 3.0, loud)
+    case.checkpoint()
+
+    case.add_set(random_set(rng, 1)[:1])
+    case.add_beats(random_vectors(rng, 12, loud))
+    add_job(case, 1, 24, 3.0, loud)
+    add_job(case, 7, 20, 3.0, loud)
+    case.checkpoint()
+
+    # void sets behind full ones, with stale rows in both set buffers
+    add_job(case, 16, 14, 3.0, loud)
+    case.add_set(random_set(rng, 1)[:7])
+    case.add_beats(random_vectors(rng, 12, loud))
+    add_job(case, 2, 24, 3.0, loud)
+    case.add_set(random_set(rng, 1)[:3])
+    case.add_beats(random_vectors(rng, 1, loud))
+    add_job(case, 4, 13, 3.0, loud)
     case.checkpoint()
     return case
 
@@ -436,78 +500,6 @@ def mixed():
     return case
 
 
-def void_set():
-    case = Case("void_set", 13)
-    rng = case.rng
-    loud = (2000, 20000)
-
-    # the first set after power-up is void, so its Gram memory has never been written
-    case.add_set(random_set(rng, 1)[:6])
-    case.add_beats(random_vectors(rng, 12, loud))
-    add_job(case, 3, 36, 3.0, loud)
-    add_job(case, 5, 30, 3.0, loud)
-    case.checkpoint()
-
-    case.add_set(random_set(rng, 1)[:1])
-    case.add_beats(random_vectors(rng, 12, loud))
-    add_job(case, 1, 24, 3.0, loud)
-    add_job(case, 7, 20, 3.0, loud)
-    case.checkpoint()
-
-    # void sets behind full ones, with stale rows in both set buffers
-    add_job(case, 16, 14, 3.0, loud)
-    case.add_set(random_set(rng, 1)[:7])
-    case.add_beats(random_vectors(rng, 12, loud))
-    add_job(case, 2, 24, 3.0, loud)
-    case.add_set(random_set(rng, 1)[:3])
-    case.add_beats(random_vectors(rng, 1, loud))
-    add_job(case, 4, 13, 3.0, loud)
-    case.checkpoint()
-    return case
-
-
-def reset_edges():
-    case = Case("reset_edges", 14)
-
-    # the third set loads while subcarriers still arrive, where each core reset falls
-    for _ in range(6):
-        add_job(case, 1, 12)
-        add_job(case, 2, 20)
-        add_job(case, 16, 36)
-        case.checkpoint()
-        case.new_segment()
-    add_job(case, 2, 30)
-    add_job(case, 6, 30)
-    case.checkpoint()
-    return case
-
-
-def enable_reset():
-    case = Case("enable_reset", 15)
-    add_job(case, 3, 36)
-    case.checkpoint()
-    case.new_segment()
-    add_job(case, 4, 60)
-    add_job(case, 2, 24)
-    case.checkpoint()
-    case.new_segment()
-    add_job(case, 2, 30)
-    add_job(case, 5, 20)
-    case.checkpoint()
-    return case
-
-
-def open_job():
-    case = Case("open_job", 16)
-    for rbs, subcarriers in ((16, 192), (8, 40), (16, 192), (2, 24), (2, 12)):
-        add_job(case, rbs, subcarriers)
-    case.checkpoint()
-    case.new_segment()
-    add_job(case, 3, 30)
-    case.checkpoint()
-    return case
-
-
 def reset_x():
     case = Case("reset_x", 12)
     add_job(case, 1, 10)
@@ -516,7 +508,7 @@ def reset_x():
 
 
 CASES = [workload, backpressure, core_reset, fabric_reset, enable, malformed, jobs,
-         nrb1, arith, ahb, mixed, reset_x, void_set, reset_edges, enable_reset, open_job]
+         nrb1, arith, ahb, mixed, reset_x]
 
 
 def main():
