@@ -269,7 +269,7 @@ design and R38 and R39 gaps of the specification.
      - The set is kept in the job order as a void set of one RB whose rows read as zeros,
        so its job gives zero symbols and later jobs keep their own sets. Specification,
        model and RTL changed.
-     - ``+test=void_set``, ``+test=malformed``, ``+test=random``
+     - ``+test=malformed`` (void sets first after power-up, of one row and after full sets), ``+test=random``
    * - R37
      - ``rst_n`` gated the three stream handshakes directly, so a reset asserted between
        clock edges changed ``gram_ready``, ``mf_ready`` and ``sym_valid`` inside the
@@ -279,7 +279,7 @@ design and R38 and R39 gaps of the specification.
      - Both edges of ``rst_n`` go through the synchronizer. Its second stage resets the
        handshake registers, one edge before the register that resets the rest of the
        core. The design has no asynchronous reset left, and the minimum pulse is stated.
-     - ``+test=reset_edges``, ``+test=core_reset``, sign-off crossings
+     - ``+test=core_reset`` (six resets at offsets between edges, and pulses of two edges), sign-off crossings
    * - R38
      - Whether an enable already high when the core leaves reset arms it was open. Either
        answer breaks one case: a core reset in mid-job re-arms on the middle of a set, or
@@ -288,7 +288,7 @@ design and R38 and R39 gaps of the specification.
      - The design already reset the edge history to 1, so neither case re-arms by
        itself. The specification now says that software writes ``ENABLE`` 0 and then 1
        once ``CORE_RESET`` reads 0, at power-up too.
-     - ``+test=enable_reset``
+     - ``+test=enable`` (enable written during the power-up reset, and held through a mid-job reset)
    * - R39
      - After a disable or a fabric reset in mid-job the specification did not say whether
        the next beats resume the open job or start a new one. A new job would take the
@@ -297,7 +297,7 @@ design and R38 and R39 gaps of the specification.
      - The design resumes. The specification now says that the sources must continue an
        open set and job, that only a core reset abandons them, and ``STATUS`` gains
        ``SET_OPEN`` and ``JOB_OPEN`` so that software can tell after a fabric reset.
-     - ``+test=open_job``, ``+test=fabric_reset``, ``+test=enable``
+     - ``+test=fabric_reset`` (a fabric reset and a disable in a 192-subcarrier job, continued bit-exact)
 
 Not adopted
 -----------

@@ -438,10 +438,19 @@ run               covers
 ================  ==============================================================
 ``workload``      sustained rate at the full input rate, jobs of 1 to 16 RBs
 ``backpressure``  ``sym_ready`` low for long and short spells
-``core_reset``    core reset alone in mid-traffic, snapshot during it, restart
-``fabric_reset``  fabric reset alone, access right after it, long reset and drain
-``enable``        enable cleared in mid-set and mid-buffer, drain and idle
-``malformed``     empty, partial and long Gram sets
+``core_reset``    core reset alone in mid-traffic, snapshot during it, restart,
+                  then ``rst_n`` at six offsets and lengths from a ``clk`` edge,
+                  with the handshakes 0 from edge 3, no beat taken right after
+                  release and ``CORE_RESET`` polled in every cycle
+``fabric_reset``  fabric reset alone, access right after it, long reset and
+                  drain, then a job and a set left open across a fabric reset,
+                  a disarm and a core reset, with ``SET_OPEN`` and ``JOB_OPEN``
+``enable``        ``ENABLE`` written during the power-up reset and held through
+                  a core reset in mid-job without arming the core, then enable
+                  cleared in mid-set and mid-buffer, drain and idle
+``malformed``     empty, partial and long Gram sets, the first one void after
+                  power-up, then void sets of one to seven rows among full sets,
+                  each void job giving zero symbols
 ``jobs``          stream stopped in mid-buffer, jobs of 12 to 168 subcarriers
 ``nrb1``          40 back-to-back jobs with nRB = 1
 ``arith``         rounding ties of both signs, saturation edges, extreme values
@@ -450,11 +459,13 @@ run               covers
 ``reset_x``       four-state simulation, no control output unknown after reset
 ================  ==============================================================
 
-On RTL 61c6d54 all twelve runs pass in about 47 s under the sign-off command, and the
-workload measures 64.14 M solves/s. Coverage is 100% of lines and 99.1% of branches. The
-two branches not taken are the test-mode arm of the reset bypass and one wait of the
-snapshot handshake for a late acknowledge. The mutant check passes, with four
-survivors that no functional run can see:
+The bench entry of design.json holds twelve runs, ``random`` with seeds 11 and 12 and
+each other run above once, and ``reset_x`` runs apart in four states. On RTL 1d72866
+(bench of commit b53bbef) the twelve runs pass in about 2 s under the sign-off command,
+and the workload measures 64.14 M solves/s. Coverage is 100% of lines and 99.6% of
+branches. The one branch not taken is a wait of the snapshot handshake for a late
+acknowledge. The mutant check passes (26 of 30 mutants and 20 of 20 in control logic
+caught), with four survivors that no functional run can see:
 
 * a clock gate's test enable stuck at 0, which shows only in scan mode (the scan shift
   simulation covers it on the netlist);
@@ -468,7 +479,11 @@ survivors that no functional run can see:
 Known weaknesses of the bench: counter wrap at 0xFFFFFFFF is not reached, scan mode is
 checked only through ``scan_out`` being 0 in functional use, the core reset is never
 asserted exactly on a rising clock edge, and the exact three-cycle latencies of the
-status crossings are checked only as upper bounds. Our own floorplan check holds the placed
+status crossings are checked only as upper bounds. Simulation has no metastability, so a
+``rst_n`` edge inside a flop's setup window, and a pulse shorter than two ``clk``
+cycles, are covered by the synchronizer's structure alone (the sign-off crossings
+check) and not by a run. The bench's check that the stream outputs change only on
+``clk`` edges allows a netlist half a period of delay after the edge. Our own floorplan check holds the placed
 design and the flow's settings to the targets that the sign-off command does not measure
 (outline, utilization, macros and halos, pin sides, routing layers, the M7 reservation,
 the SLVT share and the scan chains), and CI runs it. The scan shift simulation shifts a
