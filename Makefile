@@ -12,7 +12,7 @@ export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS 
 
 .PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image signoff signoff-checks check-floorplan-final
+        check-skew-cts final-image runs-image signoff signoff-checks check-floorplan-final
 .DELETE_ON_ERROR:
 
 all: place
@@ -236,6 +236,10 @@ final-image: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=final openroad -exit -no_init -threads $(THREADS) flow/image.tcl \
 	  > $(FLOW_DIR)/logs/final_image.log 2>&1
+# The README's small copy of the routed picture.
+runs-image: $(FLOW_DIR)/final.png
+	convert $< -resize 400x -colors 64 runs/final.png
+
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_init -threads $(THREADS) flow/image.tcl \
 	  > $(FLOW_DIR)/logs/image.log 2>&1
