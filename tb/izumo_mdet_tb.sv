@@ -353,8 +353,9 @@ module izumo_mdet_tb;
   endfunction
 
   // Symbols are checked up to edge 3 of a core reset; the core and its counters are reset after it.
+  // Outputs are judged only once the power-up reset has acted, since the handshakes fall at its edge 3.
   function automatic void score_symbol();
-    if (sym_valid === 1'b1 && sym_ready) begin
+    if (checking && sym_valid === 1'b1 && sym_ready) begin
       sym_total++;
       last_sym_time = $realtime;
       if (sym_blocked) begin
