@@ -16,7 +16,7 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # CORE PORTS
-set core_in [get_ports {gram_valid gram_data[*] gram_last mf_valid mf_data[*] mf_last sym_ready rst_n
+set core_in [get_ports {gram_valid gram_data[*] gram_last mf_valid mf_data[*] mf_last sym_ready
                         scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_out [get_ports {gram_ready mf_ready sym_valid sym_data[*] sym_last
                          scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -47,9 +47,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_p
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # CORE RESET
-# rst_n is asynchronous, and the first stage of the core reset synchronizer is a scan flop that
-# takes its chain input while shifting, so its capture of rst_n is not timed for hold in this mode.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stages*/D]
+# rst_n is asynchronous and enters only the first stage of the core reset synchronizer, as in func.
+# Its wire there is bounded to the shift period, and hold has no meaning for it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 source constraints/crossings.sdc
 source constraints/derates.sdc
