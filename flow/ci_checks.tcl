@@ -8,20 +8,28 @@ set faults {}
 
 # CONSTRAINED ENDPOINTS
 # rst_n is the only input without an input delay: it is asynchronous and bounded by set_max_delay.
+# The first stage of the core reset synchronizer is the only register it reaches, and the only
+# endpoint that the timer may list as unconstrained for that reason.
 set asynchronous_inputs {rst_n}
+set asynchronous_endpoints {u_reset_sync.stages[0]$_DFF_P_/D}
 file mkdir $flow_dir/reports
 check_setup -verbose > $flow_dir/reports/ci_check_setup.txt
 set handle [open $flow_dir/reports/ci_check_setup.txt]
 set warning ""
 foreach line [split [read $handle] "\n"] {
+  set item [string trim $line]
   if {[string match "Warning:*" $line]} {
     set warning $line
-    if {![string match "*missing set_input_delay*" $line]} {
+    if {![string match "*missing set_input_delay*" $line] && ![string match "*unconstrained endpoint*" $line]} {
       lappend faults "check_setup: $line"
     }
-  } elseif {[string match "*missing set_input_delay*" $warning] && [string trim $line] ne ""} {
-    if {[string trim $line] ni $asynchronous_inputs} {
-      lappend faults "check_setup: input [string trim $line] has no input delay"
+  } elseif {[string match "*missing set_input_delay*" $warning] && $item ne ""} {
+    if {$item ni $asynchronous_inputs} {
+      lappend faults "check_setup: input $item has no input delay"
+    }
+  } elseif {[string match "*unconstrained endpoint*" $warning] && $item ne ""} {
+    if {$item ni $asynchronous_endpoints} {
+      lappend faults "check_setup: endpoint $item is unconstrained"
     }
   }
 }
