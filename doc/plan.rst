@@ -226,7 +226,8 @@ eight lanes both stores would be read every cycle, leaving the initial guess no 
 cycles. The b register file and the refresh in stolen turns answer that. A synthesis of
 the whole RTL at eight lanes has since given 37,773 cells (9,509 registers, 119 clock
 gates), inside the estimate. Both counts are in the run record of the lane count, and
-nothing is added to reach the size.
+nothing is added to reach the size. The frozen RTL of commit 1d72866 gives 39,179 cells
+with 9,745 registers (run signoff-7).
 
 Clocks and resets
 -----------------
@@ -490,4 +491,5 @@ the SLVT share and the scan chains), and CI runs it. The scan shift simulation s
 random pattern through all eight chains of the final netlist and checks ``scan_out``
 gated to 0 outside shift. A skew script reports insertion and port-register skew at SS,
 TT and FF. ``make signoff`` runs all of them with the whole sign-off, which passed on
-commit f26e841 (the runs table, run signoff-4).
+commit 0ead73f for RTL 1d72866 (the runs table, run signoff-7), as it had on commit
+f26e841 for the first RTL (run signoff-4).

@@ -61,9 +61,6 @@ reports and our floorplan and skew checks:
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
-   * - port register skew at SS, clock slew at TT
-     - 16.2 ps, 39.0 ps
-     - 18.6 ps, 40.8 ps
    * - scan chains
      - 8, 156 to 1,369 flops
      - 8, 160 to 1,370 flops
