@@ -11,3 +11,7 @@ signoff-1,61c6d54,sign-off,+39.6,0.0,-33.8,0,0,11083,whole run; structure; ir 4.
 signoff-2,61c6d54,sign-off,+37.3,0.0,-3.1,0,0,11087,timing layout decks logic gatesim; ir 2.36%; one hold miss in shift (rst_n into the reset register)
 signoff-3,61c6d54,sign-off,+37.3,0.0,+5.7,0,0,11087,same groups after the shift ECO pass (2 hold buffers); every check passes
 signoff-4,61c6d54,sign-off,+37.3,0.0,+5.7,0,0,11087,make signoff from a clean tree on f26e841: SIGNOFF PASS, 29 checks, own checks pass
+route-2,1d72866,detailed route,0.0,0.0,+7.6,0,0,11176,second RTL with the flow unchanged; the synchronizer's test multiplexer removed after crossings failed on the builds before
+signoff-5,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run on bf29931: gatesim (bench judged sym_valid before the power-up reset) and constrained (rst_n in shift) fail
+signoff-6,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run with --record on df48e3e after the bench and shift fixes: SIGNOFF PASS, figures written
+signoff-7,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,make signoff from a clean tree on 0ead73f: SIGNOFF PASS, 29 checks, record compared, own checks pass
