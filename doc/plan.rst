@@ -340,6 +340,11 @@ and repair buffers raise the placed utilization to 57.8%, and the clock tree and
 buffers to about 64% after routing. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, which is recorded with it.
 
+The second reading of the plan (design review, R36 to R39) changed the RTL after that
+freeze, and it is frozen again at commit 1d72866 with the same outline. Its synthesis has
+39,179 cells, for a starting utilization of 52.5% and 64.3% after routing (run route-2),
+so the outline still meets the 52% target within our floorplan check's two points.
+
 * Macros stand in two columns that face each other across a 14 um channel, with halos of
   2 um. The west column (Gram set 0 and then matched-filter buffer 0, from the top) is
   flush with the west edge in MY. The east column (set 1, then buffer 1) stands in R0 at
