@@ -97,3 +97,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_solve_rate_msps"
 min = 33.0
+
+# OUTLINE
+# Fixed at RTL freeze: 117.936 x 147.420 um (height 1.25 times the width), from 52% starting utilization.
+
+[[goal]]
+figure = "die_area_um2"
+min = 17386.0
+max = 17386.3
