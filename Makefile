@@ -12,7 +12,7 @@ export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS 
 
 .PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image runs-image signoff signoff-checks check-floorplan-final
+        check-skew-cts final-image runs-image risks signoff signoff-checks check-floorplan-final
 .DELETE_ON_ERROR:
 
 all: place
@@ -229,6 +229,14 @@ check-skew: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef scripts/check_skew.tc
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_skew.tcl > $(FLOW_DIR)/logs/skew_$$corner.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|   )|checks' $(FLOW_DIR)/logs/skew_$$corner.log; \
 	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
+
+# KNOWN RISKS
+# The loop, the bypass and the Gram read paths of the requirements' known risks, read on the final
+# database at SS, and the M7 tracks that the block uses beside the reserved stripes.
+risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef flow/risks.tcl scripts/m7_usage.py
+	$(call layout_run,risks,risks,THREADS=4)
+	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def >> $(FLOW_DIR)/reports/risks.txt
+	@cat $(FLOW_DIR)/reports/risks.txt
 
 # PICTURE
 image: $(FLOW_DIR)/place.png
