@@ -252,6 +252,8 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_init -threads $(THREADS) flow/image.tcl \
 	  > $(FLOW_DIR)/logs/image.log 2>&1
 
+include flow/picture.mk
+
 # SIMULATION, MODEL AND SIGN-OFF
 include tb/tb.mk
 include tools/sim.mk
