@@ -12,7 +12,7 @@ export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS 
 
 .PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image runs-image risks signoff signoff-checks check-floorplan-final
+        check-skew-cts final-image runs-image risks signoff release signoff-checks check-floorplan-final
 .DELETE_ON_ERROR:
 
 all: place
@@ -274,6 +274,8 @@ function:
 # of the sign-off command in both modes at SS, TT and FF. All parts run, and any failure fails the
 # target.
 SIGNOFF_OUT ?= build/signoff/full
+# --release for the release run, which then fails on any open item.
+SIGNOFF_FLAGS ?=
 
 signoff-checks: final views
 	@failed=; \
@@ -292,9 +294,15 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	  $(MAKE) --no-print-directory signoff-checks || failed="own checks"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed sign-off"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 \
+	    || failed="$$failed sign-off"; \
 	  tail -40 $(SIGNOFF_OUT).log; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
+
+# RELEASE
+# The whole sign-off from a clean tree with the release bars, in one run.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.

@@ -203,8 +203,8 @@ A slot issues 16 rows at one row every 8 cycles, so it finishes a subcarrier eve
 8 turns at each RB change, which is every 12 subcarriers, and at each job start. A solve
 therefore takes about (12 x 16 + 8) / 12 = 16.7 cycles, about 64 M solves/s at 941 ps.
 That is 1.9 times the 33 M solves/s target and 2.8 times the 23 M solves/s that an
-instance needs. A scratch run measured 16.6 cycles a solve. The workload run's figure
-will replace it (see Verification).
+instance needs. The workload run measures 64.14 M solves/s, or 16.6 cycles a solve (see
+Verification).
 
 Lane count
 ----------
@@ -315,6 +315,13 @@ through the chains. ``scan_en`` is left free in the flow's constraints, so its b
 tree is built and timed during layout. Both resets must be held asserted while
 ``test_mode`` changes.
 
+In the final layout (run signoff-8) chains 0 to 6 hold 1,369 or 1,370 flops and chain 7
+holds 160. A scan input is driven straight from its neighbour's QN over a short wire,
+and hold repair, with the 8 ps uncertainty and the flow's 12 ps margin, puts a buffer in
+front of most of them: 6,248 of the block's 9,172 hold buffers serve only scan inputs. They cost area and leakage but no functional
+timing. We have not tried a stitch that follows the tree's leaves, which could save the
+buffers that make up for skew between neighbours on different leaves.
+
 Floorplan
 ---------
 
@@ -332,18 +339,18 @@ Floorplan
 The die is the core. The outline is 0.216k um wide and 0.27k um tall for a whole number
 k, which gives the ratio of 1.25 exactly on the 0.054 um site and 0.27 um row grid.
 
-The RTL is frozen at commit 61c6d54. Its first synthesis has 38,010 cells and
+The RTL was first frozen at commit 61c6d54. Its first synthesis had 38,010 cells and
 A = 6,148 um2 of standard cells by their LEF area, so k is the smallest whole number with
 k >= sqrt((A + 2,869) / (0.52 x 0.216 x 0.27)), which is 546. The outline is therefore
-117.936 um wide and 147.420 um tall, and the starting utilization is 51.9%. Scan flops
-and repair buffers raise the placed utilization to 57.8%, and the clock tree and hold
-buffers to about 64% after routing. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, which is recorded with it.
+117.936 um wide and 147.420 um tall, and it is a goal of the sign-off limits since that
+freeze. After the freeze an RTL change needs a reason from a report, a review or a
+failing test, which is recorded with it.
 
 The second reading of the plan (design review, R36 to R39) changed the RTL after that
 freeze, and it is frozen again at commit 1d72866 with the same outline. Its synthesis has
-39,179 cells, for a starting utilization of 52.5% and 64.3% after routing (run route-2),
-so the outline still meets the 52% target within our floorplan check's two points.
+39,179 cells and 6,255 um2, for a starting utilization of 52.5%, within our floorplan
+check's two points of the target. In the final layout (run signoff-8) utilization is
+58.8% after placement, 63.7% after the clock tree and hold repair, and 64.3% routed.
 
 * Macros stand in two columns that face each other across a 14 um channel, with halos of
   2 um. The west column (Gram set 0 and then matched-filter buffer 0, from the top) is
@@ -352,14 +359,13 @@ so the outline still meets the 52% target within our floorplan check's two point
   M4 at one edge, so both columns face their pins into the channel and no macro is
   rotated. The macro edges along a column lie on a 2.16 um grid, which both the rows and
   the M4 tracks divide.
-* A column is 3 x 21.6 + 42.0 = 106.8 um tall, which fits every outline that the area
-  allows. The columns end 47.4 um from the west edge, which leaves about 70 um for the
-  logic at k = 546.
+* Each column starts at the top edge and stacks its macros one grid step (2.16 um)
+  apart: Gram macros at y = 125.28, 101.52 and 77.76 um, the matched-filter buffer from
+  32.40 to 74.40 um. A column is therefore 114.5 um tall, and 32.4 um of rows stay free
+  below it. The columns end at x = 47.446 um, which leaves 70.5 um for the logic.
 * The channel holds the read registers and write paths of both stores. The SRAM inputs
-  need about 50 ps of hold at every corner, and about 500 hold buffers are budgeted in the
-  channel (estimate, from the typical-only SRAM model).
-* The symbol FIFO and output register are held in a strip against the east edge, twice
-  as wide as their cell area needs. The rest is left to the placer.
+  need about 50 ps of hold at every corner (estimate, from the typical-only SRAM model).
+  Of the block's 9,172 hold buffers, 1,902 stand in the channel (run signoff-8).
 
 Pins are spread evenly along their edge in bus order.
 
@@ -380,27 +386,155 @@ them as eight evenly spaced vertical stripes over the full height, each a whole 
 M7 tracks (0.064 um pitch) and a third of its eighth of the width. The LEF leaves them
 open for the top.
 
+Placement
+---------
+
+Placement runs at a target density of 0.62. Two guide regions hold registers, and their
+logic follows them:
+
+* the symbol FIFO and output register in a strip of 5.02 um against the east edge, twice
+  as wide as their cell area needs;
+* the update in a square of 49.2 um (three times its register area) in the middle of the
+  field east of the macros, so that the lanes gather round it and the bypass into them
+  stays short.
+
+The lanes, the sequencer and the initial guess are left to the placer. In the final
+layout (run signoff-8, placement picture in the README) lanes 5 to 7 lie compact south of
+the update, while lanes 0 to 4 have their banks south or east of the update and their
+product registers north of it, up to 100 um apart. The recurrence still closes with
+margin (section Known risks on the final layout), so we leave this as it is.
+
 Power grid and IR drop
 ----------------------
 
-* M1 and M2 rails on the rows
-* M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch)
-* M7 straps, one pair in the free tracks of each stripe period, so no via stack to the
-  mesh passes through a reserved stripe
-* M8 and M9 mesh (1.6 um straps, 20 um pitch), with the supply pins on M9
+=========  ==================================================================
+layer      supply
+=========  ==================================================================
+M1, M2     rails on the rows, 0.018 um
+M5         straps of 0.12 um at 5.4 um pitch, which also reach the SRAM pins
+M6         straps of 0.288 um at 5.4 um pitch
+M7         one pair of 0.544 um straps (0.5 um apart) in the middle of the free
+           tracks of each stripe period of 14.742 um, 16 straps in all
+M8, M9     straps of 1.6 um at 10 um pitch, offset 5 um, with the supply pins
+           on M9
+=========  ==================================================================
 
-The SRAM supply pins run horizontally on M4, parallel to M6, so only the M5 straps
-connect to them. The flow checks both rails after the grid is built, because a grid
-generator can drop one rail's via stacks without a message.
+No via stack to the mesh passes through a reserved M7 stripe. The SRAM supply pins run
+horizontally on M4, parallel to M6, so only the M5 straps connect to them. The stock via
+arrays between M6 and M7 and between M8 and M9 break the spacing rules, so those
+connections have cut pitches of 0.078 um and 0.114 um. The flow checks both rails after
+the grid is built, because a grid generator can drop one rail's via stacks without a
+message.
 
-IR drop is analyzed at the SS corner, where 3% of 0.63 V is 18.9 mV per rail. The
-analysis adds 3 mW for each 128x64 macro and 2 mW for each 256x32 macro on top of the
-power that the macros' Liberty already gives, so each macro counts twice. We keep this
-because it is pessimistic. The macro power comes from the typical-only model and is an
-estimate. The IR figure follows the first routed run.
+The M8 and M9 mesh first had a pitch of 20 um. The top 18 um of the die then had no VDD
+strap on M8, and the north-west Gram SRAM dropped 4.2% at SS (run signoff-1). At 10 um
+both rails reach within 9 um of every edge.
 
-LVT is the default threshold, and synthesis maps to LVT alone. Repair may also use RVT
-and SLVT, with SLVT on at most 25% of cells.
+IR drop is analyzed at the SS corner, where 3% of 0.63 V is 18.9 mV per rail, with the
+block fed from its M9 pins. The analysis adds 3 mW for each 128x64 macro and 2 mW for
+each 256x32 macro on top of the power that the macros' Liberty already gives, so each
+macro counts twice. We keep this because it is pessimistic. The macro power comes from
+the typical-only model and is an estimate. The final layout drops 2.36% on VDD and 1.91%
+on VSS at 64.6 mW (run signoff-8).
+
+Clock tree
+----------
+
+Each clock has one tree from its port on the north edge. The tree builder takes a
+``BUFx24`` root buffer and ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` below it, all
+LVT, with leaves of at most 24 pins. It aims at 45 ps of slew at the registers and 30 ps
+of skew, and estimates clock wires on M5 (19 ohm/um) rather than at the platform's blend.
+Clocks route on M4 to M7 without a non-default rule. Leaves of 64 pins reached 78.5 ps of
+slew at TT in an early tree, against the limit of 60 ps.
+
+The 119 clock gates (all ``ICGx1``) sit inside the tree as ordinary sinks, and the
+registers behind them hang on gated branches that the builder balances with the rest. The
+tree builder would put the eight SRAMs on a tree of their own, clocked well before the
+registers. Their clock pins are therefore taken off before the tree is built. Each SRAM
+then gets a copy of the nearest ungated leaf buffer (``BUFx8``), fed from that leaf's
+input, so that it is clocked with the registers while the leaf keeps its own load.
+
+=====  =====  ============  ===========  ============================================
+clock  sinks  buffers       depth        built tree (estimated wires)
+=====  =====  ============  ===========  ============================================
+clk    9,585  660 (562 at   6 to 8       latency 257 to 318 ps, 61 ps including the
+              the leaves)                 gated branches
+hclk   160    16            3 to 4       latency 146 to 155 ps, 9 ps
+=====  =====  ============  ===========  ============================================
+
+The own skew check measures the final layout with its extracted wires, one corner a
+session (run signoff-8). Port skew is the largest distance of a port register's arrival
+from the mean over all port registers, against 5% of the period.
+
+=======  ======  ==================  ==================  =====================
+clock    corner  insertion mean      min to max          port register skew
+=======  ======  ==================  ==================  =====================
+clk      SS      268.6 ps            246.6 to 309.4 ps   18.6 ps (limit 47.0)
+clk      TT      202.9 ps            185.0 to 235.5 ps   13.8 ps
+clk      FF      166.0 ps            150.5 to 194.7 ps   11.0 ps
+hclk     SS      140.4 ps            136.0 to 145.6 ps   5.2 ps (limit 125.0)
+hclk     TT      102.7 ps            98.7 to 105.7 ps    4.0 ps
+hclk     FF      80.9 ps             77.0 to 83.6 ps     3.9 ps
+=======  ======  ==================  ==================  =====================
+
+The worst clock slew at TT is 40.8 ps at an SRAM clock pin, against the limit of 60 ps.
+
+Routing and ECO
+---------------
+
+Global routing reduces the capacity of M2 to M7 by 25%, and the global router stops on
+overflow of the real tracks. Detailed routing starts only from a global route with at
+most 20 ps of negative slack at SS. Timing is
+repaired after the tree with margins of 10 ps for setup and 12 ps for hold, at SS for
+setup and at SS and FF for hold, and again on the global routes. In the final layout
+(run signoff-8) the global route ends with +20.5 ps of setup slack and 170 gcell edges over
+the reduced capacity by 176 tracks in all, each within its real tracks. The detailed
+route ends with no violation and +31.0 ps on the router's own extraction.
+
+The ECO stage runs once for each mode, ``func`` and then ``shift``, on the routed
+database with its extracted wires. It repairs only what fails, with margins of 3 ps for
+setup and 5 ps for hold, and its hold repair touches only the ends that miss, since one
+failing end in shift once brought 736 buffers. Only the nets of changed cells are routed
+again. In the final layout both passes found setup and hold met and changed nothing.
+
+Threshold voltages
+------------------
+
+LVT is the default threshold. Synthesis maps to LVT alone, and the clock tree uses LVT
+buffers. Repair may also use RVT and SLVT, with SLVT on at most 25% of cells. The final
+layout has 6,065 SLVT cells of 53,629 (11.3%, run signoff-8), which our floorplan check
+holds to the limit.
+
+Known risks on the final layout
+-------------------------------
+
+The requirements name four risks. The timer read them on the final database at SS with
+the extracted wires and the ``func`` constraints, 5% derate and 28 ps uncertainty
+included (``make risks``, excerpt in ``runs/risks-1.txt``).
+
+===============================  ===================================================
+risk                             final layout (run signoff-8)
+===============================  ===================================================
+recurrence latency, at most 16   a row's result reaches the next row's operand
+cycles after issue               register at the end of cycle 10, through the
+                                 eight-stage loop. Worst stage slack 31.0 ps (M1),
+                                 then 36.1 ps (S1) and 47.4 ps (R)
+one-cycle path, N register       slack 223.5, 277.4, 281.8, 317.7, 288.9, 278.5,
+through saturation and the       291.6 and 233.7 ps into the operand registers of
+bypass into each lane            lanes 0 to 7. The longest wire is 97.8 um (lane 3)
+Gram read, SRAM to read          SRAM to read register 567.7 ps of slack, read
+register to lane transport       register to the transport registers 561.3 ps at
+                                 worst (lane 5), longest wire 48.6 um
+M7 in the two thirds left to     signal wires use 15.3% of the free M7 track length
+the block                        and the supply straps about 12.3% of the free
+                                 tracks. No signal wire touches a reserved stripe
+SLVT share                       11.3% of cells against the cap of 25%
+===============================  ===================================================
+
+The bypass has over 200 ps to spare because rounding and saturation sit in N, so the
+SAT/BYP cycle holds only the compare, the mux and the wire. The SRAM read arrival
+includes the clock insertion at the macro (about 270 ps) and the 218 ps access time of
+the typical view with its 10% derate.
 
 Port budgets
 ------------
