@@ -27,7 +27,71 @@ switch $view {
         odb::dbObstruction_destroy $obstruction
       }
     }
-    write_abstract_lef $views_dir/$top.lef
+
+    # SUPPLY PINS
+    # The grid's pins also take in the ends of the rails and straps at the die edge. The top connects
+    # on M9 alone, so the abstract keeps only those shapes.
+    set supply_layer M9
+    foreach name {VDD VSS} {
+      set term [[block] findBTerm $name]
+      foreach bpin [$term getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $supply_layer} {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $term]
+        foreach shape $shapes {
+          odb::dbBox_create $bpin {*}$shape
+        }
+        $bpin setPlacementStatus FIRM
+      }
+    }
+    write_abstract_lef $views_dir/$top.raw.lef
+
+    # OBSTRUCTIONS
+    # The written obstructions also cover the implant layers of the cells and whole bands of M8 and
+    # M9. We keep M1 to M7, add the M8 straps as they lie, and leave M9 to the supply pins.
+    set kept_layers {M1 M2 M3 M4 M5 M6 M7}
+    set m8_straps {}
+    foreach name {VDD VSS} {
+      foreach swire [[[block] findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+            lappend m8_straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [microns [$box xMin]] \
+              [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+          }
+        }
+      }
+    }
+    if {![llength $m8_straps]} {
+      error "abstract: no M8 straps found on VDD or VSS"
+    }
+
+    set source [open $views_dir/$top.raw.lef]
+    set target [open $views_dir/$top.lef w]
+    set section ""
+    set keep 1
+    foreach line [split [string trimright [read $source] "\n"] "\n"] {
+      if {[regexp {^  OBS\s*$} $line]} {
+        set section obs
+      } elseif {$section eq "obs" && [regexp {^  END\s*$} $line]} {
+        puts $target "    LAYER M8 ;"
+        puts $target [join $m8_straps "\n"]
+        set section ""
+        set keep 1
+      } elseif {$section eq "obs" && [regexp {^\s+LAYER\s+(\S+)\s*;} $line -> layer]} {
+        set keep [expr {$layer in $kept_layers}]
+      }
+      if {$keep} {
+        puts $target $line
+      }
+    }
+    close $source
+    close $target
+    file delete $views_dir/$top.raw.lef
   }
   spef {
     read_libraries
