@@ -117,15 +117,79 @@ switch $view {
     read_spef $views_dir/$top.spef
     set source [open $views_dir/$top.func.sdc]
     set target [open $views_dir/$top.func_no_drivers_$corner.sdc w]
+    set derate {}
     foreach line [split [read $source] "\n"] {
+      if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+        dict set derate $side $factor
+      }
       if {![string match "set_driving_cell*" $line]} {
         puts $target $line
       }
     }
     close $source
     close $target
+    if {[dict size $derate] != 2} {
+      error "lib: the func constraints give no early and late derate"
+    }
     read_sdc $views_dir/$top.func_no_drivers_$corner.sdc
-    write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+    set model $views_dir/${top}_$corner.lib
+    write_timing_model -library_name ${top}_$corner -cell_name $top $model
+
+    # OCV OF THE DELAY ARCS
+    # The model writer derates the setup, hold and pulse checks but not the clock-to-output arcs or
+    # the clock tree paths, which then came out 5% short of the flat timing. Their delays are scaled
+    # here, early arcs (those with an sdf_cond, and the minimum clock tree path) by the early factor
+    # and late ones by the late factor. Transitions are not derated, as in the flat timing.
+    set source [open $model]
+    set lines [split [string trimright [read $source] "\n"] "\n"]
+    close $source
+    set scaled 0
+    set output {}
+    set group {}
+    set depth 0
+    foreach line $lines {
+      if {!$depth && ![regexp {^\s*timing\(\)\s*\{} $line]} {
+        lappend output $line
+        continue
+      }
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth} continue
+
+      set type ""
+      regexp {timing_type\s*:\s*(\w+)} [join $group "\n"] -> type
+      set early [expr {[string match *sdf_cond* [join $group]] || $type eq "min_clock_tree_path"}]
+      set factor 1.0
+      if {$type in {rising_edge falling_edge combinational min_clock_tree_path max_clock_tree_path}} {
+        set factor [dict get $derate [expr {$early ? "early" : "late"}]]
+        incr scaled
+      }
+      set table ""
+      foreach line $group {
+        if {[regexp {^\s*(\w+)\(.*\)\s*\{} $line -> name]} {
+          set table $name
+        } elseif {[string first "\}" $line] >= 0} {
+          set table ""
+        }
+        if {$factor != 1.0 && $table in {cell_rise cell_fall} && [string first "\"" $line] >= 0} {
+          set pieces [split $line "\""]
+          for {set i 1} {$i < [llength $pieces]} {incr i 2} {
+            set values [lmap value [split [lindex $pieces $i] ,] { format %.2f [expr {$value * $factor}] }]
+            lset pieces $i [join $values ,]
+          }
+          set line [join $pieces "\""]
+        }
+        lappend output $line
+      }
+      set group {}
+    }
+    if {$depth || !$scaled} {
+      error "lib: $model has an unclosed timing group or no delay arc"
+    }
+    set target [open $model w]
+    puts $target [join $output "\n"]
+    close $target
+    puts "Derated $scaled delay arcs by [dict get $derate early] and [dict get $derate late]"
   }
   default {
     error "unknown view $view"
