@@ -174,6 +174,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).spef
 	$(call view_run,lib_$*,VIEW=lib CORNER=$*)
 
 views: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
+include flow/handoff.mk
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
