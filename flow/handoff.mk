@@ -1,8 +1,9 @@
 HANDOFF_DIR := build/handoff
+READBACK_DIR := build/readback
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc _scan.txt)
 
-.PHONY: handoff
+.PHONY: handoff handoff-readback
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
@@ -39,3 +40,29 @@ $(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_c
 # The manifest is written last, and again on every call, since it names the commit.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --output $@ $(HANDOFF_FILES)
+
+# READ-BACK
+# A top that holds the block alone, timed with the models at SS and at FF, against the flat timing of
+# the final database at the same corner. Each side and corner runs in a session of its own.
+READBACK_LIBS_ss := $(filter-out $(MACRO_LIBS),$(SLOW_LIBS))
+READBACK_LIBS_ff := $(filter-out $(MACRO_LIBS),$(FAST_LIBS))
+
+define readback_run
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	  READBACK_SIDE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_RESULT=$@ \
+	  READBACK_CELL_LIBS="$(READBACK_LIBS_$(2))" $(PNR_RUN) flow/readback.tcl > $(@D)/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(@D)/$(1)_$(2).log; rm -f $@; exit 1; }; \
+	  echo "read-back $(1) $(2) $$(( $$(date +%s) - start )) s"
+endef
+
+$(READBACK_DIR)/top_%.tsv: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_%.lib flow/readback.tcl $(FLOW_TCL)
+	$(call readback_run,top,$*)
+
+$(READBACK_DIR)/flat_%.tsv: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).spef flow/readback.tcl $(FLOW_TCL)
+	$(call readback_run,flat,$*)
+
+handoff-readback: handoff $(foreach corner,ss ff,$(READBACK_DIR)/top_$(corner).tsv $(READBACK_DIR)/flat_$(corner).tsv) \
+                  scripts/readback_table.py
+	python3 scripts/readback_table.py --folder $(READBACK_DIR) --manifest $(HANDOFF_DIR)/manifest.txt \
+	  --output $(READBACK_DIR)/table.rst
