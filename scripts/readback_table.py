@@ -136,7 +136,7 @@ def main():
     out.append(f"Written by ``scripts/readback_table.py`` from ``make handoff-readback`` "
                f"(runs top_ss, flat_ss, top_ff and flat_ff in ``{arguments.folder}``) on the hand-off set "
                f"of commit {manifest['commit'][:12]}, tree {manifest['tree'].split(':')[0]}.")
-    out.append("Times in ps, capacitances in fF; the difference is model minus flat.")
+    out.append("Times are in ps and capacitances in fF. The difference is the model's figure minus the flat one.")
     out.append("")
     all_flagged = []
     latencies = {}
