@@ -15,3 +15,4 @@ route-2,1d72866,detailed route,0.0,0.0,+7.6,0,0,11176,second RTL with the flow u
 signoff-5,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run on bf29931: gatesim (bench judged sym_valid before the power-up reset) and constrained (rst_n in shift) fail
 signoff-6,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run with --record on df48e3e after the bench and shift fixes: SIGNOFF PASS, figures written
 signoff-7,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,make signoff from a clean tree on 0ead73f: SIGNOFF PASS, 29 checks, record compared, own checks pass
+handoff-1,1d72866,hand-off views,,,,,,,models derated on their delay arcs: clock-to-output within 2.7 ps of flat (24.4 ps short before); abstract supply pins on M9 alone
