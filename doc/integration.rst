@@ -80,7 +80,7 @@ over the full height, each a third of its eighth of the width. The block keeps i
 wires and power vias out of them, and the LEF leaves them open.
 
 The supply pins, ``VDD`` and ``VSS``, are the straps of the M8 and M9 mesh on M9 (1.6 um
-wide, 20 um pitch). The block's IR limit of 3% (18.9 mV at SS) is spent from its M9 pins
+wide, 10 um pitch for each net, 1.6 um between a VDD and a VSS strap). The block's IR limit of 3% (18.9 mV at SS) is spent from its M9 pins
 down. The drop in the SoC grid up to those pins adds to it, so the top must agree its
 own share.
 
@@ -125,19 +125,61 @@ These two modes are the signed-off ones.
 Hand-off
 --------
 
-The block is handed off as follows:
+The block is handed off as one folder, which ``make handoff`` writes from the final
+database:
 
-* GDS of the block
-* LEF abstract, with the pins, the M7 stripes open and the supply pins on M9
-* final netlist
-* Liberty timing models at SS and FF
-* SDC for each mode (func and shift)
-* SPEF of the final layout
-* the measured solve rate of the workload run
+=========================  ===================================================
+file                       contents
+=========================  ===================================================
+``izumo_mdet.gds``         layout with the cells merged
+``izumo_mdet.lef``         abstract
+``izumo_mdet.v``           final netlist
+``izumo_mdet_ss.lib``      timing model at SS
+``izumo_mdet_ff.lib``      timing model at FF
+``izumo_mdet.spef``        extracted wires of the final layout
+``izumo_mdet.func.sdc``    constraints of the functional mode
+``izumo_mdet.shift.sdc``   constraints of the scan shift mode
+``izumo_mdet_scan.txt``    scan chains with their clock, length and flop order
+``manifest.txt``           size and SHA-256 of each file, and the commit
+=========================  ===================================================
 
-These views come from the flow, which builds them from a clean checkout, and none of them
-is kept in the repository.
+The measured solve rate of the workload run is given in the runs table. None of these
+files is kept in the repository.
+
+Abstract
+~~~~~~~~
+
+* Signal pins lie on the edges given under Floorplan and layers.
+* ``VDD`` and ``VSS`` are pins on M9 only. M9 holds nothing else.
+* M1 to M7 are obstructed, except the eight reserved M7 stripes.
+* M8 is obstructed where the block's own straps lie. The top may run its own M8 straps
+  between them.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models carry the block's 5% OCV on every arc, so the top must not derate the block's
+cell again (a cell derate of 1.0 on ``izumo_mdet``). They were built without driving
+cells, so the top's own drivers apply.
+
+The port budgets count from the mean clock arrival at the block's registers, not from
+the clock pins. The top's tree must deliver each clock to the block that much ahead of
+the top's own registers at these interfaces:
+
+=========  ===========  ===========
+clock      SS           FF
+=========  ===========  ===========
+``clk``    268.6 ps     166.0 ps
+``hclk``   140.3 ps     80.9 ps
+=========  ===========  ===========
+
+The models give the spread of the registers as their clock tree paths (220 to 325 ps for
+``clk`` at SS). A tree balanced on the maximum would clock the block about 66 ps earlier
+than the budgets assume.
+
+The models also hold a setup arc from ``rst_n`` to ``clk``, which comes from the bound on
+its wire inside the block. ``rst_n`` is asynchronous and takes no input delay at the top.
 
 The SRAM macros have a typical-only timing view, which the block's timing uses with a
-derate of 10% each way. Figures of the Liberty models that rest on the SRAM paths are
-therefore estimates.
+derate of 10% each way. No port path passes an SRAM, but the models' minimum periods
+cover the SRAM paths and are estimates.
