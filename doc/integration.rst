@@ -74,15 +74,75 @@ east   195   symbol stream                                             M4
 north  108   scan, ``rst_n``, ``clk``, ``hclk``, ``hresetn``, AHB      M5
 =====  ====  ========================================================  ===============
 
-Signals use M1 to M7. One third of the M7 tracks over the whole outline is left to the
-SoC for the carrier-aggregation bus. It is kept as eight evenly spaced vertical stripes
-over the full height, each a third of its eighth of the width. The block keeps its M7
-wires and power vias out of them, and the LEF leaves them open.
+Signals use M1 to M7, and M8 and M9 carry only the supplies. One third of the M7 tracks
+over the whole outline is left to the SoC for the carrier-aggregation bus. It is kept as
+eight vertical stripes of 77 tracks (4.928 um) at a period of 14.742 um, over the full
+height. The block has no M7 wire, strap or via in them, and the LEF has no obstruction
+there. The first stripe is cut at the west edge.
 
-The supply pins, ``VDD`` and ``VSS``, are the straps of the M8 and M9 mesh on M9 (1.6 um
-wide, 10 um pitch for each net, 1.6 um between a VDD and a VSS strap). The block's IR limit of 3% (18.9 mV at SS) is spent from its M9 pins
-down. The drop in the SoC grid up to those pins adds to it, so the top must agree its
-own share.
+======  ======================  ======  ======================
+stripe  x range (um)            stripe  x range (um)
+======  ======================  ======  ======================
+0       0.000 to 4.896          4       58.976 to 63.904
+1       14.752 to 19.680        5       73.696 to 78.624
+2       29.472 to 34.400        6       88.480 to 93.408
+3       44.256 to 49.184        7       103.200 to 108.128
+======  ======================  ======  ======================
+
+The block's own M7 holds a pair of supply straps in the middle of each gap between
+stripes, and its signal wires use about 15% of the free M7 track length (plan, section
+Known risks on the final layout).
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at SS) with ``VSS``, and no
+level shifter or isolation. Its grid runs from the rails on M1 and M2 through straps on
+M5, M6 and M7 to a mesh of 1.6 um straps on M8 and M9, at 10 um pitch for each net.
+The supply pins are the full-height M9 straps:
+
+=====  =====  ===================================================
+net    count  centre lines in x (um)
+=====  =====  ===================================================
+VDD    11     8.2 to 108.2, every 10 um
+VSS    12     5.0 to 115.0, every 10 um
+=====  =====  ===================================================
+
+The M8 straps run east to west under them (``VDD`` at y = 8.2 to 138.2 um, ``VSS`` at
+y = 5.0 to 145.0 um, every 10 um), and the LEF obstructs M8 exactly on them. The top
+connects to every M9 strap from its own grid above, over the whole height, and routes no
+signal on M8 or M9 over the block.
+
+The rows run to the north and south edges, so the cells' rails and the M9 straps end up
+to 22 nm past those edges, in the GDS and in the LEF's supply pins. A neighbour must keep
+a halo of at least 0.1 um there.
+
+The block's static IR limit is 3% per rail (18.9 mV at SS), fed from its M9 pins. The
+final layout drops 2.36% on ``VDD`` and 1.91% on ``VSS`` at SS with the workload's power
+and the macro allowance of the sign-off limits (3 mW per 128x64 macro and 2 mW per
+256x32 macro, on top of their Liberty power). The drop in the SoC grid down to the M9
+pins comes on top, so the top must keep its own share within what is left.
+
+Power
+-----
+
+The sign-off power run takes the workload run's activity on the final netlist with its
+extracted wires, at SS and the signed-off periods. The block then draws 64.6 mW (run
+signoff-8, summed by cell kind from the run's report of each instance):
+
+=======================================  ========  =========================================
+part                                     power     source
+=======================================  ========  =========================================
+eight SRAM macros, by their Liberty      23.9 mW   typical-only view, estimate
+macro allowance of the limits            22.0 mW   3 mW per 128x64, 2 mW per 256x32 macro
+flops                                    6.3 mW
+clock tree and clock gates               2.7 mW
+other logic, hold and repair buffers     9.7 mW
+=======================================  ========  =========================================
+
+Leakage is 1.8 mW of the total. The macros' 45.9 mW (71%) is an estimate, because the kit
+gives them a typical view only, and the allowance counts each macro twice on purpose.
+The activity comes from a run without cell delays, so glitch power is left out.
 
 Port budgets
 ------------
