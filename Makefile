@@ -284,6 +284,8 @@ signoff-checks: final views
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-shift"; \
 	  $(MAKE) --no-print-directory check-floorplan-final || failed="$$failed floorplan"; \
 	  $(MAKE) --no-print-directory check-skew || failed="$$failed skew"; \
+	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed hand-off"; \
+	  $(MAKE) --no-print-directory risks || failed="$$failed risks"; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
@@ -314,7 +316,7 @@ test: ci
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
-	  $(PROOF_DIR)
+	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR)
 
 print-%:
 	@echo '$($*)'

@@ -167,9 +167,27 @@ every port in shift         2,500 ps    2,500 ps    as in func
 Scan
 ----
 
-The block has eight scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk`` alone. The chain lengths are
-given in the flow's scan chain report.
+The block has eight scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
+and ``izumo_mdet_scan.txt`` in the hand-off set gives the flops of each chain in shift
+order. The scan flops have only an inverted output, so a chain with an odd number of
+flops inverts its pattern at ``scan_out``.
+
+=====  =========  =====  =====================================================
+chain  clock      flops  first flop
+=====  =========  =====  =====================================================
+0      ``clk``    1,369  ``u_reset_sync.stages[0]``
+1      ``clk``    1,369  ``u_gram_ingest.load_set``
+2      ``clk``    1,369  ``u_sequencer.slot_job_end[7]``
+3      ``clk``    1,370  ``u_regs.error_flags[2]``
+4      ``clk``    1,369  ``u_regs.sat_update_count[27]``
+5      ``clk``    1,369  ``u_regs.sat_update_count[23]``
+6      ``clk``    1,370  ``u_regs.u_snapshot.snapshot[51]``
+7      ``hclk``   160    ``u_regs.error_second``
+=====  =========  =====  =====================================================
+
+Shift runs both clocks at 100 MHz, so the longest chain takes 1,370 cycles (13.7 us) to
+load. Chain 7 holds every ``hclk`` flop and nothing else, so no chain crosses clocks and
+no lockup latch is needed.
 
 ====================  ===========  =============  ==============================
 mode                  ``scan_en``  ``test_mode``  clocks
@@ -233,6 +251,25 @@ clock      SS           FF
 ``hclk``   140.3 ps     80.9 ps
 =========  ===========  ===========
 
+Measured from the edge at the block's own clock pin, the models give the following
+worst figures (``make handoff-readback``, run handoff-1, which agrees with the flat
+timing of the final layout within 2.7 ps). Setup and hold include the 28 ps and 8 ps of
+clock uncertainty, and a negative setup allows the input to arrive after the edge.
+
+=====================  ===========  ==========  ===========  ===========  ==========  ===========
+interface              setup, SS    hold, SS    output, SS   setup, FF    hold, FF    output, FF
+                                                (latest)                              (earliest)
+=====================  ===========  ==========  ===========  ===========  ==========  ===========
+Gram stream            41.6 ps      190.8 ps    462.0 ps     11.8 ps      138.2 ps    229.5 ps
+matched-filter stream  161.6 ps     201.6 ps    436.8 ps     68.5 ps      141.8 ps    215.2 ps
+symbol stream          134.8 ps     186.2 ps    527.7 ps     73.3 ps      131.8 ps    219.8 ps
+AHB (``hclk``)         424.3 ps     87.9 ps     328.3 ps     212.5 ps     64.4 ps     133.0 ps
+scan ports in func     -3.3 ps      181.9 ps                 1.5 ps       136.6 ps
+=====================  ===========  ==========  ===========  ===========  ==========  ===========
+
+Input pins load 1.0 to 4.5 fF at SS, and each clock pin 12.9 fF, most of it the wire from
+the pin to the root buffer.
+
 The models give the spread of the registers as their clock tree paths (220 to 325 ps for
 ``clk`` at SS). A tree balanced on the maximum would clock the block about 66 ps earlier
 than the budgets assume.
@@ -243,3 +280,16 @@ its wire inside the block. ``rst_n`` is asynchronous and takes no input delay at
 The SRAM macros have a typical-only timing view, which the block's timing uses with a
 derate of 10% each way. No port path passes an SRAM, but the models' minimum periods
 cover the SRAM paths and are estimates.
+
+Estimates
+---------
+
+The kit gives the SRAM macros a typical view only, for timing and for power. The
+following figures rest on it and are estimates:
+
+* the SRAM read and write paths inside the block, timed with the typical view and a
+  derate of 10% each way, and the models' minimum periods, which include them;
+* the macros' share of the power (45.9 mW of 64.6 mW at SS);
+* the IR drop, which takes that power, with the allowance of the limits on top.
+
+The port figures of the timing models pass no SRAM and are not estimates in this sense.
