@@ -629,6 +629,8 @@ design and the flow's settings to the targets that the sign-off command does not
 the SLVT share and the scan chains), and CI runs it. The scan shift simulation shifts a
 random pattern through all eight chains of the final netlist and checks ``scan_out``
 gated to 0 outside shift. A skew script reports insertion and port-register skew at SS,
-TT and FF. ``make signoff`` runs all of them with the whole sign-off, which passed on
-commit 0ead73f for RTL 1d72866 (the runs table, run signoff-7), as it had on commit
-f26e841 for the first RTL (run signoff-4).
+TT and FF. ``make signoff`` runs all of them, the hand-off set with its read-back and the
+known risks with the whole sign-off, and ``make release`` does the same with the release
+bars. The release run of RTL 1d72866 passed on commit 7edd195 (run signoff-10), as the
+whole sign-off had on commit 0ead73f (run signoff-7) and, for the first RTL, on commit
+f26e841 (run signoff-4).

@@ -4,9 +4,12 @@ Hand-off set and read-back of the models
 ``make handoff`` gathered the hand-off set of RTL 1d72866 from the final database of the
 routed flow (route-2, signed off in signoff-7) into ``build/handoff``, and ``make
 handoff-readback`` timed a top that holds the block alone with the LEF and each Liberty
-model, against the flat timing of the final database at the same corner. Both ran on
-commit 890c47a with a clean tree, at four threads. The layout stages were not rerun. The
-views were rebuilt from the changed view script only.
+model, against the flat timing of the final database at the same corner. Both first ran
+at four threads on a working branch whose scripts landed unchanged as commits f5ad09f to
+e5d3c68, with the layout stages not rerun and the views rebuilt from the changed view
+script only. The release run (signoff-9) rebuilt the set and the read-back from a clean
+checkout of commit 7edd195, and the tables below are that run's output. They equal the
+first run's line for line.
 
 The first read-back found the models' clock-to-output up to 24.4 ps short of the flat
 timing at SS, and the first abstract check found the supply pins on five layers and
@@ -109,7 +112,7 @@ sides. Setup is the period minus the required time at the pin, hold the required
 after the launching edge, both with the clock uncertainty, and clock-to-output the arrival
 at the pin. The flat output capacitance leaves out the external load.
 
-Written by ``scripts/readback_table.py`` from ``make handoff-readback`` (runs top_ss, flat_ss, top_ff and flat_ff in ``build/readback``) on the hand-off set of commit 890c47a1d0fa, tree clean.
+Written by ``scripts/readback_table.py`` from ``make handoff-readback`` (runs top_ss, flat_ss, top_ff and flat_ff in ``build/readback``) on the hand-off set of commit 7edd19519d4d, tree clean.
 Times are in ps and capacitances in fF. The difference is the model's figure minus the flat one.
 
 .. table:: Read-back at SS, worst per interface

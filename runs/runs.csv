@@ -16,3 +16,7 @@ signoff-5,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run on bf29931: gatesi
 signoff-6,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run with --record on df48e3e after the bench and shift fixes: SIGNOFF PASS, figures written
 signoff-7,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,make signoff from a clean tree on 0ead73f: SIGNOFF PASS, 29 checks, record compared, own checks pass
 handoff-1,1d72866,hand-off views,,,,,,,models derated on their delay arcs: clock-to-output within 2.7 ps of flat (24.4 ps short before); abstract supply pins on M9 alone
+signoff-8,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run with --release on the layout of 3b34579 after the outline goal was copied in: SIGNOFF PASS, 29 checks, goal met
+drc-seeds,1d72866,drc,,,,,0,,drc alone with seeds 21 to 24 on the layout of signoff-8: 36 of 180 windows each, no rule beyond stock
+signoff-9,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,make release from a clean clone of 7edd195 with no lock beside it: SIGNOFF PASS, 28 checks, lock not compared
+signoff-10,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,release run: make release from a clean clone of 7edd195 beside the lock: SIGNOFF PASS, 29 checks, goal and record met, own checks pass
