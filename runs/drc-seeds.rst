@@ -23,15 +23,15 @@ classes. The command reports the same note for each draw: "the deck ran on 36 of
 die's 180 windows; --seed draws others". It does not list which windows it drew, so the
 overlap between draws is unknown, and five draws of 36 need not cover the whole die.
 
-========  ===========  ===========  =====================  ==================
-run       seed         windows      rules beyond stock     stock markers
-========  ===========  ===========  =====================  ==================
-signoff-8 default      36 of 180    none                   27,599
-seed 21   21           36 of 180    none                   26,316
-seed 22   22           36 of 180    none                   27,755
-seed 23   23           36 of 180    none                   29,009
-seed 24   24           36 of 180    none                   27,741
-========  ===========  ===========  =====================  ==================
+=========  ===========  ===========  =====================  ==================
+run        seed         windows      rules beyond stock     stock markers
+=========  ===========  ===========  =====================  ==================
+signoff-8  default      36 of 180    none                   27,599
+seed 21    21           36 of 180    none                   26,316
+seed 22    22           36 of 180    none                   27,755
+seed 23    23           36 of 180    none                   29,009
+seed 24    24           36 of 180    none                   27,741
+=========  ===========  ===========  =====================  ==================
 
 The stock markers fall in the same twelve rules in every draw, all of which stock blocks
 break too, so the command does not judge them:

@@ -6,17 +6,17 @@ freeze. Three whole runs of the sign-off command judged its layout with the rele
 in both modes at SS, TT and FF, at eight jobs. The figures of all three are the same to
 the last digit, and the record check compared them with ``runs/signoff.csv`` in each.
 
-=========  =========================================  ====================================
-run        what ran                                   verdict
-=========  =========================================  ====================================
-signoff-8  ``signoff run --release`` on the layout    SIGNOFF PASS, 29 passed, 5 not
-           built at 3b34579, the first commit with    applicable
-           the outline goal in the locked limits
-signoff-9  ``make release`` from a clean clone of     SIGNOFF PASS, 28 passed, 6 not
-           7edd195 under ``/var/cache``               applicable (lock among them)
-signoff-10 ``make release`` from a clean clone of     SIGNOFF PASS, 29 passed, 5 not
-           7edd195 beside the project's lock          applicable
-=========  =========================================  ====================================
+==========  =========================================  ====================================
+run         what ran                                   verdict
+==========  =========================================  ====================================
+signoff-8   ``signoff run --release`` on the layout    SIGNOFF PASS, 29 passed, 5 not
+            built at 3b34579, the first commit with    applicable
+            the outline goal in the locked limits
+signoff-9   ``make release`` from a clean clone of     SIGNOFF PASS, 28 passed, 6 not
+            7edd195 under ``/var/cache``               applicable (lock among them)
+signoff-10  ``make release`` from a clean clone of     SIGNOFF PASS, 29 passed, 5 not
+            7edd195 beside the project's lock          applicable
+==========  =========================================  ====================================
 
 signoff-9 is a true release run, but its clone had no lock beside it, so the lock check
 had nothing to compare and was not applicable. signoff-10 repeats it where the lock can be
