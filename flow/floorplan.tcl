@@ -24,7 +24,12 @@ puts [format "Cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um (k = %d), 
   $cell_area $macro_area $width $height $outline_k [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] $needed_k]
 
 # OUTLINE
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+# The rows stop one row short of the north and south edges. Rows that ran to the edge put the cells'
+# rails, wells and the M9 straps up to 63 nm past it (the outline check of the hand-off GDS).
+set core_bottom [expr {$core_edge_rows * 0.27}]
+set core_top [expr {$height - $core_edge_rows * 0.27}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_bottom $width $core_top] \
+  -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # MACRO COLUMNS
@@ -52,7 +57,7 @@ foreach inst $west_column {
 set east_x [snap_up [expr {$west_width + $macro_channel}] 0.054]
 
 foreach {column x orientation} [list $west_column 0.0 MY $east_column $east_x R0] {
-  set top_edge $height
+  set top_edge $core_top
   foreach inst $column {
     set y [snap_down [expr {$top_edge - [microns [[$inst getMaster] getHeight]]}] $macro_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -207,8 +212,8 @@ proc cell_area {pattern} {
 }
 
 # The symbol FIFO keeps to a strip against the east edge, twice as wide as its registers need.
-set strip [snap_up [expr {max(2.0 * [cell_area $symbol_fifo_pattern] / $height, 5.0)}] 0.054]
-guide symbol_fifo $symbol_fifo_pattern [list [expr {$width - $strip}] 0 $width $height]
+set strip [snap_up [expr {max(2.0 * [cell_area $symbol_fifo_pattern] / ($core_top - $core_bottom), 5.0)}] 0.054]
+guide symbol_fifo $symbol_fifo_pattern [list [expr {$width - $strip}] $core_bottom $width $core_top]
 
 # The update stage sits in the middle of the field east of the macro columns, so that the lanes gather
 # round it and the bypass back into them stays short.

@@ -8,8 +8,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 # SET
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+# Every shape of the GDS inside the outline, so that the top needs no halo round the block.
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def scripts/check_outline.py
 	@mkdir -p $(@D)
+	python3 scripts/check_outline.py --gds $< --def $(FLOW_DIR)/final.def --top $(TOP)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v

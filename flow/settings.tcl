@@ -4,6 +4,8 @@
 # at 52% utilization: k = sqrt((A + 2869) / (0.52 * 0.216 * 0.27)), rounded up.
 # A = 6,147 um2 gives k = sqrt(9016 / 0.0303264) = 545.2, so k = 546 (117.936 x 147.420 um).
 set outline_k 546
+# Rows left out along the north and south edges, so that no cell shape reaches past the outline.
+set core_edge_rows 1
 
 # MACROS
 set macro_halo 2.0

@@ -126,6 +126,10 @@ def on_side(box, side, width, height, tolerance=1e-6):
     return abs(box[3] - height) < tolerance
 
 
+def outside(box, width, height, tolerance=1e-6):
+    return box[0] < -tolerance or box[1] < -tolerance or box[2] > width + tolerance or box[3] > height + tolerance
+
+
 def check(macro, stripes):
     problems = []
     width, height = macro["size"]
@@ -145,7 +149,7 @@ def check(macro, stripes):
         for layer, box in pin["shapes"]:
             if not on_side(box, side, width, height):
                 problems.append(f"pin {name} on {layer} at {box} is not on the {side} edge")
-            if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height:
+            if outside(box, width, height):
                 problems.append(f"pin {name} at {box} leaves the outline")
     for side, expected in PIN_COUNTS.items():
         if counts[side] != expected:
@@ -160,11 +164,17 @@ def check(macro, stripes):
         layers = {layer for layer, _ in pin["shapes"]}
         if layers != {SUPPLY_LAYER}:
             problems.append(f"pin {name} has shapes on {sorted(layers)}, not on {SUPPLY_LAYER} alone")
+        for layer, box in pin["shapes"]:
+            if outside(box, width, height):
+                problems.append(f"pin {name} on {layer} at {box} leaves the outline")
 
     # OBSTRUCTIONS
     layers = {layer for layer, _ in macro["obstructions"]}
     if layers != OBSTRUCTION_LAYERS:
         problems.append(f"obstructions on {sorted(layers)}, expected {sorted(OBSTRUCTION_LAYERS)}")
+    for layer, box in macro["obstructions"]:
+        if outside(box, width, height):
+            problems.append(f"{layer} obstruction {box} leaves the outline")
     blocked = 0
     for layer, box in macro["obstructions"]:
         if layer != RESERVED_LAYER:

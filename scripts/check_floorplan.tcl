@@ -45,10 +45,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
+# The core spans the die's width and stops core_edge_rows rows short of its north and south edges.
+set inset [expr {round($core_edge_rows * 0.27 * $unit)}]
 set ok [expr {[near $width [expr {0.216 * $outline_k}] 0.001] && [near $height [expr {0.27 * $outline_k}] 0.001]
-              && [$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] && [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax]}]
-verdict outline $ok [format "%.3f x %.3f um for k = %d, which needs %.3f x %.3f um and the core equal to the die" \
-  $width $height $outline_k [expr {0.216 * $outline_k}] [expr {0.27 * $outline_k}]]
+              && [$die xMin] == [$core xMin] && [$die xMax] == [$core xMax]
+              && [$core yMin] == [$die yMin] + $inset && [$core yMax] == [$die yMax] - $inset}]
+verdict outline $ok [format "%.3f x %.3f um for k = %d, which needs %.3f x %.3f um and the core %d row(s) inside the north and south edges" \
+  $width $height $outline_k [expr {0.216 * $outline_k}] [expr {0.27 * $outline_k}] $core_edge_rows]
 
 # UTILIZATION
 # At synthesis the cells and macros fill 52% of the core; the placed design may add taps, scan and buffers.
