@@ -12,7 +12,8 @@ export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS 
 
 .PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image runs-image risks signoff release signoff-checks check-floorplan-final
+        check-skew-cts final-image runs-image risks signoff release signoff-checks check-floorplan-final \
+        hold-report hold-report-cts
 .DELETE_ON_ERROR:
 
 all: place
@@ -238,6 +239,23 @@ risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef flow/risks.tcl scripts/m7_
 	$(call layout_run,risks,risks,THREADS=4)
 	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def >> $(FLOW_DIR)/reports/risks.txt
 	@cat $(FLOW_DIR)/reports/risks.txt
+
+# HOLD BY CLASS
+# Hold slack of every register and SRAM input, and the hold buffers by the class of what they feed,
+# each corner in a session of its own: behind the tree on estimated wires, and on the final layout.
+HOLD_CORNERS := ss ff
+
+hold-report-cts: $(FLOW_DIR)/cts.odb flow/hold_report.tcl
+	@for corner in $(HOLD_CORNERS); do \
+	  HOLD_STAGE=cts HOLD_CORNER=$$corner $(PNR_RUN) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_cts_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/hold_cts_$$corner.log; exit 1; }; done
+	@cat $(FLOW_DIR)/reports/hold_buffers_cts.txt
+
+hold-report: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef flow/hold_report.tcl
+	@for corner in $(HOLD_CORNERS); do \
+	  HOLD_STAGE=final HOLD_CORNER=$$corner HOLD_SPEF=$(VIEWS_DIR)/$(TOP).spef $(PNR_RUN) flow/hold_report.tcl \
+	    > $(FLOW_DIR)/logs/hold_final_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/hold_final_$$corner.log; exit 1; }; done
+	@cat $(FLOW_DIR)/reports/hold_buffers_final.txt
 
 # PICTURE
 image: $(FLOW_DIR)/place.png
