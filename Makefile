@@ -101,7 +101,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place
 # Behind the tree every stage times setup at SS and hold at SS and FF.
 CLOCKED_TCL := flow/clock_common.tcl flow/report_timing.tcl
 
-$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/place.odb flow/cts.tcl $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/place.odb flow/cts.tcl flow/restitch.tcl flow/scan_common.tcl $(CLOCKED_TCL) \
+                       $(FLOW_TCL) FORCE
 	$(call stamp)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts
 	$(call layout_run,cts,cts)

@@ -84,3 +84,61 @@ proc output_driver {net} {
   }
   return ""
 }
+
+# HOLD REPAIR BY CLASS
+# Each class of end keeps its own margin (hold_margins). Repair runs from the smallest margin up:
+# every end first, then for each larger margin the ends of the classes already served are set aside
+# for hold, and put back at the end.
+proc hold_class_pins {class} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {$class eq "sram"} {
+      if {![$master isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $name ne "clk" && [$iterm getNet] ne "NULL"} {
+          lappend pins [get_pins "[$inst getName]/[string map {\[ \\[ \] \\]} $name]"]
+        }
+      }
+    } elseif {$class eq "scan"} {
+      if {[string match SDFH* [$master getName]]} {
+        lappend pins [get_pins [$inst getName]/SI]
+      }
+    } else {
+      error "ends of class $class are not listed; they are what the other classes leave"
+    }
+  }
+  return $pins
+}
+
+proc repair_hold_by_class {} {
+  set order [lsort -stride 2 -index 1 -real $::hold_margins]
+  set aside {}
+  set served {}
+  set last ""
+  foreach {class margin} $order {
+    if {$last ne "" && $margin == $last} {
+      lappend served $class
+      continue
+    }
+    set last $margin
+    if {[llength $served]} {
+      foreach done $served {
+        if {$done eq "other"} {
+          error "hold margins: the class other must have the largest margin"
+        }
+        set pins [hold_class_pins $done]
+        set_false_path -hold -to $pins
+        lappend aside $pins
+      }
+      set served {}
+    }
+    puts "Hold repair: margin $margin ps, class $class and those with larger margins"
+    repair_timing -hold -hold_margin $margin
+    lappend served $class
+  }
+  foreach pins $aside {
+    unset_path_exceptions -hold -to $pins
+  }
+}

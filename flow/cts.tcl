@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/report_timing.tcl
 source flow/clock_common.tcl
+source flow/restitch.tcl
 
 open_stage place $timing_corners
 
@@ -25,8 +26,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts -out_file $flow_dir/reports/cts.txt
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a copy of the nearest ungated leaf driver, fed from that driver's input, so that
-# it is clocked with the registers while the leaf keeps its own load.
+# Each SRAM gets a buffer of its own, fed from the register tree: from the input of the buffer that
+# stands sram_clock_levels levels above the registers, counted from the nearest ungated leaf driver
+# (1 is the leaf driver itself). Fed like the leaf, as in release 1.0, the SRAMs were clocked about
+# 50 ps after the flops that write them at FF, and their inputs took up to six hold buffers each
+# (plan, Clock tree).
 set count 0
 foreach pair $sram_pins {
   lassign $pair iterm root_net
@@ -35,9 +39,18 @@ foreach pair $sram_pins {
     error "no ungated leaf of [$root_net getName] for [[$iterm getInst] getName]"
   }
   set driver [$leaf getInst]
+  for {set level 1} {$level < $sram_clock_levels} {incr level} {
+    set above [output_driver [input_net $driver]]
+    if {$above eq "" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+      error "no buffer $sram_clock_levels levels above the registers for [[$iterm getInst] getName]"
+    }
+    set driver [$above getInst]
+  }
   set input [input_net $driver]
-  set twin [odb::dbInst_create [block] [$driver getMaster] "sram_clock_buffer_$count"]
-  lassign [$driver getLocation] x y
+  set twin [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$count"]
+  # At the SRAM's clock pin, so that the tree buffer above drives the long wire and this buffer only
+  # the short one into the pin; legalization moves it out of the macro's halo.
+  lassign [pin_location $iterm] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
   [input_iterm $twin] connect $input
@@ -45,10 +58,13 @@ foreach pair $sram_pins {
   $net setSigType CLOCK
   [output_iterm $twin] connect $net
   $iterm connect $net
-  puts "SRAM clock: [[$iterm getInst] getName] on a copy of [$driver getName] ([[$driver getMaster] getName])"
+  puts "SRAM clock: [[$iterm getInst] getName] on $sram_clock_buffer fed like [$driver getName] ([[$driver getMaster] getName])"
   incr count
 }
 global_connect
+
+# SCAN ORDER
+restitch_by_leaf $flow_dir/reports/scan_chains_cts.txt
 
 # CONSTRAINTS BEHIND THE TREE
 # Port delays now count from the mean arrival at the registers.
@@ -62,7 +78,7 @@ report_clock_latency >> $flow_dir/reports/cts.skew.txt
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_class
 
 # LEGALIZATION
 detailed_placement

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/report_timing.tcl
+source flow/clock_common.tcl
 
 open_clocked_stage cts
 
@@ -14,7 +15,7 @@ report_stage_timing groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_class
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/groute.congestion.rpt
 check_placement -verbose

@@ -49,9 +49,15 @@ set symbol_fifo_pattern {u_output*}
 set update_pattern {u_update*}
 # Room for the update stage's logic beside its registers, as a multiple of their area.
 set update_spread 3.0
+# The registers of lane k, and whether global placement gathers each lane into a column.
+set lanes 8
+set gather_lanes 1
+set lane_pattern {g_lane\\\[LANE\\\].u_lane.*}
 
 # SCAN
 set scan_chains 8
+# Height of the bands in which the leaves of a chain are ordered once the tree is built.
+set leaf_band 5.4
 set fabric_chain 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -64,9 +70,18 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 # Leaves of 64 pins reached 78.5 ps of clock slew at TT against the limit of 60 ps.
 set clock_leaf_size 24
-# The SRAM inputs ask 50 ps of hold against a flop that launches in about 31 ps at FF. The margin
-# is kept for the routed wires and the extraction.
-set hold_margin 12
+# Each SRAM's clock buffer is fed from the tree two levels above the buffers that drive the
+# registers, so that the SRAM is clocked before the flops that write it (plan, Clock tree). It stands
+# at the SRAM's clock pin, so that the tree drives the long wire.
+set sram_clock_levels 3
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+# HOLD MARGINS
+# Hold slack that repair keeps in hand on top of the 8 ps uncertainty, by class of end: scan inputs,
+# SRAM inputs and the other ends. Each is the 99th percentile of how far the flow's slack after the
+# tree's repair lay above sign-off's at FF, over the ends within 30 ps of zero (run hold-1: 4.7, 4.5
+# and 7.2 ps; the largest 9.3, 8.5 and 9.8 ps). The routed ECO repairs the few that still miss on
+# extracted wires. A flat 12 ps before took 9,172 hold buffers.
+set hold_margins {scan 5 sram 5 other 8}
 set setup_margin 10
 
 # GLOBAL ROUTE
