@@ -81,7 +81,7 @@ $(FLOW_DIR)/stamps/scan: $(FLOW_DIR)/pdn.odb flow/scan.tcl flow/scan_common.tcl 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/stamps/scan
 	$(call layout_run,scan,scan)
 
-$(FLOW_DIR)/stamps/global_place: $(FLOW_DIR)/scan.odb flow/global_place.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/global_place: $(FLOW_DIR)/scan.odb flow/global_place.tcl flow/lanes.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/stamps/global_place
 	$(call layout_run,global_place,global_place)

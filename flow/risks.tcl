@@ -88,4 +88,59 @@ for {set lane 0} {$lane < 8} {incr lane} {
     [registers "g_lane\[$lane\].u_lane.transport\[*\]\$_DFF_P_/D"]]
 }
 
+# SRAM CLOCKS
+# The clock arrival at each SRAM and what its place in the tree costs or gives: setup slack into its
+# inputs and out of it into the read registers.
+puts $report "\nSRAM clocks at SS: arrival, worst input setup and worst read setup"
+foreach inst [macros] {
+  set name [$inst getName]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set input_path [lindex [find_timing_paths -to $inputs -path_delay max -group_path_count 1] 0]
+  set read_path [lindex [find_timing_paths -from [get_pins $name/clk] -path_delay max -group_path_count 1] 0]
+  set text [format "%-36s clock %6.1f ps  input setup %6.1f ps  read %6.1f ps" \
+    $name $arrival [get_property $input_path slack] [get_property $read_path slack]]
+  puts $report $text
+  puts $text
+}
+
+# LANES
+# Each lane's registers, the box that holds them, and the routed wire of every signal net that starts
+# or ends on one of them.
+puts $report "\nLanes: registers, their box and the routed wire of their nets"
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set pattern [string map [list LANE $lane] $lane_pattern]
+  set count 0
+  set box {}
+  set nets [dict create]
+  foreach inst [[block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    incr count
+    set b [$inst getBBox]
+    set box [expr {$box eq "" ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] : \
+      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  if {!$count} {
+    error "lane $lane: no register matches $pattern"
+  }
+  set wire 0.0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      set wire [expr {$wire + [microns [[$net getWire] getLength]]}]
+    }
+  }
+  set text [format "lane %d  %3d registers  box %5.1f x %5.1f um  wire %8.1f um over %4d nets" $lane $count \
+    [microns [expr {[lindex $box 2] - [lindex $box 0]}]] [microns [expr {[lindex $box 3] - [lindex $box 1]}]] \
+    $wire [dict size $nets]]
+  puts $report $text
+  puts $text
+}
+
 close $report
