@@ -300,7 +300,8 @@ SIGNOFF_FLAGS ?=
 signoff-checks: final views
 	@failed=; \
 	  $(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
-	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-shift"; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v \
+	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains_cts.txt || failed="$$failed scan-shift"; \
 	  $(MAKE) --no-print-directory check-floorplan-final || failed="$$failed floorplan"; \
 	  $(MAKE) --no-print-directory check-skew || failed="$$failed skew"; \
 	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed hand-off"; \

@@ -64,7 +64,7 @@ foreach pair $sram_pins {
 global_connect
 
 # SCAN ORDER
-restitch_by_leaf $flow_dir/reports/scan_chains_cts.txt
+restitch_by_leaf $flow_dir/reports/scan_chains_cts.txt $flow_dir/reports/scan_leaves_cts.txt
 
 # CONSTRAINTS BEHIND THE TREE
 # Port delays now count from the mean arrival at the registers.

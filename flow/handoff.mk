@@ -31,11 +31,11 @@ $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The chains are traced on the final database and held to the stitch report.
-$(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains.txt flow/handoff_scan.tcl \
+# The chains are traced on the final database and held to the stitch made behind the clock tree.
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains_cts.txt flow/handoff_scan.tcl \
                                 flow/scan_common.tcl
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
-	@STITCH_REPORT=$(FLOW_DIR)/reports/scan_chains.txt SCAN_DESCRIPTION=$@ $(PNR_RUN) flow/handoff_scan.tcl \
+	@STITCH_REPORT=$(FLOW_DIR)/reports/scan_chains_cts.txt SCAN_DESCRIPTION=$@ $(PNR_RUN) flow/handoff_scan.tcl \
 	  > $(FLOW_DIR)/logs/handoff_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_scan.log; rm -f $@; exit 1; }
 	@grep '^Chain' $(FLOW_DIR)/logs/handoff_scan.log
 

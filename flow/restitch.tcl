@@ -192,7 +192,10 @@ proc driver_of_inst {inst} {
   return ""
 }
 
-proc restitch_by_leaf {report_file} {
+# Writes the chains in the stitch stage's format (chain, clock, flops, first, last) to report_file,
+# which the scan shift simulation and the hand-off scan description check against, and each chain's
+# leaves to leaf_file.
+proc restitch_by_leaf {report_file leaf_file} {
   lassign [scan_flops_by_clock] core_flops fabric_flops
 
   # Heads and tails as they stand, before any wire moves.
@@ -226,7 +229,9 @@ proc restitch_by_leaf {report_file} {
   }
 
   set report [open $report_file w]
-  puts $report "chain\tclock\tflops\tleaves\tleaf_changes\tfirst\tlast"
+  puts $report "chain\tclock\tflops\tfirst\tlast"
+  set leaf_report [open $leaf_file w]
+  puts $leaf_report "chain\tclock\tflops\tleaves\tleaf_changes"
   set all_changes 0
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set port [[[block] findBTerm "scan_in\[$chain\]"] getBBox]
@@ -249,10 +254,12 @@ proc restitch_by_leaf {report_file} {
     incr all_changes $changes
     set leaves [llength [lsort -unique [lmap inst $order { [leaf_net $inst] getName }]]]
     set clock [expr {$chain == $::fabric_chain ? "hclk" : "clk"}]
-    puts $report "$chain\t$clock\t[llength $order]\t$leaves\t$changes\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+    puts $report "$chain\t$clock\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+    puts $leaf_report "$chain\t$clock\t[llength $order]\t$leaves\t$changes"
     puts "Chain $chain: [llength $order] flops on $clock over $leaves leaves, $changes changes of leaf"
   }
   close $report
+  close $leaf_report
   set removed [remove_unloaded]
   puts "Scan order by leaf: $all_changes changes of leaf in all; $removed buffers left without load removed"
 }
