@@ -105,30 +105,47 @@ foreach inst [macros] {
 }
 
 # LANES
-# Each lane's registers, the box that holds them, and the routed wire of every signal net that starts
-# or ends on one of them.
-puts $report "\nLanes: registers, their box and the routed wire of their nets"
+# Each lane's register groups by the centre of their registers, the largest distance between two
+# group centres, and the routed wire of every signal net that starts or ends on the lane's registers.
+puts $report "\nLanes: centres of the bank, operand, product and transport registers, their widest distance and the wire of their nets"
+set groups {bank bank operand operand product product_* transport transport}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set pattern [string map [list LANE $lane] $lane_pattern]
-  set count 0
-  set box {}
+  set sums [dict create]
   set nets [dict create]
   foreach inst [[block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    if {![[$inst getMaster] isSequential]} continue
-    incr count
-    set b [$inst getBBox]
-    set box [expr {$box eq "" ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] : \
-      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
-            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set rest [string range [$inst getName] [expr {[string first ".u_lane." [$inst getName]] + 8}] end]
+    foreach {group match} $groups {
+      if {[string match "${match}*" $rest]} {
+        lassign [$inst getLocation] x y
+        dict lappend sums $group [list [microns $x] [microns $y]]
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       dict set nets [$net getName] $net
     }
   }
-  if {!$count} {
-    error "lane $lane: no register matches $pattern"
+  set centres {}
+  set text [format "lane %d " $lane]
+  foreach {group match} $groups {
+    if {![dict exists $sums $group]} {
+      error "lane $lane: no $group register matches $pattern"
+    }
+    set points [dict get $sums $group]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    lappend centres [list $cx $cy]
+    append text [format " %s (%5.1f, %5.1f)" $group $cx $cy]
+  }
+  set widest 0.0
+  foreach first $centres {
+    foreach second $centres {
+      set distance [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+      set widest [expr {max($widest, $distance)}]
+    }
   }
   set wire 0.0
   dict for {name net} $nets {
@@ -136,9 +153,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       set wire [expr {$wire + [microns [[$net getWire] getLength]]}]
     }
   }
-  set text [format "lane %d  %3d registers  box %5.1f x %5.1f um  wire %8.1f um over %4d nets" $lane $count \
-    [microns [expr {[lindex $box 2] - [lindex $box 0]}]] [microns [expr {[lindex $box 3] - [lindex $box 1]}]] \
-    $wire [dict size $nets]]
+  append text [format "  widest %5.1f um  wire %7.1f um" $widest $wire]
   puts $report $text
   puts $text
 }
