@@ -299,6 +299,67 @@ design and R38 and R39 gaps of the specification.
        ``SET_OPEN`` and ``JOB_OPEN`` so that software can tell after a fabric reset.
      - ``+test=fabric_reset`` (a fabric reset and a disable in a 192-subcarrier job, continued bit-exact)
 
+Reading of release 1.0
+----------------------
+
+A reading of the release 1.0 build (commit 7edd195, run signoff-10) found area and power
+that a production block would not carry, and one claim of the records that the
+repository did not show. The RTL stayed frozen at 1d72866 and the outline unchanged; each
+finding was worked in the layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - #
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R40
+     - The chains were stitched in placement order before the tree existed, so neighbours
+       often hung on different leaves: 6,248 of 9,172 hold buffers served only scan inputs.
+     - moderate
+     - The chains are stitched again by clock leaf once the tree is built, with the plan's
+       rules kept. 391 hold buffers serve only scan inputs.
+     - scan shift simulation and hand-off scan description on the final netlist,
+       floorplan check (chains); ``make hold-report``, run signoff-11
+   * - R41
+     - A flat 12 ps hold margin, chosen for the SRAM inputs, padded every end.
+     - moderate
+     - The flow's hold slack was measured against sign-off's by class of end (p99 4.7, 4.5
+       and 7.2 ps at FF), and the margins are 5, 5 and 8 ps. The bar stays the limits'
+       8 ps uncertainty.
+     - run hold-1; sign-off hold at SS, TT and FF, run signoff-11
+   * - R42
+     - The SRAMs were clocked about 16 to 30 ps after the register mean at FF, and their
+       inputs took 1,167 hold buffers, most in the channel.
+     - moderate
+     - Each SRAM's clock buffer is fed two tree levels above the leaves and stands at the
+       pin. The SRAMs now lead the register mean, and one hold buffer is left on their
+       inputs; the Gram inputs keep over 270 ps of setup.
+     - ``make risks`` (SRAM clocks), ``make hold-report``; sign-off slack, run signoff-11
+   * - R43
+     - Lanes 0 to 4 were split across the update, with registers up to 100 um apart.
+     - moderate
+     - Each lane's registers and logic (by query) are gathered into a column against the
+       update after the first global placement. Guide regions failed with the router's
+       closed regions. Lanes 0 and 1 still have their banks apart (117 and 73 um between
+       register group centres).
+     - ``make risks`` (lanes), runs lanes-1 and signoff-11
+   * - R44
+     - Cell rails, wells and the M9 straps reached up to 63 nm past the north and south
+       edges, and the integration notes asked the top for a halo.
+     - minor
+     - The rows stop one row inside those edges. Every GDS and LEF shape lies inside the
+       outline, and the halo request is gone.
+     - ``scripts/check_outline.py`` and the abstract check in ``make handoff``
+   * - R45
+     - The records named a tag for release 1.0 that the landed repository does not hold.
+     - minor
+     - Releases are named by commit and release run, in the README and in the run record.
+     - none (records)
+
 Not adopted
 -----------
 

@@ -90,7 +90,7 @@ stripe  x range (um)            stripe  x range (um)
 ======  ======================  ======  ======================
 
 The block's own M7 holds a pair of supply straps in the middle of each gap between
-stripes, and its signal wires use about 15% of the free M7 track length (plan, section
+stripes, and its signal wires use about 17% of the free M7 track length (plan, section
 Known risks on the final layout).
 
 Supplies
@@ -99,7 +99,7 @@ Supplies
 The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at SS) with ``VSS``, and no
 level shifter or isolation. Its grid runs from the rails on M1 and M2 through straps on
 M5, M6 and M7 to a mesh of 1.6 um straps on M8 and M9, at 10 um pitch for each net.
-The supply pins are the full-height M9 straps:
+The supply pins are the M9 straps, which run the height of the core:
 
 =====  =====  ===================================================
 net    count  centre lines in x (um)
@@ -108,17 +108,18 @@ VDD    11     8.2 to 108.2, every 10 um
 VSS    12     5.0 to 115.0, every 10 um
 =====  =====  ===================================================
 
-The M8 straps run east to west under them (``VDD`` at y = 8.2 to 138.2 um, ``VSS`` at
-y = 5.0 to 145.0 um, every 10 um), and the LEF obstructs M8 exactly on them. The top
+The M8 straps run east to west under them (``VDD`` at y = 8.47 to 138.47 um, ``VSS`` at
+y = 5.27 to 145.27 um, every 10 um), and the LEF obstructs M8 exactly on them. The top
 connects to every M9 strap from its own grid above, over the whole height, and routes no
 signal on M8 or M9 over the block.
 
-The rows run to the north and south edges, so the cells' rails and the M9 straps end up
-to 22 nm past those edges, in the GDS and in the LEF's supply pins. A neighbour must keep
-a halo of at least 0.1 um there.
+Every shape of the GDS and of the LEF lies inside the outline. The rows stop one row
+(0.27 um) inside the north and south edges, and the M9 straps run from y = 0.261 to
+147.159 um, so the top needs no halo round the block. The hand-off checks both
+(``scripts/check_outline.py`` on the GDS, ``scripts/check_abstract.py`` on the LEF).
 
 The block's static IR limit is 3% per rail (18.9 mV at SS), fed from its M9 pins. The
-final layout drops 2.36% on ``VDD`` and 1.91% on ``VSS`` at SS with the workload's power
+final layout drops 2.35% on ``VDD`` and 1.93% on ``VSS`` at SS with the workload's power
 and the macro allowance of the sign-off limits (3 mW per 128x64 macro and 2 mW per
 256x32 macro, on top of their Liberty power). The drop in the SoC grid down to the M9
 pins comes on top, so the top must keep its own share within what is left.
@@ -127,20 +128,24 @@ Power
 -----
 
 The sign-off power run takes the workload run's activity on the final netlist with its
-extracted wires, at SS and the signed-off periods. The block then draws 64.6 mW (run
-signoff-8, summed by cell kind from the run's report of each instance):
+extracted wires, at SS and the signed-off periods. The block then draws 64.4 mW (run
+signoff-11, summed by part from the run's report of each instance with
+``scripts/power_parts.py``; release 1.0, run signoff-10, drew 64.6 mW):
 
-=======================================  ========  =========================================
-part                                     power     source
-=======================================  ========  =========================================
-eight SRAM macros, by their Liberty      23.9 mW   typical-only view, estimate
-macro allowance of the limits            22.0 mW   3 mW per 128x64, 2 mW per 256x32 macro
-flops                                    6.3 mW
-clock tree and clock gates               2.7 mW
-other logic, hold and repair buffers     9.7 mW
-=======================================  ========  =========================================
+=======================================  =========  =========  ===============================
+part                                     1.1        1.0        source
+=======================================  =========  =========  ===============================
+eight SRAM macros, by their Liberty      23.93 mW   23.93 mW   typical-only view, estimate
+macro allowance of the limits            22.00 mW   22.00 mW   3 mW per 128x64, 2 mW per
+                                                               256x32 macro
+flops                                    6.36 mW    6.30 mW
+clock tree and clock gates               2.69 mW    2.74 mW
+hold buffers                             0.16 mW    0.35 mW
+other logic and repair buffers           9.30 mW    9.30 mW
+total                                    64.45 mW   64.62 mW
+=======================================  =========  =========  ===============================
 
-Leakage is 1.8 mW of the total. The macros' 45.9 mW (71%) is an estimate, because the kit
+Leakage is 1.79 mW of the total. The macros' 45.9 mW (71%) is an estimate, because the kit
 gives them a typical view only, and the allowance counts each macro twice on purpose.
 The activity comes from a run without cell delays, so glitch power is left out.
 
@@ -175,15 +180,20 @@ flops inverts its pattern at ``scan_out``.
 =====  =========  =====  =====================================================
 chain  clock      flops  first flop
 =====  =========  =====  =====================================================
-0      ``clk``    1,369  ``u_reset_sync.stages[0]``
-1      ``clk``    1,369  ``u_gram_ingest.load_set``
-2      ``clk``    1,369  ``u_sequencer.slot_job_end[7]``
-3      ``clk``    1,370  ``u_regs.error_flags[2]``
-4      ``clk``    1,369  ``u_regs.sat_update_count[27]``
-5      ``clk``    1,369  ``u_regs.sat_update_count[23]``
-6      ``clk``    1,370  ``u_regs.u_snapshot.snapshot[51]``
-7      ``hclk``   160    ``u_regs.error_second``
+0      ``clk``    1,369  ``u_gram_ingest.write_data[190]``
+1      ``clk``    1,369  ``g_lane[0].u_lane.transport[21]``
+2      ``clk``    1,369  ``g_lane[0].u_lane.product_ir[6]``
+3      ``clk``    1,370  ``u_regs.u_enable_sync.second_stage``
+4      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[60]``
+5      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[84]``
+6      ``clk``    1,370  ``u_regs.solve_count[17]``
+7      ``hclk``   160    ``u_regs.ctrl_enable``
 =====  =========  =====  =====================================================
+
+The chains are stitched once the clock tree is built, so that each takes whole clock
+leaves one after the other (plan, section Scan). The order therefore follows the tree of
+this layout and changes with any new layout; the scan description of the hand-off set is
+traced on the final database and is the reference.
 
 Shift runs both clocks at 100 MHz, so the longest chain takes 1,370 cycles (13.7 us) to
 load. Chain 7 holds every ``hclk`` flop and nothing else, so no chain crosses clocks and
@@ -247,32 +257,32 @@ the top's own registers at these interfaces:
 =========  ===========  ===========
 clock      SS           FF
 =========  ===========  ===========
-``clk``    268.6 ps     166.0 ps
-``hclk``   140.3 ps     80.9 ps
+``clk``    261.2 ps     160.9 ps
+``hclk``   132.9 ps     77.9 ps
 =========  ===========  ===========
 
 Measured from the edge at the block's own clock pin, the models give the following
-worst figures (``make handoff-readback``, run handoff-1, which agrees with the flat
-timing of the final layout within 2.7 ps). Setup and hold include the 28 ps and 8 ps of
+worst figures (``make handoff-readback``, run handoff-2, which agrees with the flat
+timing of the final layout within 1.6 ps). Setup and hold include the 28 ps and 8 ps of
 clock uncertainty, and a negative setup allows the input to arrive after the edge.
 
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
 interface              setup, SS    hold, SS    output, SS   setup, FF    hold, FF    output, FF
                                                 (latest)                              (earliest)
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
-Gram stream            41.6 ps      190.8 ps    462.0 ps     11.8 ps      138.2 ps    229.5 ps
-matched-filter stream  161.6 ps     201.6 ps    436.8 ps     68.5 ps      141.8 ps    215.2 ps
-symbol stream          134.8 ps     186.2 ps    527.7 ps     73.3 ps      131.8 ps    219.8 ps
-AHB (``hclk``)         424.3 ps     87.9 ps     328.3 ps     212.5 ps     64.4 ps     133.0 ps
-scan ports in func     -3.3 ps      181.9 ps                 1.5 ps       136.6 ps
+Gram stream            93.2 ps      122.8 ps    475.6 ps     35.7 ps      109.9 ps    229.6 ps
+matched-filter stream  195.2 ps     187.3 ps    446.4 ps     84.6 ps      132.8 ps    219.7 ps
+symbol stream          133.8 ps     151.3 ps    545.3 ps     70.1 ps      118.7 ps    220.4 ps
+AHB (``hclk``)         467.8 ps     78.4 ps     319.9 ps     219.0 ps     60.0 ps     133.6 ps
+scan ports in func     15.5 ps      163.6 ps                 11.1 ps      121.6 ps
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
 
-Input pins load 1.0 to 4.5 fF at SS, and each clock pin 12.9 fF, most of it the wire from
-the pin to the root buffer.
+Input pins load 0.9 to 5.5 fF at SS, and the two clock pins 9.1 fF at most, most of it
+the wire from the pin to the root buffer.
 
-The models give the spread of the registers as their clock tree paths (220 to 325 ps for
-``clk`` at SS). A tree balanced on the maximum would clock the block about 66 ps earlier
-than the budgets assume.
+The models give the spread of the clock pins as their clock tree paths (166 to 336 ps
+for ``clk`` at SS, 227 to 334 ps in release 1.0). A tree balanced on the maximum would
+clock the block about 74 ps earlier than the budgets assume.
 
 The models also hold a setup arc from ``rst_n`` to ``clk``, which comes from the bound on
 its wire inside the block. ``rst_n`` is asynchronous and takes no input delay at the top.
@@ -289,7 +299,7 @@ following figures rest on it and are estimates:
 
 * the SRAM read and write paths inside the block, timed with the typical view and a
   derate of 10% each way, and the models' minimum periods, which include them;
-* the macros' share of the power (45.9 mW of 64.6 mW at SS);
+* the macros' share of the power (45.9 mW of 64.4 mW at SS);
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.

@@ -301,12 +301,26 @@ Scan
 ----
 
 The flow replaces every flop with the scan flop of the same drive and threshold. The
-internal scan enable is ``scan_en`` and ``test_mode`` together. Eight chains are stitched
-after global placement, in placement order. Chain 7 holds the ``hclk`` flops alone. Chains 0 to 6 take the ``clk`` flops in
-seven vertical stripes of equal count, and each runs down the west half of its stripe and
-back up the east half, so that both ends lie near its pins on the north edge. No chain
-mixes the clocks, and no chain ends on the first stage of a synchronizer, the core reset
-synchronizer's included.
+internal scan enable is ``scan_en`` and ``test_mode`` together. Chain 7 holds the
+``hclk`` flops alone. Chains 0 to 6 take the ``clk`` flops in seven vertical stripes of
+equal count, in the order of their ``scan_in`` pins from west to east, and each runs
+down the west half of its stripe and back up the east half, so that both ends lie near
+its pins on the north edge. No chain mixes the clocks, and no chain ends on the first
+stage of a synchronizer, the core reset synchronizer's included.
+
+The chains are stitched twice. After global placement they are stitched in placement
+order, so that placement sees their wires. Once the clock tree is built they are
+stitched again by clock leaf: the ``clk`` flops are sorted by the centre of the leaf
+that clocks them and cut into the seven stripes again, so that a chain takes whole
+leaves one after the other, in the same U order, and inside a leaf each flop is followed
+by its nearest neighbour. Neighbours on one leaf see almost no skew between them, so a
+direct QN-to-SI wire then meets hold without a buffer. Release 1.0 stitched only in
+placement order, before the tree existed, and with a flat 12 ps hold margin 6,248 of its
+9,172 hold buffers served only scan inputs.
+
+In the final layout (run signoff-11) chains 0 to 6 hold 1,369 or 1,370 flops on 61 to 75
+leaves and chain 7 holds 160 flops on 10 leaves; a chain passes from one leaf to the next
+479 times in all. 391 hold buffers serve only scan inputs.
 
 Each ``scan_out`` is gated by the internal scan enable, so the chain ends are constant in
 functional mode. The core reset synchronizer has no bypass, because every flop has a
@@ -314,13 +328,6 @@ synchronous reset and its two stages are scan flops, so test controls the core r
 through the chains. ``scan_en`` is left free in the flow's constraints, so its buffer
 tree is built and timed during layout. Both resets must be held asserted while
 ``test_mode`` changes.
-
-In the final layout (run signoff-8) chains 0 to 6 hold 1,369 or 1,370 flops and chain 7
-holds 160. A scan input is driven straight from its neighbour's QN over a short wire,
-and hold repair, with the 8 ps uncertainty and the flow's 12 ps margin, puts a buffer in
-front of most of them: 6,248 of the block's 9,172 hold buffers serve only scan inputs. They cost area and leakage but no functional
-timing. We have not tried a stitch that follows the tree's leaves, which could save the
-buffers that make up for skew between neighbours on different leaves.
 
 Floorplan
 ---------
@@ -336,8 +343,13 @@ Floorplan
    MF       | MF0 |         | MF1 |   guess      update            |
             +------------------------------------------------------+
 
-The die is the core. The outline is 0.216k um wide and 0.27k um tall for a whole number
-k, which gives the ratio of 1.25 exactly on the 0.054 um site and 0.27 um row grid.
+The outline is 0.216k um wide and 0.27k um tall for a whole number k, which gives the
+ratio of 1.25 exactly on the 0.054 um site and 0.27 um row grid. The core spans the
+outline's width and stops one row (0.27 um) inside its north and south edges. In release
+1.0 the rows ran to those edges, and shapes of the cells and on M1 to M5 and M9 (rails,
+straps, wires) reached up to 63 nm past them; now every shape of the GDS and of the
+abstract lies inside the outline (``scripts/check_outline.py`` on the hand-off GDS, and
+the abstract check), so the top needs no halo round the block.
 
 The RTL was first frozen at commit 61c6d54. Its first synthesis had 38,010 cells and
 A = 6,148 um2 of standard cells by their LEF area, so k is the smallest whole number with
@@ -349,8 +361,10 @@ failing test, which is recorded with it.
 The second reading of the plan (design review, R36 to R39) changed the RTL after that
 freeze, and it is frozen again at commit 1d72866 with the same outline. Its synthesis has
 39,179 cells and 6,255 um2, for a starting utilization of 52.5%, within our floorplan
-check's two points of the target. In the final layout (run signoff-8) utilization is
-58.8% after placement, 63.7% after the clock tree and hold repair, and 64.3% routed.
+check's two points of the target (52.7% of the core, one row shorter at each end). In
+the final layout (run signoff-11) utilization is 59% after placement, 61% after the
+clock tree and hold repair, 62% on global routes and 61.8% routed (58.8%, 63.7% and
+64.3% routed in release 1.0).
 
 * Macros stand in two columns that face each other across a 14 um channel, with halos of
   2 um. The west column (Gram set 0 and then matched-filter buffer 0, from the top) is
@@ -365,7 +379,10 @@ check's two points of the target. In the final layout (run signoff-8) utilizatio
   below it. The columns end at x = 47.446 um, which leaves 70.5 um for the logic.
 * The channel holds the read registers and write paths of both stores. The SRAM inputs
   need about 50 ps of hold at every corner (estimate, from the typical-only SRAM model).
-  Of the block's 9,172 hold buffers, 1,902 stand in the channel (run signoff-8).
+  Of the block's 3,338 hold buffers, 1,111 stand in the channel (run signoff-11; 1,902 of
+  9,172 in release 1.0). 1,072 of them hold the Gram and matched-filter input registers
+  against their ports, whose minimum input delay is 0, and 39 serve scan inputs. The
+  SRAM inputs need one (section Clock tree).
 
 Pins are spread evenly along their edge in bus order.
 
@@ -389,20 +406,39 @@ open for the top.
 Placement
 ---------
 
-Placement runs at a target density of 0.62. Two guide regions hold registers, and their
-logic follows them:
+Placement runs at a target density of 0.62. Two guide regions hold registers:
 
 * the symbol FIFO and output register in a strip of 5.02 um against the east edge, twice
   as wide as their cell area needs;
 * the update in a square of 49.2 um (three times its register area) in the middle of the
-  field east of the macros, so that the lanes gather round it and the bypass into them
-  stays short.
+  field east of the macros.
 
-The lanes, the sequencer and the initial guess are left to the placer. In the final
-layout (run signoff-8, placement picture in the README) lanes 5 to 7 lie compact south of
-the update, while lanes 0 to 4 have their banks south or east of the update and their
-product registers north of it, up to 100 um apart. The recurrence still closes with
-margin (section Known risks on the final layout), so we leave this as it is.
+The router's placer closes a region to every cell that is not in it, so the logic of
+these units stands round their regions, not in them.
+
+Left free, placement split lanes 0 to 4 across the update in release 1.0: their banks lay
+south or east of it and their product registers north of it, up to 100 um apart. The
+lanes are therefore gathered after the first global placement. Each lane's cells are its
+399 registers, found by name, and the logic that only they read, found by query (a cell
+whose outputs reach through logic only registers of lane k belongs to lane k), about 2,150
+cells a lane. The four lanes whose cells lie furthest north go into four columns north
+of the update and the others into four columns south of it, each a quarter of the field
+wide (15.9 um) and running from the update to the edge, in the order of the lanes'
+centres from west to east. Inside its column a lane keeps the arrangement that placement
+gave it, scaled down, and placement then goes on incrementally from there.
+
+Guide regions for the lanes were tried first and dropped (run lanes-1): columns holding
+only the lanes' registers left their multipliers outside, and the global route then
+missed by 359 ps with 3,586 congested gcell edges, while columns to the edge left too few
+rows to the cells outside them.
+
+In the final layout (run signoff-11; ``make risks``, lanes table in
+``runs/release-1.1.rst``) lanes 2 to 7 keep bank, operand and product registers within
+about 25 um of each other. Lanes 0 and 1 still have their banks apart from their products
+(about 100 um and 40 um) after the incremental placement. Every bank is also written
+from the initial guess's staging registers and read by the sequencer's controls (a
+fan-in query); whether that pull is what moves these two banks was not measured. The
+recurrence closes with the margins in section Known risks on the final layout.
 
 Power grid and IR drop
 ----------------------
@@ -434,8 +470,10 @@ IR drop is analyzed at the SS corner, where 3% of 0.63 V is 18.9 mV per rail, wi
 block fed from its M9 pins. The analysis adds 3 mW for each 128x64 macro and 2 mW for
 each 256x32 macro on top of the power that the macros' Liberty already gives, so each
 macro counts twice. We keep this because it is pessimistic. The macro power comes from
-the typical-only model and is an estimate. The final layout drops 2.36% on VDD and 1.91%
-on VSS at 64.6 mW (run signoff-8).
+the typical-only model and is an estimate. The final layout drops 2.35% on VDD and 1.93%
+on VSS at 64.4 mW (run signoff-11; 2.36% and 1.91% at 64.6 mW in release 1.0). The core
+now stops one row inside the north and south edges, so the M9 straps, which carry the
+supply pins, run from y = 0.261 to 147.159 um.
 
 Clock tree
 ----------
@@ -445,96 +483,160 @@ Each clock has one tree from its port on the north edge. The tree builder takes 
 LVT, with leaves of at most 24 pins. It aims at 45 ps of slew at the registers and 30 ps
 of skew, and estimates clock wires on M5 (19 ohm/um) rather than at the platform's blend.
 Clocks route on M4 to M7 without a non-default rule. Leaves of 64 pins reached 78.5 ps of
-slew at TT in an early tree, against the limit of 60 ps.
+slew at TT in an early tree, against the limit of 60 ps. In the final layout the tree
+builder placed 598 buffers (89 ``BUFx4``, 333 ``BUFx8``, 23 ``BUFx12``, 39 ``BUFx16f``,
+114 ``BUFx24``) for 9,745 sinks: 9,585 registers and clock gates on ``clk`` and 160
+registers on ``hclk``.
 
 The 119 clock gates (all ``ICGx1``) sit inside the tree as ordinary sinks, and the
-registers behind them hang on gated branches that the builder balances with the rest. The
-tree builder would put the eight SRAMs on a tree of their own, clocked well before the
-registers. Their clock pins are therefore taken off before the tree is built. Each SRAM
-then gets a copy of the nearest ungated leaf buffer (``BUFx8``), fed from that leaf's
-input, so that it is clocked with the registers while the leaf keeps its own load.
+registers behind them hang on gated branches that the builder balances with the rest.
 
-=====  =====  ============  ===========  ============================================
-clock  sinks  buffers       depth        built tree (estimated wires)
-=====  =====  ============  ===========  ============================================
-clk    9,585  660 (562 at   6 to 8       latency 257 to 318 ps, 61 ps including the
-              the leaves)                 gated branches
-hclk   160    16            3 to 4       latency 146 to 155 ps, 9 ps
-=====  =====  ============  ===========  ============================================
+SRAM clocks. The tree builder would put the eight SRAMs on a tree of their own, clocked
+well before the registers. Their clock pins are therefore taken off before the tree is
+built and hung on the register tree afterwards, each on a ``BUFx16f`` of its own that
+stands at the SRAM's clock pin. In release 1.0 that buffer was a copy of the nearest
+ungated leaf driver, fed from the leaf's input, so an SRAM was clocked like a register:
+at FF its clock arrived 182 to 196 ps after the edge, against 150 to 195 ps for the
+registers, and so 16 to 30 ps after the mean. The SRAM inputs ask 50 ps of hold, and a
+flop that writes one launches in about 31 ps at FF, so with the 8 ps uncertainty each
+input needed up to six hold buffers: 1,167 in all, most of them in the channel.
 
-The own skew check measures the final layout with its extracted wires, one corner a
-session (run signoff-8). Port skew is the largest distance of a port register's arrival
-from the mean over all port registers, against 5% of the period.
+The SRAM clock is therefore taken two tree levels higher: the buffer is fed from the
+input of the tree buffer two levels above the nearest leaf driver, and standing at the
+pin it leaves the long wire to the tree. This moves each SRAM's clock about 50 to 65 ps
+earlier at FF and 70 to 110 ps at SS (run signoff-11, against signoff-10):
+
+===================  ===================  ===================  ==========================
+figure               release 1.0          release 1.1          source
+===================  ===================  ===================  ==========================
+SRAM clock at FF     182 to 196 ps        128 to 147 ps        probe at FF, flow SPEF
+register mean at FF  166.0 ps             160.9 ps             own skew check
+SRAM clock at SS     293 to 306 ps        194 to 235 ps        ``make risks``
+hold buffers on      1,167                1                    ``make hold-report``
+SRAM inputs
+worst SRAM input     +18.7 ps             +20.6 ps             probe at FF, flow SPEF
+hold at FF
+worst SRAM input     +111.7 ps (MF1)      +159.5 ps (MF1),     ``make risks``
+setup at SS          +332 to +400 ps      +270 to +329 ps
+                     (Gram)               (Gram)
+worst read setup     +478 to +580 ps      +591 to +698 ps      ``make risks``
+at SS
+===================  ===================  ===================  ==========================
+
+The cost falls on the SRAM input setup: the Gram macros lost 55 to 120 ps of setup slack
+and keep over 270 ps. The matched-filter inputs gained, because their writing registers
+moved. The read paths into the read registers gained about 110 ps. The choice was made
+behind the tree on one placement (that of run lanes-1, attempt 1), counting the hold
+buffers on SRAM inputs after the tree's repair: 882 one level up and 917 two levels up
+with the buffer beside the tree buffer that it copies (it then drove 40 to 60 ps of wire
+to the pin), and 277 two levels up with the buffer at the pin; fed like the leaf, the
+release 1.0 placement had 1,162 there.
+On the final layout one such buffer is left. The SRAM input setup leaves room for a
+third level, which was not tried.
+
+Skew and insertion. The own skew check measures the final layout with its extracted
+wires, one corner a session (run signoff-11). Port skew is the largest distance of a
+port register's arrival from the mean over all port registers, against 5% of the period.
 
 =======  ======  ==================  ==================  =====================
 clock    corner  insertion mean      min to max          port register skew
 =======  ======  ==================  ==================  =====================
-clk      SS      268.6 ps            246.6 to 309.4 ps   18.6 ps (limit 47.0)
-clk      TT      202.9 ps            185.0 to 235.5 ps   13.8 ps
-clk      FF      166.0 ps            150.5 to 194.7 ps   11.0 ps
-hclk     SS      140.4 ps            136.0 to 145.6 ps   5.2 ps (limit 125.0)
-hclk     TT      102.7 ps            98.7 to 105.7 ps    4.0 ps
-hclk     FF      80.9 ps             77.0 to 83.6 ps     3.9 ps
+clk      SS      261.3 ps            231.8 to 311.4 ps   22.7 ps (limit 47.0)
+clk      TT      197.1 ps            174.0 to 234.7 ps   16.3 ps
+clk      FF      160.9 ps            140.7 to 192.0 ps   15.7 ps
+hclk     SS      132.9 ps            128.4 to 135.8 ps   4.6 ps (limit 125.0)
+hclk     TT      97.8 ps             93.6 to 100.0 ps    4.2 ps
+hclk     FF      77.9 ps             73.6 to 79.3 ps     4.3 ps
 =======  ======  ==================  ==================  =====================
 
-The worst clock slew at TT is 40.8 ps at an SRAM clock pin, against the limit of 60 ps.
+The worst clock slew at TT is 37.4 ps, at a register, against the limit of 60 ps.
+
+Hold repair. Behind the tree and again on the global routes, hold is repaired with a
+margin by class of end on top of the 8 ps uncertainty: 5 ps for scan inputs, 5 ps for
+SRAM inputs and 8 ps for the other ends. Each is the 99th percentile of how far the
+flow's slack behind the tree lay above sign-off's at FF on the release 1.0 layout (run
+hold-1: 4.7, 4.5 and 7.2 ps). Release 1.0 used a flat 12 ps for all ends. The repair runs
+from the smallest margin up and sets aside, for hold, the ends of the classes already
+served.
 
 Routing and ECO
 ---------------
 
 Global routing reduces the capacity of M2 to M7 by 25%, and the global router stops on
 overflow of the real tracks. Detailed routing starts only from a global route with at
-most 20 ps of negative slack at SS. Timing is
-repaired after the tree with margins of 10 ps for setup and 12 ps for hold, at SS for
-setup and at SS and FF for hold, and again on the global routes. In the final layout
-(run signoff-8) the global route ends with +20.5 ps of setup slack and 170 gcell edges over
-the reduced capacity by 176 tracks in all, each within its real tracks. The detailed
-route ends with no violation and +31.0 ps on the router's own extraction.
+most 20 ps of negative slack at SS. Timing is repaired after the tree and again on the
+global routes, with a margin of 10 ps for setup at SS and the hold margins by class of
+section Clock tree at SS and FF. In the final layout (run signoff-11) the global route
+ends with +23.0 ps of setup slack and 31 gcell edges over the reduced capacity in the
+congestion report (107 in release 1.0), none over the real tracks. The detailed route
+ends with an empty violation report and +30.1 ps on the router's own extraction.
 
 The ECO stage runs once for each mode, ``func`` and then ``shift``, on the routed
 database with its extracted wires. It repairs only what fails, with margins of 3 ps for
 setup and 5 ps for hold, and its hold repair touches only the ends that miss, since one
 failing end in shift once brought 736 buffers. Only the nets of changed cells are routed
-again. In the final layout both passes found setup and hold met and changed nothing.
+again. In the final layout both passes found setup and hold met and changed nothing, so
+the smaller hold margins behind the tree left nothing for the ECO to mend.
+
+=================  ===================  ===================
+hold buffers       release 1.0          release 1.1
+                   (signoff-10)         (signoff-11)
+=================  ===================  ===================
+behind the tree    7,865                1,682
+on global routes   1,307                1,656
+in all             9,172                3,338
+scan inputs only   6,248                391
+SRAM inputs        1,167                1
+other ends         1,757                2,946
+=================  ===================  ===================
+
+The hold buffers are counted by ``make hold-report`` (``flow/hold_report.tcl``), which
+follows each buffer's loads through logic to the register, SRAM and port pins that end
+its paths: a buffer that reaches an SRAM input counts for the SRAMs, one that reaches
+only scan inputs for scan, and the rest as other.
 
 Threshold voltages
 ------------------
 
 LVT is the default threshold. Synthesis maps to LVT alone, and the clock tree uses LVT
 buffers. Repair may also use RVT and SLVT, with SLVT on at most 25% of cells. The final
-layout has 6,065 SLVT cells of 53,629 (11.3%, run signoff-8), which our floorplan check
-holds to the limit.
+layout has 4,885 SLVT cells of 47,371 (10.3%, run signoff-11; 11.3% of 53,629 in
+release 1.0), which our floorplan check holds to the limit.
 
 Known risks on the final layout
 -------------------------------
 
 The requirements name four risks. The timer read them on the final database at SS with
 the extracted wires and the ``func`` constraints, 5% derate and 28 ps uncertainty
-included (``make risks``, excerpt in ``runs/risks-1.txt``).
+included (``make risks``, excerpt in ``runs/risks-2.txt``; release 1.0 in
+``runs/risks-1.txt``).
 
 ===============================  ===================================================
-risk                             final layout (run signoff-8)
+risk                             final layout (run signoff-11)
 ===============================  ===================================================
 recurrence latency, at most 16   a row's result reaches the next row's operand
 cycles after issue               register at the end of cycle 10, through the
-                                 eight-stage loop. Worst stage slack 31.0 ps (M1),
-                                 then 36.1 ps (S1) and 47.4 ps (R)
-one-cycle path, N register       slack 223.5, 277.4, 281.8, 317.7, 288.9, 278.5,
-through saturation and the       291.6 and 233.7 ps into the operand registers of
-bypass into each lane            lanes 0 to 7. The longest wire is 97.8 um (lane 3)
-Gram read, SRAM to read          SRAM to read register 567.7 ps of slack, read
-register to lane transport       register to the transport registers 561.3 ps at
-                                 worst (lane 5), longest wire 48.6 um
-M7 in the two thirds left to     signal wires use 15.3% of the free M7 track length
+                                 eight-stage loop. Worst stage slack 30.1 ps (M1),
+                                 then 36.4 ps (M2) and 36.8 ps (S1); 31.0 ps (M1)
+                                 in release 1.0
+one-cycle path, N register       slack 261.2, 234.5, 346.9, 242.4, 248.9, 334.0,
+through saturation and the       333.2 and 345.3 ps into the operand registers of
+bypass into each lane            lanes 0 to 7 (223.5 ps at worst in release 1.0).
+                                 The longest wire on them is 154.6 um (lanes 5
+                                 to 7), against 97.8 um in release 1.0
+Gram read, SRAM to read          SRAM to read register 657.3 ps of slack, read
+register to lane transport       register to the transport registers 430.6 ps at
+                                 worst (lane 2), longest wire 76.8 um
+M7 in the two thirds left to     signal wires use 16.6% of the free M7 track length
 the block                        and the supply straps about 12.3% of the free
                                  tracks. No signal wire touches a reserved stripe
-SLVT share                       11.3% of cells against the cap of 25%
+SLVT share                       10.3% of cells against the cap of 25%
 ===============================  ===================================================
 
 The bypass has over 200 ps to spare because rounding and saturation sit in N, so the
 SAT/BYP cycle holds only the compare, the mux and the wire. The SRAM read arrival
-includes the clock insertion at the macro (about 270 ps) and the 218 ps access time of
-the typical view with its 10% derate.
+includes the clock insertion at the macro (about 195 to 235 ps, now ahead of the
+registers) and the 218 ps access time of the typical view with its 10% derate.
 
 Port budgets
 ------------

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7edd195 (tag ``v1.0``), RTL 1d72866, at the outline fixed at RTL
+Release 1.0 is commit 7edd195, RTL 1d72866, at the outline fixed at RTL
 freeze. Three whole runs of the sign-off command judged its layout with the release bars,
 in both modes at SS, TT and FF, at eight jobs. The figures of all three are the same to
 the last digit, and the record check compared them with ``runs/signoff.csv`` in each.

@@ -59,8 +59,8 @@ def main():
     total = float(figures["power_mw"])
     totals["macro allowance"] = total - sum(totals.values())
     for part in PARTS:
-        print(f"{part:18} {totals[part]:6.1f} mW")
-    print(f"{'total':18} {total:6.1f} mW   (leakage {leakage:.1f} mW, {count} instances)")
+        print(f"{part:18} {totals[part]:7.2f} mW")
+    print(f"{'total':18} {total:7.2f} mW   (leakage {leakage:.2f} mW, {count} instances)")
 
 
 if __name__ == "__main__":
