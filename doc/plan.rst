@@ -733,6 +733,7 @@ random pattern through all eight chains of the final netlist and checks ``scan_o
 gated to 0 outside shift. A skew script reports insertion and port-register skew at SS,
 TT and FF. ``make signoff`` runs all of them, the hand-off set with its read-back and the
 known risks with the whole sign-off, and ``make release`` does the same with the release
-bars. The release run of RTL 1d72866 passed on commit 7edd195 (run signoff-10), as the
+bars. The release run of release 1.1 passed on commit ae559d0 (run signoff-12), and that
+of release 1.0 on commit 7edd195 (run signoff-10), as the
 whole sign-off had on commit 0ead73f (run signoff-7) and, for the first RTL, on commit
 f26e841 (run signoff-4).

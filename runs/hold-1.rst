@@ -20,8 +20,8 @@ FF      scan   9,350         -1.0    +1.7    +4.7    +9.3
 FF      SRAM   354           -4.6    -0.0    +4.5    +8.5
 FF      other  2,277         -2.9    +3.1    +7.2    +9.8
 SS      scan   75            -17.1   -1.2    +4.6    +4.6
-SS      SRAM   0             (none near zero)
-SS      other  1             -28.9
+SS      SRAM   0             n/a     n/a     n/a     n/a
+SS      other  1             -28.9   -28.9   -28.9   -28.9
 ======  =====  ============  ======  ======  ======  ======
 
 On the final database, the flow's extraction against sign-off's:

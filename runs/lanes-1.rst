@@ -43,20 +43,21 @@ tree (+14.0 ps in release 1.0), the global route +23.0 ps before and after its r
 with 31 gcell edges in the congestion report, and the layout was signed off (run
 signoff-11).
 
-==========  =======================  =======================  ==================  ==================
-lane        widest distance between  wire of the lane's        bypass slack        longest bypass
-            group centres            register nets                                 wire
-==========  =======================  =======================  ==================  ==================
-            1.0 / 1.1                1.0 / 1.1                 1.0 / 1.1           1.0 / 1.1
-0           172.8 / 117.4 um         6,014.8 / 8,921.9 um      +223.5 / +261.2 ps  63.8 / 143.6 um
-1           141.8 / 73.1 um          6,764.9 / 8,934.8 um      +277.4 / +234.5 ps  84.4 / 143.6 um
-2           171.3 / 59.8 um          8,059.4 / 8,049.0 um      +281.8 / +346.9 ps  84.4 / 107.7 um
-3           96.9 / 40.5 um           7,345.2 / 7,012.4 um      +317.7 / +242.4 ps  97.8 / 72.9 um
-4           106.0 / 51.6 um          6,141.9 / 5,638.9 um      +288.9 / +248.9 ps  88.4 / 72.9 um
-5           68.9 / 59.3 um           8,052.0 / 7,150.7 um      +278.5 / +334.0 ps  63.8 / 154.6 um
-6           85.4 / 53.2 um           7,277.7 / 6,720.6 um      +291.6 / +333.2 ps  63.8 / 154.6 um
-7           85.2 / 53.0 um           6,904.2 / 6,889.6 um      +233.7 / +345.3 ps  63.8 / 154.6 um
-==========  =======================  =======================  ==================  ==================
+======  ========================  ========================  ====================  ==================
+lane    widest distance           wire of the lane's        bypass slack          longest bypass
+        between group             register nets                                   wire
+        centres
+======  ========================  ========================  ====================  ==================
+        1.0 / 1.1                 1.0 / 1.1                 1.0 / 1.1             1.0 / 1.1
+0       172.8 / 117.4 um          6,014.8 / 8,921.9 um      +223.5 / +261.2 ps    63.8 / 143.6 um
+1       141.8 / 73.1 um           6,764.9 / 8,934.8 um      +277.4 / +234.5 ps    84.4 / 143.6 um
+2       171.3 / 59.8 um           8,059.4 / 8,049.0 um      +281.8 / +346.9 ps    84.4 / 107.7 um
+3       96.9 / 40.5 um            7,345.2 / 7,012.4 um      +317.7 / +242.4 ps    97.8 / 72.9 um
+4       106.0 / 51.6 um           6,141.9 / 5,638.9 um      +288.9 / +248.9 ps    88.4 / 72.9 um
+5       68.9 / 59.3 um            8,052.0 / 7,150.7 um      +278.5 / +334.0 ps    63.8 / 154.6 um
+6       85.4 / 53.2 um            7,277.7 / 6,720.6 um      +291.6 / +333.2 ps    63.8 / 154.6 um
+7       85.2 / 53.0 um            6,904.2 / 6,889.6 um      +233.7 / +345.3 ps    63.8 / 154.6 um
+======  ========================  ========================  ====================  ==================
 
 The loop's worst stage is +30.1 ps (M1, operand to product), then +36.4 ps (M2) and
 +36.8 ps (S1), against +31.0, +36.1 (S1) and +47.4 ps (R) in release 1.0. The worst

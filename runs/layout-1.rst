@@ -4,15 +4,16 @@ Runs layout-1 and signoff-11: hold buffers and lanes at the frozen RTL and outli
 RTL 1d72866 and the outline of release 1.0 are unchanged. Two layouts were built and
 judged against release 1.0 (run signoff-10, commit 7edd195):
 
-* layout-1 (flow of commit a944f8b, not landed on its own): the core one row inside the
+* layout-1 (the flow of commit a944f8b, before the lanes were gathered): the core one row inside the
   north and south edges, the chains stitched again by clock leaf behind the tree, the
   SRAM clock buffers fed two tree levels above the leaves and standing at the pins, and
   hold margins of 5, 5 and 8 ps by class (run hold-1). Its whole sign-off run was
   stopped once layout-2 was chosen, so only the flow's own figures exist for it.
-* layout-2 (commit 17cdd60, the same flow with the lanes gathered after the first global
-  placement, run lanes-1): judged by a whole run of the sign-off command with
-  ``--record`` (signoff-11, SIGNOFF PASS, 28 checks). A clean clone of 17cdd60 rebuilt it
-  with the same final DEF, byte for byte.
+* layout-2 (the same flow with the lanes gathered after the first global placement, run
+  lanes-1; built from the working tree of commit 468afe8 at six threads): judged by a
+  whole run of the sign-off command with ``--record`` (signoff-11, SIGNOFF PASS, 28
+  checks). Clean clones of 468afe8 and of 17cdd60 at eight threads rebuilt it with the same
+  final DEF, byte for byte, and so did the release run (signoff-12, commit ae559d0).
 
 ===================================  ==================  ==================  ==================
 figure                               release 1.0         layout-1            layout-2
@@ -44,7 +45,7 @@ power at SS, workload                64.62 mW                                64.
   other logic and repair buffers     9.30 mW                                 9.30 mW
   leakage (within the total)         1.83 mW                                 1.79 mW
 IR drop, VDD / VSS                   2.36% / 1.91%                           2.35% / 1.93%
-SLVT share                           11.3%                               10.3%
+SLVT share                           11.3%                                   10.3%
 ===================================  ==================  ==================  ==================
 
 Hold buffers are counted by ``make hold-report`` on each final database, placed cells as

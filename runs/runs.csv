@@ -20,3 +20,9 @@ signoff-8,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,whole run with --release on 
 drc-seeds,1d72866,drc,,,,,0,,drc alone with seeds 21 to 24 on the layout of signoff-8: 36 of 180 windows each, no rule beyond stock
 signoff-9,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,make release from a clean clone of 7edd195 with no lock beside it: SIGNOFF PASS, 28 checks, lock not compared
 signoff-10,1d72866,sign-off,+35.0,0.0,+9.5,0,0,11096,release run: make release from a clean clone of 7edd195 beside the lock: SIGNOFF PASS, 29 checks, goal and record met, own checks pass
+hold-1,1d72866,hold margins,,,,,,,flow's hold slack behind the tree against sign-off's by class on the release 1.0 layout: p99 4.7/4.5/7.2 ps at FF (scan/SRAM/other); margins set to 5/5/8 ps
+lanes-1,1d72866,placement,-359.1,-13003.4,,3586,,,lane guide regions of three times the register area: lanes' logic shut out and congested at global route; columns to the edge did not fit; lanes gathered by query and incremental placement kept (attempt 3)
+layout-1,1d72866,route,+27.4,0,+8.4,70,0,,rows one row inside N and S edges; chains by clock leaf; SRAM clocks two levels up at the pin; hold margins by class: 3271 hold buffers (479 scan only); 48159 placed cells; sign-off run stopped for layout-2
+signoff-11,1d72866,sign-off,+41.1,0.0,+7.2,0,0,10626,whole run with --record on the layout of the flow of 468afe8 (lanes gathered; clean clones rebuilt the same DEF): SIGNOFF PASS 28 checks; 3338 hold buffers (391 scan only); 47371 placed cells; 64.45 mW
+handoff-2,1d72866,hand-off views,,,,,,,hand-off set of ae559d0 in the release run: every GDS and LEF shape inside the outline; models within 1.6 ps of flat timing
+signoff-12,1d72866,sign-off,+41.1,0.0,+7.2,0,0,10626,release run of release 1.1: make release from a clean clone of ae559d0 beside the lock: SIGNOFF PASS 29 checks; goal and record met; own checks pass
