@@ -73,5 +73,12 @@ banks was not measured. The wire of lanes 0 and 1 rose by about 2,200 to 2,900 u
 that of lanes 3 to 6 fell; the bypass nets now reach lanes on both sides of the update,
 so the longest bypass wire rose to 154.6 um, with all bypass slack above +234 ps.
 
+A variant of attempt 3 gathered the lanes twice, each time followed by incremental
+placement (layout built to detailed routing after release 1.1, not kept): lane 0's bank
+stayed at y = 31 um and its widest distance fell only to 111.3 um, lane 1's to 58.7 um,
+lanes 2 to 7 ended within 36 to 56 um, and the routed setup slack fell from +30.1 to
++26.9 ps on the router's extraction. Gathering again does not hold lane 0 together, so
+the variant was dropped.
+
 Result: lanes gathered by query and incremental placement in release 1.1 (attempt 3);
 no guide region. Lanes 0 and 1 stay listed as split.
