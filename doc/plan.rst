@@ -485,8 +485,7 @@ of skew, and estimates clock wires on M5 (19 ohm/um) rather than at the platform
 Clocks route on M4 to M7 without a non-default rule. Leaves of 64 pins reached 78.5 ps of
 slew at TT in an early tree, against the limit of 60 ps. In the final layout the tree
 builder placed 598 buffers (89 ``BUFx4``, 333 ``BUFx8``, 23 ``BUFx12``, 39 ``BUFx16f``,
-114 ``BUFx24``) for 9,745 sinks: 9,585 registers and clock gates on ``clk`` and 160
-registers on ``hclk``.
+114 ``BUFx24``) for 9,745 register sinks, 9,585 on ``clk`` and 160 on ``hclk``.
 
 The 119 clock gates (all ``ICGx1``) sit inside the tree as ordinary sinks, and the
 registers behind them hang on gated branches that the builder balances with the rest.
@@ -503,8 +502,8 @@ input needed up to six hold buffers: 1,167 in all, most of them in the channel.
 
 The SRAM clock is therefore taken two tree levels higher: the buffer is fed from the
 input of the tree buffer two levels above the nearest leaf driver, and standing at the
-pin it leaves the long wire to the tree. This moves each SRAM's clock about 50 to 65 ps
-earlier at FF and 70 to 110 ps at SS (run signoff-11, against signoff-10):
+pin it leaves the long wire to the tree. This moves each SRAM's clock 46 to 66 ps
+earlier at FF and 66 to 109 ps at SS (run signoff-11, against signoff-10):
 
 ===================  ===================  ===================  ==========================
 figure               release 1.0          release 1.1          source
@@ -523,9 +522,9 @@ worst read setup     +478 to +580 ps      +591 to +698 ps      ``make risks``
 at SS
 ===================  ===================  ===================  ==========================
 
-The cost falls on the SRAM input setup: the Gram macros lost 55 to 120 ps of setup slack
+The cost falls on the SRAM input setup: the Gram macros lost 8 to 120 ps of setup slack
 and keep over 270 ps. The matched-filter inputs gained, because their writing registers
-moved. The read paths into the read registers gained about 110 ps. The choice was made
+moved. The read paths into the read registers gained 85 to 126 ps. The choice was made
 behind the tree on one placement (that of run lanes-1, attempt 1), counting the hold
 buffers on SRAM inputs after the tree's repair: 882 one level up and 917 two levels up
 with the buffer beside the tree buffer that it copies (it then drove 40 to 60 ps of wire
