@@ -508,12 +508,12 @@ earlier at FF and 66 to 109 ps at SS (run signoff-11, against signoff-10):
 ===================  ===================  ===================  ==========================
 figure               release 1.0          release 1.1          source
 ===================  ===================  ===================  ==========================
-SRAM clock at FF     182 to 196 ps        128 to 147 ps        probe at FF, flow SPEF
+SRAM clock at FF     182 to 196 ps        128 to 147 ps        ``make hold-report`` at FF
 register mean at FF  166.0 ps             160.9 ps             own skew check
 SRAM clock at SS     293 to 306 ps        194 to 235 ps        ``make risks``
 hold buffers on      1,167                1                    ``make hold-report``
 SRAM inputs
-worst SRAM input     +18.7 ps             +20.6 ps             probe at FF, flow SPEF
+worst SRAM input     +18.7 ps             +20.6 ps             ``make hold-report`` at FF
 hold at FF
 worst SRAM input     +111.7 ps (MF1)      +159.5 ps (MF1),     ``make risks``
 setup at SS          +332 to +400 ps      +270 to +329 ps

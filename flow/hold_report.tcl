@@ -60,6 +60,23 @@ if {$counted == 0} {
   error "no timed endpoint found in $stage"
 }
 
+# SRAM CLOCKS
+# Each SRAM's clock arrival at this corner and the worst hold slack into its inputs.
+set sram_report [open $flow_dir/reports/hold_srams_${stage}_${corner}.txt w]
+foreach inst [macros] {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set path [lindex [find_timing_paths -to $inputs -path_delay min -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "$name: no hold path into its inputs"
+  }
+  set line [format "%-36s %s clock %6.1f ps  worst input hold %6.1f ps" $name $corner \
+    [get_property [get_pins $name/clk] arrival_max_rise] [get_property $path slack]]
+  puts $sram_report $line
+  puts $line
+}
+close $sram_report
+
 # HOLD BUFFERS
 # A hold buffer's loads are followed through combinational cells to the register, SRAM and port
 # pins that end its paths.
