@@ -55,3 +55,20 @@ uncertainty of the limits.
 The largest single difference on extracted wires, +18.7 ps at
 ``u_mf_ingest.beat[204]$_DFF_P_/D``, had 10.7 ps of slack at sign-off; it is one end and
 was not traced further.
+
+After: the same comparison on the release 1.1 layout, behind the tree with the margins
+above (``make hold-report-cts`` in a clean clone of 17cdd60, the layout of signoff-11)
+against the per-end tables of signoff-11:
+
+======  =====  ============  ======  ======  ======  ======
+corner  class  ends near 0   mean    p90     p99     max
+======  =====  ============  ======  ======  ======  ======
+FF      scan   9,283         +0.1    +1.2    +2.8    +8.5
+FF      SRAM   66            -0.6    +0.3    +0.9    +0.9
+FF      other  1,745         -12.0   +1.2    +4.0    +6.4
+SS      scan   30            -12.0   +1.4    +3.8    +3.8
+======  =====  ============  ======  ======  ======  ======
+
+The p99 of each class stays inside its margin. The worst end at sign-off is a scan input
+in lane 6's bank at +7.2 ps, which the flow held at +7.8 ps behind the tree; the routed
+ECO found nothing to repair.
