@@ -206,14 +206,23 @@ Malformed Gram sets
      - the m extra rows are dropped; nRB whole RBs are kept
      - ``SET_PARTIAL``
    * - set longer than 128 rows
-     - rows after the 128th are dropped up to ``gram_last``; nRB is 16
-     - ``SET_LONG``
+     - the set stays in the job order as a void set; its job's subcarriers are taken as usual and each gives a symbol of zeros (ECO 1; release 1.1 kept the first 128 rows as 16 RBs and dropped the rest)
+     - ``SET_LONG``, raised when the set's ``gram_last`` is accepted
 
-The rows of a malformed set are still accepted at the usual rate, so the
-source never stalls on them. A void set keeps the pairing of later jobs with
-their sets, so only its own job is lost. Its symbols leave in order like any
-others (``sym_last`` on the one whose subcarrier carried ``mf_last``), are
-counted in ``SOLVES`` and never saturate.
+The rows of a malformed set are still accepted at the usual rate up to its
+``gram_last``, so the source never stalls on them. A void set keeps the pairing
+of later jobs with their sets, so only its own job is lost. Its symbols leave in
+order like any others (``sym_last`` on the one whose subcarrier carried
+``mf_last``), are counted in ``SOLVES`` and never saturate. A long set is void
+whatever its first 128 rows hold. No subcarrier of a job is solved before its
+set's ``gram_last`` has been accepted, so a job whose set turns out long after
+its 128th row gives only zeros, even while the matched-filter stream runs ahead.
+
+Note that a lost ``gram_last`` joins two sets into one. If the joined set is
+longer than 128 rows, its job gives zeros with ``SET_LONG``, and every later job
+is then paired with the set after its own. Software that sees ``SET_LONG`` and
+cannot rule out a lost ``gram_last`` must restart both streams after a core
+reset.
 
 Buffers and rates
 ~~~~~~~~~~~~~~~~~
@@ -265,7 +274,7 @@ accessed with ``hsize`` = 2 at a word-aligned address.
      - ``ERROR``
      - read only
      - see below
-     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [31:4] 0
+     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [4] ``BUS_ERROR`` (ECO 1; release 1.1: 0); [31:5] 0
    * - 0x00C
      - ``SAT_INIT``
      - read only
@@ -285,8 +294,8 @@ accessed with ``hsize`` = 2 at a word-aligned address.
 Field meanings:
 
 * ``ENABLE`` lets the core accept work (see Enable and arming).
-* ``CLEAR``, while 1, holds the three counters and the four ``ERROR`` flags at
-  0 in the core.
+* ``CLEAR``, while 1, holds the three counters and the four core flags of
+  ``ERROR`` at 0 in the core, and ``BUS_ERROR`` at 0 on ``hclk``.
 * ``ARMED`` is 1 while the core accepts new beats.
 * ``CORE_RESET`` is 1 while the core is in reset.
 * ``IDLE`` is 1 when no accepted subcarrier waits or is in flight and no
@@ -299,9 +308,13 @@ Field meanings:
   been accepted and its ``mf_last`` has not.
 * ``RESET_SEEN`` is set by every core reset (it reads 1 after power-up) and
   stays set until cleared with ``CLEAR``.
+* ``BUS_ERROR`` is set by every transfer that gets the ERROR response (see
+  Responses) and stays set until cleared with ``CLEAR``. It lives in the
+  ``hclk`` domain, is 0 after ``hresetn`` and is not touched by a core reset
+  (ECO 1; release 1.1 has no such flag).
 
-Status, flags and counters live in the ``clk`` domain and reach ``STATUS`` and
-``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``CORE_RESET``
+Status, the four core flags and the counters live in the ``clk`` domain and
+reach ``STATUS`` and ``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``CORE_RESET``
 reaches ``STATUS`` within 3 ``hclk`` cycles of the core entering or leaving
 reset. A core reset shorter than two ``hclk`` cycles may not show in
 ``CORE_RESET``, but always sets ``RESET_SEEN``. After a core reset ``SET_OPEN`` and ``JOB_OPEN`` are 0. ``ENABLE`` and
@@ -320,11 +333,36 @@ Responses
 ~~~~~~~~~
 
 Every transfer completes with zero wait states and an OKAY response, except
-that a transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not 0, or to
-an address above 0x014 gets the two-cycle ERROR response (``hreadyout`` 0 and
-``hresp`` 1 in the first cycle, both 1 in the second) and has no effect. Writes
-to read-only registers are ignored with OKAY. ``hrdata`` is 0 in every data
-phase that is not an OKAY read.
+that a transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not 0, to an
+address above 0x014, or a write to a read-only register (0x004 to 0x014) gets
+the two-cycle ERROR response (``hreadyout`` 0 and ``hresp`` 1 in the first
+cycle, both 1 in the second) and has no effect other than setting
+``BUS_ERROR``. Only transfers that are taken (see Registers) are checked, so an
+IDLE or BUSY transfer, or a cycle with ``hsel`` or ``hready`` at 0, gets no
+response of its own and never sets ``BUS_ERROR``. In every cycle that is not
+the data phase of a transfer, ``hreadyout`` is 1 and ``hresp`` 0. Release 1.1 ignored writes to
+read-only registers with OKAY; ECO 1 gives them the ERROR response. Reads, and
+writes to ``CTRL``, are unchanged. ``hrdata`` is 0 in every data phase that is
+not an OKAY read.
+
+``BUS_ERROR`` follows these rules at each rising edge of ``hclk`` while
+``hresetn`` is 1:
+
+* it becomes 1 if the edge takes a transfer that gets the ERROR response
+  (the edge that ends the transfer's address phase);
+* otherwise it becomes 0 if ``CLEAR`` is 1 ahead of the edge;
+* otherwise it holds.
+
+A read of ``ERROR`` returns ``BUS_ERROR`` as it stands ahead of the edge that
+takes the read. With ``CLEAR`` at 0, a read taken at the edge that ends the
+second ERROR cycle of an erroring transfer therefore returns 1. While ``CLEAR``
+stays 1, an erroring transfer makes ``BUS_ERROR`` 1 for one cycle only, and no
+read returns it.
+
+A write of ``CTRL`` taken at edge n changes ``CLEAR`` at edge n+1.
+``BUS_ERROR`` then becomes 0 at edge n+2, unless an erroring transfer is taken
+there. Reads of ``ERROR`` taken at edges n+1 and n+2 return ``BUS_ERROR`` as it
+was before the clear.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -338,6 +376,10 @@ Where requests meet
      - ``CLEAR`` wins; the counter is 0
    * - new error or core reset event and ``CLEAR``
      - the event wins; the flag is 1
+   * - transfer that gets the ERROR response and ``CLEAR`` at 1 (ECO 1)
+     - the error wins at that edge; ``BUS_ERROR`` stays 1 only if ``CLEAR`` is 0 ahead of the next edge
+   * - ``hresetn`` low and a transfer (ECO 1)
+     - no transfer is taken; ``BUS_ERROR`` is 0
    * - two events of one counter
      - at most one solve and one saturation of each kind can occur per cycle, so none is lost
    * - counter at 0xFFFFFFFF and an increment
@@ -384,11 +426,11 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` falls
-     - with edge 1 the first ``clk`` edge that samples it low, ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 from edge 3 on and stay 0 while the core is in reset, and the core is reset at edge 4; every set, buffer, subcarrier in flight and symbol is lost, beats transferred up to edge 3 included; ``CORE_RESET`` and ``RESET_SEEN`` read 1
+     - with edge 1 the first ``clk`` edge that samples it low, ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 from edge 3 on and stay 0 while the core is in reset, and the core is reset at edge 4; every set, buffer, subcarrier in flight and symbol is lost, beats transferred up to edge 3 included; ``CORE_RESET`` and ``RESET_SEEN`` read 1; ``SET_EMPTY``, ``SET_PARTIAL`` and ``SET_LONG`` are cleared, and a set whose ``gram_last`` is transferred at edges 1 to 3 leaves none of them set once the core is out of reset
    * - ``rst_n`` rises
      - with edge 1 the first ``clk`` edge that samples it high, the core leaves reset at edge 3, not armed; counters are 0; a beat offered in the first cycle after ``rst_n`` rises is not accepted if ``rst_n`` was sampled low at three edges or more (after a shorter pulse the rule of the falling edge holds, so a beat may be transferred at its edge 3 and is lost)
    * - ``hresetn`` low
-     - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
+     - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; ``BUS_ERROR`` is 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
    * - ``hresetn`` rises
      - a transfer in the first ``hclk`` cycle after it is accepted normally
    * - either reset during a snapshot
