@@ -6,7 +6,7 @@ place-3,fe70dcc,placement,-3.5,-3.5,,,,10050,b select split over M2 and R; one e
 place-4,61c6d54,placement,0.0,0.0,,,,10052,clean make ci; reset registered once more
 cts-1,61c6d54,clock tree,-132.1,-9931.3,+9.6,,,,scan_en paired with hclk registers under the crossing bound; clock slew 78.5 ps at TT
 route-1,61c6d54,detailed route,0.0,0.0,+12.1,0,4,11083,M4 spacing where Gram macros abut; fill stopped on RVT rows; timing on global-route estimates
-eco-1,61c6d54,ECO,0.0,0.0,-23.9,0,0,11083,extraction never reached the timer; 5521 cells resized for nothing
+repair-eco-1,61c6d54,ECO,0.0,0.0,-23.9,0,0,11083,extraction never reached the timer; 5521 cells resized for nothing
 signoff-1,61c6d54,sign-off,+39.6,0.0,-33.8,0,0,11083,whole run; structure; ir 4.24% at the NW SRAM; removal in shift; constrained; record
 signoff-2,61c6d54,sign-off,+37.3,0.0,-3.1,0,0,11087,timing layout decks logic gatesim; ir 2.36%; one hold miss in shift (rst_n into the reset register)
 signoff-3,61c6d54,sign-off,+37.3,0.0,+5.7,0,0,11087,same groups after the shift ECO pass (2 hold buffers); every check passes
