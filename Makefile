@@ -278,8 +278,10 @@ include flow/picture.mk
 include tb/tb.mk
 include tools/sim.mk
 include tools/scan.mk
+include eco/eco1.mk
+include tools/eco.mk
 
-.PHONY: model function ci
+.PHONY: model function ci eco1-function
 
 model:
 	python3 model/mdet_model.py --self-check
@@ -314,29 +316,39 @@ check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory eco1
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	  $(MAKE) --no-print-directory signoff-checks || failed="own checks"; \
+	  $(MAKE) --no-print-directory eco1-checks || failed="$$failed, own checks of ECO 1"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 \
-	    || failed="$$failed sign-off"; \
+	    || failed="$$failed, sign-off"; \
 	  tail -40 $(SIGNOFF_OUT).log; \
+	  signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco1 \
+	    > $(SIGNOFF_OUT)_eco1.log 2>&1 || failed="$$failed, sign-off of ECO 1"; \
+	  tail -40 $(SIGNOFF_OUT)_eco1.log; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
 # RELEASE
-# The whole sign-off from a clean tree with the release bars, in one run.
+# The whole sign-off from a clean tree with the release bars, in one run: release 1.1's layout, then
+# ECO 1 on it, which is release 1.2.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # TESTS
-# The README's test command; CI runs it on a clean clone.
-ci: model function ci-flow
+# The README's test command; CI runs it on a clean clone. The ECO's patches must still apply, and its
+# testbench pass on the patched RTL.
+ci: model function ci-flow eco1-function
+
+eco1-function: eco1-tree
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco1_function
 
 test: ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
-	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR)
+	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR) $(ECO1_DIR) build/scan_eco1 build/tb/eco1_poppy
 
 print-%:
 	@echo '$($*)'

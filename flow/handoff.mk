@@ -1,5 +1,6 @@
 HANDOFF_DIR := build/handoff
 READBACK_DIR := build/readback
+HANDOFF_NOTES ?=
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc _scan.txt)
 
@@ -41,7 +42,8 @@ $(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_c
 
 # The manifest is written last, and again on every call, since it names the commit.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --output $@ $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --output $@ $(if $(HANDOFF_NOTES),--notes $(HANDOFF_NOTES)) \
+	  $(HANDOFF_FILES)
 
 # READ-BACK
 # A top that holds the block alone, timed with the models at SS and at FF, against the flat timing of

@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--notes", help="lines of KEY<tab>VALUE that name the release, its base and its ECO")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
 
@@ -51,6 +52,10 @@ def main():
                          + ", ".join(line[3:] for line in changes) + "\n")
         else:
             handle.write("tree\tclean\n")
+        if arguments.notes:
+            for line in open(arguments.notes):
+                if line.strip() and not line.startswith("#"):
+                    handle.write(line if line.endswith("\n") else line + "\n")
         handle.write("\nfile\tbytes\tsha256\n")
         for name, size, digest in rows:
             handle.write(f"{name}\t{size}\t{digest}\n")
