@@ -21,7 +21,7 @@ sim-four-state-%: $(POPPY_LIST)
 
 # Both resets, one short job and the unknown-value checks on every control output.
 reset-x: $(POPPY_LIST)
-	@poppy sim -f $(POPPY_LIST) $(POPPY_FLAGS) +test=reset_x +period_ns=$(TB_PERIOD) \
+	@poppy sim -f $(POPPY_LIST) $(POPPY_FLAGS) +test=reset_x +period_ns=$(TB_PERIOD) $(TB_PLUSARGS) \
 	  > $(POPPY_DIR)/reset_x.log 2>&1; \
 	  if $(call tb_verdict,$(POPPY_DIR)/reset_x.log); then echo "reset-x PASS"; \
 	  else grep -E '^ERROR|BENCH|error' $(POPPY_DIR)/reset_x.log | head -n 20; \
