@@ -27,6 +27,6 @@ eco1-equiv:
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: 'out/report.json'"; \
 	   echo "log_file: 'out/eqcheck.log'"; } > $(ECO1_PROOF_DIR)/job.yaml
-	@cd $(realpath $(ECO1_PROOF_DIR)) && eqcheck --config job.yaml > out/run.log 2>&1; status=$$?; \
+	@cd "$$(realpath $(ECO1_PROOF_DIR))" && eqcheck --config job.yaml > out/run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict|points that differ' out/run.log; \
 	  if [ $$status -eq 0 ]; then echo "eco1-equiv PASS"; else echo "eco1-equiv FAIL (exit $$status)"; exit 1; fi
