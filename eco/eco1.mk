@@ -43,10 +43,10 @@ eco1-tree: $(ECO1_TREE)/design.json
 # SYNTHESIS OF THE PATCHED RTL
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
 
-$(ECO1_DIR)/stamps/synth: $(ECO1_DIR)/stamps/tree tools/synth.tcl tools/tools.mk $(FLOW_CONSTRAINTS) FORCE
+$(ECO1_DIR)/stamps/synth: eco/eco1-rtl.patch $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_CONSTRAINTS) FORCE
 	$(call stamp,$(SYNTH_LIBS) $(DONT_USE))
 
-$(ECO1_NETLIST): $(ECO1_DIR)/stamps/synth $(ECO1_TREE)/design.json
+$(ECO1_NETLIST): $(ECO1_DIR)/stamps/synth | $(ECO1_TREE)/design.json
 	@mkdir -p $(ECO1_DIR)/synth $(ECO1_DIR)/logs
 	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO1_TREE)/design.json"))["files"]))' \
 	  > $(ECO1_DIR)/synth/files.txt

@@ -16,12 +16,12 @@ except = [
   "_71222_", "_71223_", "_71224_", "_71225_", "_71226_", "_71227_", "_71228_", "_71232_",
   "_71233_", "_71234_", "_71426_", "_71464_", "_71465_", "_71932_", "_71933_", "_71934_",
   "rebuffer4997",
-  # fill that the new cells replace
-  "FILLER_*",
   # the new register, BUS_ERROR, on an hclk leaf of the tree
   "u_regs.bus_error$_SDFF_PP0_"
 ]
-reason = "ECO 1 removes the gates that only its changed registers read, puts its new cells in place of fill and adds one flop, the BUS_ERROR flag, on an existing hclk leaf"
+# The fill that the new cells replace is not named: the placement comparison leaves fill out, and a
+# name here that matches no change fails.
+reason = "ECO 1 removes the gates that only its changed registers read and adds one flop, the BUS_ERROR flag, on an existing hclk leaf"
 
 # MODES
 [[mode]]
