@@ -1,10 +1,24 @@
 diff --git a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
-index 54e2392..6d359cd 100644
+index 54e2392..10846a8 100644
 --- a/tb/izumo_mdet_tb.sv
 +++ b/tb/izumo_mdet_tb.sv
-@@ -29,7 +29,8 @@ module izumo_mdet_tb;
+@@ -2,9 +2,9 @@
+ 
+ module izumo_mdet_tb;
+ 
+-  localparam int GRAM_DEPTH = 2048;
++  localparam int GRAM_DEPTH = 4096;
+   localparam int MF_DEPTH = 1024;
+-  localparam int INFO_DEPTH = 64;
++  localparam int INFO_DEPTH = 1 + 4 * 16;
+   localparam real HCLK_PERIOD = 2.5;
+   localparam real HCLK_OFFSET = 0.37;
+   localparam realtime WATCHDOG_NS = 400000.0;
+@@ -28,8 +28,10 @@ module izumo_mdet_tb;
+   localparam logic [31:0] SET_OPEN = 32'h10;
    localparam logic [31:0] JOB_OPEN = 32'h20;
    localparam logic [31:0] STATUS_BITS = 32'h3F;
++  localparam logic [31:0] SET_LONG = 32'h4;
    localparam logic [31:0] RESET_SEEN = 32'h8;
 -  localparam logic [31:0] ERROR_BITS = 32'hF;
 +  localparam logic [31:0] BUS_ERROR = 32'h10;
@@ -12,7 +26,7 @@ index 54e2392..6d359cd 100644
  
    localparam logic [1:0] TRANS_IDLE = 2'b00;
    localparam logic [1:0] TRANS_BUSY = 2'b01;
-@@ -140,6 +141,8 @@ module izumo_mdet_tb;
+@@ -140,6 +142,8 @@ module izumo_mdet_tb;
    realtime gram_time;
    int gram_outstanding;
    int unsigned gram_random;
@@ -21,7 +35,15 @@ index 54e2392..6d359cd 100644
  
    int mf_pos;
    int mf_limit;
-@@ -261,6 +264,12 @@ module izumo_mdet_tb;
+@@ -191,6 +195,7 @@ module izumo_mdet_tb;
+   realtime core_entry_time;         // edge 4, the core is reset
+   realtime core_exit_time;          // release edge 3, the core leaves reset
+   int busy_at_edge3;                // resets with a handshake output at 1 when edge 3 sampled it
++  int gram_last_edge;               // reset edge count at the last transferred gram_last
+   int offered_after_release;        // resets with a beat offered in the first cycle after rst_n rose
+ 
+   // OUTPUT TIMING
+@@ -261,6 +266,12 @@ module izumo_mdet_tb;
    endfunction
  
    always @(posedge clk) begin
@@ -34,7 +56,16 @@ index 54e2392..6d359cd 100644
      if (gram_valid && gram_ready) begin
        gram_pos++;
        gram_time = $realtime;
-@@ -493,6 +502,86 @@ module izumo_mdet_tb;
+@@ -426,6 +437,8 @@ module izumo_mdet_tb;
+ 
+   always @(posedge clk) begin
+     count_reset_edges();
++    if (gram_valid && gram_ready === 1'b1 && gram_last)
++      gram_last_edge = fall_edges;
+     score_symbol();
+     check_protocol();
+     if (fall_edges >= 4)
+@@ -493,6 +506,86 @@ module izumo_mdet_tb;
                                         && haddr <= SOLVES);
    end
  
@@ -121,7 +152,7 @@ index 54e2392..6d359cd 100644
    always @(posedge clk or posedge hclk) begin
      if (!checking && rst_seen && hreset_seen)
        checking = 1'b1;
-@@ -516,11 +605,27 @@ module izumo_mdet_tb;
+@@ -516,11 +609,27 @@ module izumo_mdet_tb;
        disarm_by = $realtime + 4.0 * clk_period + HCLK_PERIOD;
      end
      ctrl_value = value & (ENABLE | CLEAR);
@@ -149,7 +180,7 @@ index 54e2392..6d359cd 100644
    end
  
    // AHB MASTER
-@@ -546,7 +651,7 @@ module izumo_mdet_tb;
+@@ -546,7 +655,7 @@ module izumo_mdet_tb;
  
    // One process runs every transfer, which keeps the bench small; tasks hand it requests.
    bit ahb_go;
@@ -158,7 +189,7 @@ index 54e2392..6d359cd 100644
    bit request_write;
    int request_count;
    logic [11:0] request_address [READS];
-@@ -568,6 +673,8 @@ module izumo_mdet_tb;
+@@ -568,6 +677,8 @@ module izumo_mdet_tb;
          run_reads();
        else if (ahb_mode == 2)
          run_writes();
@@ -167,7 +198,7 @@ index 54e2392..6d359cd 100644
        else
          run_transfer();
        ahb_go = 1'b0;
-@@ -590,6 +697,9 @@ module izumo_mdet_tb;
+@@ -590,6 +701,9 @@ module izumo_mdet_tb;
      ahb_idle();
      hwdata = request_write ? request_data : 32'h0;
      reply_error = 1'b0;
@@ -177,7 +208,7 @@ index 54e2392..6d359cd 100644
      if (ready === 1'b1 && response === 1'b0) begin
        if (request_write && rdata !== 32'h0)
          fail($sformatf("hrdata %h in a write data phase", rdata));
-@@ -659,6 +769,78 @@ module izumo_mdet_tb;
+@@ -659,6 +773,78 @@ module izumo_mdet_tb;
      end
    endtask
  
@@ -256,7 +287,7 @@ index 54e2392..6d359cd 100644
    // STATUS and ERROR read 0 above their fields.
    function automatic void check_reserved(logic [11:0] address, logic [31:0] value);
      if (address == STATUS && (value & ~STATUS_BITS) != 0)
-@@ -708,6 +890,39 @@ module izumo_mdet_tb;
+@@ -708,6 +894,39 @@ module izumo_mdet_tb;
        fail($sformatf("register %h reads %h, expected %h (mask %h)", address, got, value, mask));
    endtask
  
@@ -296,7 +327,7 @@ index 54e2392..6d359cd 100644
    task automatic ahb_read_three(input logic [11:0] first, input logic [11:0] second,
                                  input logic [11:0] third, output logic [31:0] values [3]);
      ahb_mode = 1;
-@@ -721,6 +936,28 @@ module izumo_mdet_tb;
+@@ -721,6 +940,28 @@ module izumo_mdet_tb;
        values[n] = reply_data[n];
    endtask
  
@@ -325,7 +356,7 @@ index 54e2392..6d359cd 100644
    // Reads STATUS in every cycle, READS times.
    task automatic poll_status();
      ahb_mode = 1;
-@@ -842,7 +1079,9 @@ module izumo_mdet_tb;
+@@ -842,7 +1083,9 @@ module izumo_mdet_tb;
    // CASE FILES
    task automatic load_case(string name);
      string folder;
@@ -336,12 +367,13 @@ index 54e2392..6d359cd 100644
      $readmemh({folder, name, "_gram.hex"}, gram_mem);
      $readmemh({folder, name, "_mf.hex"}, mf_mem);
      $readmemh({folder, name, "_sym.hex"}, sym_mem);
-@@ -1385,6 +1624,40 @@ module izumo_mdet_tb;
+@@ -1385,6 +1628,100 @@ module izumo_mdet_tb;
      quiet_end();
    endtask
  
 +  // The long set that starts this checkpoint is held back until its job has filled both
-+  // matched-filter buffers, after which mf_ready must stay 0.
++  // matched-filter buffers, after which mf_ready must stay 0. The set is then held again after
++  // its 128th row, where it still looks like a whole set of 16 RBs.
 +  task automatic test_long_ahead(int checkpoint);
 +    int first_row;
 +    int first_subcarrier;
@@ -361,6 +393,20 @@ index 54e2392..6d359cd 100644
 +    if (sym_pos != first_subcarrier)
 +      fail($sformatf("%0d symbols of the job left before its long set arrived",
 +                     sym_pos - first_subcarrier));
++
++    // held after row 128
++    open_to(first_row + 128, cp_mf[checkpoint]);
++    wait_positions(first_row + 128, first_subcarrier + 64, "long set up to its 128th row");
++    wait_clk(600);
++    if (gram_pos != first_row + 128 || gram_valid)
++      fail($sformatf("the Gram source should pause after row 128 of the long set, at row %0d",
++                     gram_pos - first_row));
++    if (mf_pos != first_subcarrier + 64)
++      fail($sformatf("%0d subcarriers accepted with 128 rows of their long set, expected 64",
++                     mf_pos - first_subcarrier));
++    if (sym_pos != first_subcarrier)
++      fail($sformatf("%0d symbols of the job left after row 128 of its long set, before gram_last",
++                     sym_pos - first_subcarrier));
 +    run_checkpoint(checkpoint, 1'b1, 1'b1);
 +
 +    // the sources never wait on the rows of a long set past its 128th
@@ -374,10 +420,55 @@ index 54e2392..6d359cd 100644
 +    quiet_end();
 +  endtask
 +
++  // SET_LONG belongs to the gram_last of a long set, so CLEAR held at 1 over rows 129 onwards and
++  // released before the gram_last must not hide it.
++  task automatic test_long_clear(int checkpoint);
++    int first_row;
++    int last_row;
++    logic [31:0] got;
++    string where;
++    sym_mode = 0;
++    first_row = cp_gram[checkpoint - 1];
++    last_row = set_end(first_row, 0) - 1;
++    where = $sformatf("long set of %0d rows with CLEAR at 1 from row 129 to row %0d",
++                      last_row + 1 - first_row, last_row - first_row);
++    enable_core();
++    clear_all();
++
++    // CLEAR reaches the core before row 129
++    open_to(first_row + 128, cp_mf[checkpoint]);
++    wait_positions(first_row + 128, cp_mf[checkpoint - 1], where);
++    ahb_write(CTRL, ctrl_value | CLEAR);
++    sat_init_sum = 0;
++    sat_update_sum = 0;
++    solves_sum = 0;
++    flags_expected = 0;
++    settle();
++
++    // and leaves it before the gram_last
++    open_to(last_row, cp_mf[checkpoint]);
++    wait_positions(last_row, cp_mf[checkpoint - 1], where);
++    ahb_write(CTRL, ctrl_value & ~CLEAR);
++    settle();
++    ahb_read(ERROR, got);
++    if (got !== 32'h0)
++      fail($sformatf("%s: ERROR reads %h before the gram_last, expected 0", where, got));
++
++    open_to(last_row + 1, cp_mf[checkpoint]);
++    wait_positions(last_row + 1, cp_mf[checkpoint - 1], where);
++    settle();
++    ahb_read(ERROR, got);
++    if (got !== SET_LONG)
++      fail($sformatf("%s: ERROR reads %h after the gram_last, expected %h (SET_LONG)", where, got,
++                     SET_LONG));
++    run_checkpoint(checkpoint, 1'b1, 1'b1);
++    quiet_end();
++  endtask
++
    task automatic test_checkpoints(int first, int last, bit bounded, bit clear_after);
      sym_mode = 0;
      enable_core();
-@@ -1394,6 +1667,227 @@ module izumo_mdet_tb;
+@@ -1394,6 +1731,258 @@ module izumo_mdet_tb;
      quiet_end();
    endtask
  
@@ -602,10 +693,41 @@ index 54e2392..6d359cd 100644
 +    check_flags("write to ERROR after a core reset");
 +  endtask
 +
++  // A write to a read-only register that is not taken gets no response of its own. The address
++  // phase is held for two cycles, then the bus goes IDLE with write data on it.
++  task automatic check_untaken_writes();
++    string kinds [4];
++    string what;
++    kinds = '{"IDLE", "BUSY", "hsel 0", "hready 0 and hsel 1"};
++    for (int n = 0; n < 4; n++) begin
++      what = $sformatf("%s, write to %h", kinds[n], n == 2 ? ERROR : STATUS);
++      clear_all();
++      @(negedge hclk);
++      ahb_address(1'b1, n == 2 ? ERROR : STATUS, 3'd2,
++                  n == 0 ? TRANS_IDLE : (n == 1 ? TRANS_BUSY : TRANS_NONSEQ));
++      hsel = n != 2;
++      hready_hold = n == 3;
++      for (int cycle = 1; cycle <= 3; cycle++) begin
++        @(negedge hclk);
++        if (hreadyout !== 1'b1 || hresp !== 1'b0)
++          fail($sformatf("%s: hreadyout %b hresp %b in cycle %0d, expected 1 and 0", what,
++                         hreadyout, hresp, cycle));
++        hwdata = 32'hFFFF_FFFF;
++        if (cycle == 2) begin
++          ahb_idle();
++          hready_hold = 1'b0;
++        end
++      end
++      hwdata = 32'h0;
++      expect_bus_error(1'b0, what);
++      expect_read(CTRL, ctrl_value);
++    end
++  endtask
++
    task automatic test_ahb();
      logic [31:0] got;
      logic [31:0] values [3];
-@@ -1416,33 +1910,35 @@ module izumo_mdet_tb;
+@@ -1416,33 +2005,35 @@ module izumo_mdet_tb;
      settle();
      expect_read(STATUS, ARMED | IDLE);
  
@@ -650,7 +772,15 @@ index 54e2392..6d359cd 100644
      end
      expect_read(CTRL, ENABLE);
      settle();
-@@ -1550,9 +2046,15 @@ module izumo_mdet_tb;
+@@ -1470,6 +2061,7 @@ module izumo_mdet_tb;
+     if (error_response)
+       fail("SEQ write got ERROR");
+     expect_read(CTRL, ENABLE);
++    check_untaken_writes();
+ 
+     // IDLE transfers to the slave, right after a read that returned data
+     ahb_read(CTRL, got);
+@@ -1550,9 +2142,15 @@ module izumo_mdet_tb;
      if (upper - first < 2)
        fail("no traffic while CLEAR was checked");
  
@@ -667,7 +797,91 @@ index 54e2392..6d359cd 100644
      clear_all();
      check_counters("ahb after CLEAR");
      flags_expected = 0;
-@@ -1810,6 +2312,8 @@ module izumo_mdet_tb;
+@@ -1643,6 +2241,75 @@ module izumo_mdet_tb;
+     quiet_end();
+   endtask
+ 
++  // The gram_last of a long set is transferred at edge 1, 2 or 3 of a core reset. The core is
++  // reset at edge 4, after the set's event, and must come out with no set flag raised. A pulse
++  // sampled low at one edge resets the core at edge 4 alone.
++  task automatic test_long_reset(int first);
++    int edges [5];
++    int low_edges [5];
++    int last_row;
++    logic [31:0] got;
++    string where;
++    edges = '{3, 3, 2, 1, 3};
++    low_edges = '{1, 2, 2, 2, 6};
++    sym_mode = 0;
++    for (int n = 0; n < 5; n++) begin
++      where = $sformatf("long set, gram_last at reset edge %0d, rst_n low for %0d edges", edges[n],
++                        low_edges[n]);
++      next_segment(first + n);
++      if (n > 0)
++        rearm();
++      clear_all();
++
++      // every row but the gram_last
++      last_row = set_end(cp_gram[first + n - 1], 0) - 1;
++      open_to(last_row, mf_pos);
++      wait_positions(last_row, mf_pos, where);
++      wait_clk(4);
++
++      // the gram_last is offered after the second edge from here and transferred at the third,
++      // which is reset edge edges[n]
++      gram_last_edge = -1;
++      fork
++        begin
++          wait_clk(3 - edges[n]);
++          core_reset_at(0.3, low_edges[n], 0.4, 0);
++        end
++        begin
++          wait_clk(2);
++          @(negedge clk);
++          gram_limit = last_row + 1;
++        end
++      join
++      if (gram_last_edge != edges[n])
++        fail($sformatf("%s: the gram_last was transferred at reset edge %0d (-1 for never)", where,
++                       gram_last_edge));
++
++      // no set flag once the core is out of reset
++      wait_clk(8);
++      settle();
++      ahb_read(ERROR, got);
++      $display("%s: ERROR %h after the reset", where, got);
++      if (low_edges[n] == 1 && got === SET_LONG) begin
++        // A pulse this short may have no effect, and then the set was taken whole. A full
++        // reset clears it before the next round.
++        $display("%s: the pulse had no effect", where);
++        core_reset_at(0.3, 6, 0.4, 0);
++        settle();
++      end else if (got !== flags_expected) begin
++        fail($sformatf("%s: ERROR reads %h after the core reset, expected %h (RESET_SEEN alone)",
++                       where, got, flags_expected));
++      end
++      wait_status(ARMED | IDLE | CORE_RESET | SET_OPEN | JOB_OPEN, IDLE, 8, where);
++    end
++
++    // a whole job after the last of these resets
++    next_segment(first + 5);
++    rearm();
++    run_checkpoint(first + 5, 1'b1);
++    quiet_end();
++  endtask
++
+   task automatic test_enable_reset();
+     sym_mode = 0;
+ 
+@@ -1797,6 +2464,7 @@ module izumo_mdet_tb;
+     core_entry_time = 0.0;
+     core_exit_time = 0.0;
+     busy_at_edge3 = 0;
++    gram_last_edge = 0;
+     offered_after_release = 0;
+     timing_known = 1'b0;
+     netlist_delays = 1'b0;
+@@ -1810,6 +2478,8 @@ module izumo_mdet_tb;
      gram_stop = 1'b1;
      gram_abort = 1'b0;
      gram_in_set = 0;
@@ -676,7 +890,15 @@ index 54e2392..6d359cd 100644
      gram_time = 0.0;
      gram_outstanding = 0;
      mf_pos = 0;
-@@ -1917,9 +2421,10 @@ module izumo_mdet_tb;
+@@ -1892,6 +2562,7 @@ module izumo_mdet_tb;
+       // depend on the part before.
+       seed_streams(14);
+       test_reset_edges(3);
++      test_long_reset(10);
+       test_done = 1'b1;
+     end
+   end
+@@ -1917,9 +2588,14 @@ module izumo_mdet_tb;
    initial begin
      wait (started);
      if (test_name == "malformed") begin
@@ -684,8 +906,12 @@ index 54e2392..6d359cd 100644
 +      // malformed sets, void sets, then long sets, which are void from ECO 1 on
        test_checkpoints(0, 3, 1'b1, 1'b1);
 -      test_checkpoints(4, checkpoints - 1, 1'b1, 1'b1);
-+      test_checkpoints(4, checkpoints - 2, 1'b1, 1'b1);
-+      test_long_ahead(checkpoints - 1);
++      test_checkpoints(4, checkpoints - 4, 1'b1, 1'b1);
++      test_long_ahead(checkpoints - 3);
++
++      // two sets joined by a lost gram_last, then SET_LONG against CLEAR
++      test_checkpoints(checkpoints - 2, checkpoints - 2, 1'b1, 1'b1);
++      test_long_clear(checkpoints - 1);
        test_done = 1'b1;
      end
    end

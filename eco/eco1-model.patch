@@ -1,5 +1,5 @@
 diff --git a/model/mdet_model.py b/model/mdet_model.py
-index b8badd2..0d84fc8 100644
+index b8badd2..0117485 100644
 --- a/model/mdet_model.py
 +++ b/model/mdet_model.py
 @@ -132,33 +132,30 @@ def split_gram_sets(rows):
@@ -45,7 +45,7 @@ index b8badd2..0d84fc8 100644
      return sets, flags
  
  
-@@ -284,15 +281,31 @@ def self_check():
+@@ -284,15 +281,39 @@ def self_check():
      b = random_b(rng, 400)
      mf = [(pack_mf(b), True), (pack_mf(b), True)]
      result = run(void_rows + set_rows, mf)
@@ -77,13 +77,30 @@ index b8badd2..0d84fc8 100644
 +    expect("job after long", result["symbols"][1], (pack_symbols(solved), True))
 +    expect("long job counts", (result["solves"], result["sat_init"], result["sat_update"]),
 +           (2, solved_init, solved_update))
++
++    # a lost gram_last joins two sets of 100 rows, so the next job takes the set after its own
++    first_rows = [(rows[n % 8], False) for n in range(100)]
++    second_rows = [(rows[n % 8], n == 99) for n in range(100)]
++    expect("joined set", split_gram_sets(first_rows + second_rows), ([None], {"SET_LONG"}))
++    result = run(first_rows + second_rows + set_rows, mf)
++    expect("joined job", result["symbols"][0], (pack_symbols([(0, 0)] * LAYERS), True))
++    expect("job after joined", result["symbols"][1], (pack_symbols(solved), True))
  
      for line in failures:
          print("MODEL FAIL", line)
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 8a441a9..1f1eeb2 100644
+index 8a441a9..ea03790 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
+@@ -16,7 +16,7 @@ GRAM_DIGITS = 50
+ MF_DIGITS = 69
+ SYM_DIGITS = 52
+ SLOTS = model.LAYERS
+-GRAM_DEPTH = 2048
++GRAM_DEPTH = 4096
+ MF_DEPTH = 1024
+ ONE = 1 << 20
+ 
 @@ -184,6 +184,27 @@ def malformed_set(rng, kind):
      return random_set(rng, 17)[:129 + rng.randint(0, 7)]
  
@@ -112,7 +129,25 @@ index 8a441a9..1f1eeb2 100644
  def rows_from(gram, dinv):
      return model.rb_rows(gram, dinv)
  
-@@ -327,6 +348,28 @@ def malformed():
+@@ -230,6 +251,17 @@ def core_reset():
+     add_job(case, 2, 30)
+     add_job(case, 6, 30)
+     case.checkpoint()
++
++    # long sets whose gram_last meets a core reset, each in a segment of its own
++    case.rng.seed(20)
++    for rows in (131, 137, 150, 129, 133):
++        case.new_segment()
++        case.add_set(random_set(case.rng, 19)[:rows])
++        case.add_beats(random_vectors(case.rng, 12))
++        case.checkpoint()
++    case.new_segment()
++    add_job(case, 3, 24)
++    case.checkpoint()
+     return case
+ 
+ 
+@@ -327,6 +359,45 @@ def malformed():
      case.add_beats(random_vectors(rng, 1, loud))
      add_job(case, 4, 13, 3.0, loud)
      case.checkpoint()
@@ -137,6 +172,23 @@ index 8a441a9..1f1eeb2 100644
 +    # the testbench holds this long set back until its job fills both matched-filter buffers
 +    add_long_job(case, 131, 80)
 +    add_job(case, 5, 30, 3.0, loud)
++    case.checkpoint()
++
++    # a lost gram_last joins two sets of 100 rows, so the next job takes the set after its own
++    rng.seed(18)
++    joined = random_set(rng, 13, 3.0)[:100] + random_set(rng, 13, 3.0)[:100]
++    vectors = random_vectors(rng, 24, loud)
++    assert long_set_saturations(joined, vectors) > 0, "joined set too quiet"
++    case.add_set(joined)
++    case.add_beats(vectors)
++    add_job(case, 3, 20, 3.0, loud)
++    add_job(case, 2, 16, 3.0, loud)
++    case.checkpoint()
++
++    # the testbench holds CLEAR at 1 from row 129 of this set until just before its gram_last
++    rng.seed(19)
++    add_long_job(case, 150, 24)
++    add_job(case, 3, 24, 3.0, loud)
 +    case.checkpoint()
      return case
  
