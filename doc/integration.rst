@@ -187,8 +187,11 @@ chain  clock      flops  first flop
 4      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[60]``
 5      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[84]``
 6      ``clk``    1,370  ``u_regs.solve_count[17]``
-7      ``hclk``   160    ``u_regs.ctrl_enable``
+7      ``hclk``   161    ``u_regs.ctrl_enable``
 =====  =========  =====  =====================================================
+
+Chain 7 has 161 flops from release 1.2 on (160 in release 1.1), with the new
+``u_regs.bus_error`` between two of its flops. The other chains are unchanged.
 
 The chains are stitched once the clock tree is built, so that each takes whole clock
 leaves one after the other (plan, section Scan). The order therefore follows the tree of
@@ -230,6 +233,10 @@ file                       contents
 ``izumo_mdet_scan.txt``    scan chains with their clock, length and flop order
 ``manifest.txt``           size and SHA-256 of each file, and the commit
 =========================  ===================================================
+
+For release 1.2 the set is written from the ECO's final database into
+``build/eco1/handoff`` (``make eco1-checks``), and its manifest also names the release,
+the base release with the SHA-256 of its final DEF, and the ECO.
 
 The measured solve rate of the workload run is given in the runs table. None of these
 files is kept in the repository.
@@ -303,3 +310,34 @@ following figures rest on it and are estimates:
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is release 1.1 with ECO 1 made on its routed database. For the top nothing
+moves: ports, pin shapes and order, the outline, the supplies and the clock tree's
+buffers are those of release 1.1, and every cell of release 1.1 that stays keeps its
+place. The block's function changes in three ways that the top and its software see:
+
+* A Gram set longer than 128 rows is a void set, like one without a whole RB. Its job's
+  subcarriers each give a symbol of zeros, and ``SET_LONG`` is set as before. Release
+  1.1 kept the first 128 rows as 16 RBs.
+* A write to a read-only register (0x004 to 0x014) gets the two-cycle ERROR response
+  and has no effect. Release 1.1 ignored it with OKAY. A bus master or bridge that wrote
+  to these addresses will now see ERROR.
+* ``ERROR`` bit 4, ``BUS_ERROR``, is set by every transfer that gets the ERROR response,
+  and cleared by ``CLEAR`` or ``hresetn``. It is on ``hclk``, so it reads 1 from the
+  first transfer after the erroring one.
+
+Software that sees ``SET_LONG`` should note that a lost ``gram_last`` joins two sets.
+Every later job is then paired with the wrong set, so it must restart both streams after
+a core reset unless it can rule that out.
+
+Every file of the hand-off set changed: the GDS, the LEF's obstructions, the netlist and
+the SPEF with the new cells and wires, and the scan description with chain 7 one flop
+longer. In the timing models, 19 pin capacitances at SS changed by up to 0.18 fF
+(``hclk``, which now clocks one more flop), and the models still agree with the flat
+timing of the ECO's layout within 1.6 ps (``make eco1-checks``, read-back). The SDC views
+keep the port budgets, but their reference pins moved to the registers nearest the new
+mean clock arrival.
+

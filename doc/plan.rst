@@ -736,3 +736,69 @@ bars. The release run of release 1.1 passed on commit ae559d0 (run signoff-12), 
 of release 1.0 on commit 7edd195 (run signoff-10), as the
 whole sign-off had on commit 0ead73f (run signoff-7) and, for the first RTL, on commit
 f26e841 (run signoff-4).
+
+Functional ECO
+--------------
+
+Once the SoC floorplan and the block's pins are fixed, a change of function is made as an
+ECO on the routed database of the last release, and signed off with its own
+configuration. ECO 1 (release 1.2) is the first, on release 1.1's database. The tree that
+builds the release stays as it is, so that ``make`` still rebuilds its final DEF byte for
+byte. The ECO checks that DEF against the SHA-256 in ``eco/release-1.1.sha256`` before it
+starts.
+
+* RTL, model, case and testbench changes are patches in ``eco/``. Make applies them to a
+  copy of the tree (``build/eco1/tree``), runs the patched model's self-check and case
+  generator there, and points the copy's design description at the copy's files. CI
+  applies them too and runs the testbench on the patched RTL, so a patch that no longer
+  applies fails in CI.
+* The copy's RTL is synthesized with the flow's synthesis script. ``eco/cones.py`` takes
+  the fan-in cones of the changed registers (listed in ``eco/eco1-registers.txt``) and of
+  any new register, back to register outputs, ports (behind their input buffers) and
+  macro and clock gate pins. Register names match between the two syntheses and the
+  layout. A cone cell whose function and input nets a cell of the layout already has is
+  taken from the layout rather than added.
+* ``eco/eco1.tcl`` opens the routed database with its extracted wires. It adds the
+  cones' cells and nets, moves each changed register's D pin to its new cone, and removes
+  the gates left without load. Each new cell is placed at the mean of the pins that it
+  connects, and legalized into free sites with every start cell locked. A new flop takes
+  the scan flop of its drive and threshold, the clock leaf of the nearest ``hclk`` flop
+  whose scan input comes from a flop on the same leaf, and the place ahead of it in the
+  chain, so its shift path needs no hold buffer. The nets whose pins changed lose their
+  wires and are routed again incrementally. Fill and the supply connections are redone.
+* The flow's repair stage then runs on the ECO's folder in both modes, as for a release.
+  It repairs only what fails, so a change that meets timing passes through it unchanged.
+  Final database, GDS and views follow.
+
+What may change: the new cells, the gates that the change leaves dead, fill, the wires of
+the touched nets and of neighbours that the router moves, and one clock leaf's sinks.
+What is kept: ports, pin shapes and order, outline, the clock tree's cells and places,
+and the place of every start cell. The sign-off command's frozen comparison holds the
+ECO to that, with the removed gates and the new flop named as exceptions.
+
+We prove with our equivalence check (``make eco1-equiv``) that the ECO's final netlist
+differs from the release's only at the changed registers. Both netlists get the
+next-state inputs of those registers cut to the same free ports, and the new register's
+output becomes a free port in the ECO's netlist. Every other register's next state and
+every output must then be equal, with ``scan_en`` at 0. The outputs that ECO 1 changes
+(``hreadyout``, ``hresp`` and ``hrdata[4]``) each come straight from one of its changed
+registers.
+
+ECO 1 changed 17 registers and added one (``u_regs.bus_error``):
+
+====================================  ============================================
+register                              change
+====================================  ============================================
+``u_gram_ingest.set_blocks`` (10)     a set longer than 128 rows loads one RB
+``u_gram_ingest.set_void`` (2)        and is void
+``u_regs.data_write``                 writes to 0x004 to 0x014 get the ERROR
+``u_regs.error_second``               response and have no effect
+``u_regs.hreadyout``
+``u_regs.hresp``
+``u_regs.hrdata[4]``                  reads ``BUS_ERROR`` at 0x008
+``u_regs.bus_error`` (new)            the ``BUS_ERROR`` flag
+====================================  ============================================
+
+Its cones held 90 cells, of which 30 were found in the layout. The ECO added 60 gates
+and the flop, and removed 25 cells. No start cell moved, and the sign-off command counted
+166 nets routed again (run eco-1, ``runs/eco-1.rst``).
