@@ -6,6 +6,14 @@ worked concrete cases through it and reported 35 faults, each with its failing c
 plan and the limits were fixed before the RTL was written, and the lane count was settled
 by a synthesis of the lanes and the update before the sequencer was written (R27).
 
+The specification's text for ECO 1 got the same review before any patch was written, by
+a reviewer who saw only the requirements and the changed text and worked the cases
+where the changes meet the rest: a long set while the other stream runs ahead, a void
+set after a long one, an erroring transfer followed at once by another, ``BUS_ERROR``
+against ``CLEAR`` and both resets, and the first cycle after each reset. Its seven
+findings are R46 to R52, each fixed in the text before the patches and each with a check
+in the patched testbench. R53 was found while the checks were written.
+
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
 named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group. A
@@ -359,6 +367,69 @@ finding was worked in the layout of release 1.1.
      - minor
      - Releases are named by commit and release run, in the README and in the run record.
      - none (records)
+   * - R46
+     - While ``CLEAR`` stays 1, an erroring transfer sets ``BUS_ERROR`` at one edge and
+       ``CLEAR`` clears it at the next, so no read can return it; the draft said such a
+       read returns 1 and that the error wins, without a condition.
+     - moderate
+     - The specification states that the error wins at its edge and stays only if ``CLEAR``
+       is 0 ahead of the next edge, and that no read returns it while ``CLEAR`` stays 1.
+     - ``+test=ahb`` (errors while ``CLEAR`` is 1, and the bus monitor on every ``ERROR``
+       read)
+   * - R47
+     - A set whose 129th row comes long after its 128th cannot be told from a full set at
+       row 128; if its job were solved from row 128, its first symbols would not be zeros.
+     - moderate
+     - No subcarrier of a job is solved before its set's ``gram_last`` is accepted, as for
+       every set; the specification now says so beside the long-set rule.
+     - ``+test=malformed`` (long set held after row 128 while the matched-filter stream is
+       two buffers ahead)
+   * - R48
+     - The draft did not say at which row ``SET_LONG`` is raised, so the rule that an event
+       wins over ``CLEAR`` could not be applied.
+     - minor
+     - ``SET_LONG`` is raised when the set's ``gram_last`` is accepted.
+     - ``+test=malformed`` (``CLEAR`` held over rows 129 to the one before ``gram_last``)
+   * - R49
+     - "One edge after the write's data phase" could mean the edge that ends the data
+       phase, and the draft said only that a read there "can still" return 1.
+     - minor
+     - A ``CTRL`` write taken at edge n changes ``CLEAR`` at n+1 and ``BUS_ERROR`` at n+2;
+       reads taken at n+1 and n+2 return the old value.
+     - ``+test=ahb`` (reads of ``ERROR`` at n+1, n+2 and n+3 return 1, 1 and 0)
+   * - R50
+     - A write to ``ERROR`` was said to have no effect, though it sets ``BUS_ERROR``.
+     - minor
+     - It has no effect other than setting ``BUS_ERROR``.
+     - ``+test=ahb`` (a write to each read-only register)
+   * - R51
+     - The changed text did not limit the new error to taken transfers; an IDLE with
+       ``hwrite`` 1 and ``haddr`` 0x004, or a cycle with ``hsel`` or ``hready`` at 0, could
+       be read as an erroring write.
+     - minor
+     - Only taken transfers are checked; IDLE, BUSY and unselected cycles get no response
+       of their own and never set ``BUS_ERROR``, and every cycle without a data phase has
+       ``hreadyout`` 1 and ``hresp`` 0.
+     - ``+test=ahb`` (IDLE, BUSY, ``hsel`` 0 and ``hready`` 0 with a read-only write
+       address), seen failing on an RTL mutant that ignores ``htrans``
+   * - R52
+     - A lost ``gram_last`` joins two sets into one; if it is longer than 128 rows, its job
+       gives zeros and every later job is paired with the set after its own, with no flag
+       but ``SET_LONG``.
+     - minor
+     - No fix in the block, which cannot see a lost ``gram_last``. The specification and
+       the integration notes tell software to restart both streams after a core reset when
+       it cannot rule this out.
+     - ``+test=malformed`` (two 100-row sets joined, then two normal sets)
+   * - R53
+     - Found while the checks were written: the text did not say whether a malformed set
+       whose ``gram_last`` is transferred at edges 1 to 3 of a core reset leaves its flag
+       set once the core is out of reset.
+     - minor
+     - The Resets table states that the core reset clears ``SET_EMPTY``, ``SET_PARTIAL``
+       and ``SET_LONG``, and that such a set leaves none of them set.
+     - ``+test=core_reset`` (long sets cut at reset edges 1, 2 and 3), which catches the
+       mutant that drops the reset of the ``SET_LONG`` event register
 
 Not adopted
 -----------

@@ -802,3 +802,29 @@ register                              change
 Its cones held 90 cells, of which 30 were found in the layout. The ECO added 60 gates
 and the flop, and removed 25 cells. No start cell moved, and the sign-off command counted
 166 nets routed again (run eco-1, ``runs/eco-1.rst``).
+
+The patched testbench keeps the twelve runs and every check of the release's bench, and
+adds ECO 1's checks to the runs that they belong to:
+
+* ``malformed``: sets of 129, 131, 136, 150, 200 and 264 rows, each void (zeros,
+  ``SET_LONG``, counted in ``SOLVES``, no saturation count) and followed by a normal job
+  that must be solved right; a long set held after its 128th row while the
+  matched-filter stream runs two buffers ahead; ``CLEAR`` held over the rows after the
+  128th; two 100-row sets joined by a lost ``gram_last``;
+* ``ahb``: a bus monitor in every run that judges each response and models
+  ``BUS_ERROR`` cycle by cycle; a write to each read-only register (ERROR, no effect,
+  ``BUS_ERROR`` set); each old erroneous transfer setting ``BUS_ERROR``; an erroring
+  transfer followed at once by a valid write and by reads; ``CLEAR`` against a new error,
+  held at 1, and the reads at n+1 to n+3 after it is written; transfers that are not
+  taken; ``hresetn`` and the first cycle after it and after a core reset;
+* ``core_reset``: long sets whose ``gram_last`` is transferred at reset edges 1 to 3.
+
+On the patched RTL the twelve runs pass, coverage is 100% of lines and 99.6% of branches,
+and the mutant check passes with the release's four survivors. The ECO's checks fail on
+release 1.1's RTL (runs ``malformed``, ``ahb`` and both ``random``), and the check of
+transfers that are not taken failed on an RTL mutant that takes a transfer whatever
+``htrans`` is. The mutant that drops the reset of the ``SET_LONG`` event register is
+caught only by a core reset one ``clk`` edge long, which the specification allows to
+have no effect; the bench accepts either outcome there. With mutant seed 5 the check
+stays under its bar (23 of 30), with seven survivors outside the changed logic; seeds 1 to
+4 and 6 to 8 pass.
