@@ -128,22 +128,24 @@ Power
 -----
 
 The sign-off power run takes the workload run's activity on the final netlist with its
-extracted wires, at SS and the signed-off periods. The block then draws 64.4 mW (run
-signoff-11, summed by part from the run's report of each instance with
-``scripts/power_parts.py``; release 1.0, run signoff-10, drew 64.6 mW):
+extracted wires, at SS and the signed-off periods. Release 1.2 draws 64.45 mW (run
+signoff-15, summed by part from the run's report of each instance with
+``scripts/power_parts.py``), 0.003 mW more than release 1.1 (run signoff-11); release 1.0,
+run signoff-10, drew 64.6 mW:
 
-=======================================  =========  =========  ===============================
-part                                     1.1        1.0        source
-=======================================  =========  =========  ===============================
-eight SRAM macros, by their Liberty      23.93 mW   23.93 mW   typical-only view, estimate
-macro allowance of the limits            22.00 mW   22.00 mW   3 mW per 128x64, 2 mW per
-                                                               256x32 macro
-flops                                    6.36 mW    6.30 mW
-clock tree and clock gates               2.69 mW    2.74 mW
-hold buffers                             0.16 mW    0.35 mW
-other logic and repair buffers           9.30 mW    9.30 mW
-total                                    64.45 mW   64.62 mW
-=======================================  =========  =========  ===============================
+=======================================  =========  =========  =========  ==========================
+part                                     1.2        1.1        1.0        source
+=======================================  =========  =========  =========  ==========================
+eight SRAM macros, by their Liberty      23.93 mW   23.93 mW   23.93 mW   typical-only view,
+                                                                          estimate
+macro allowance of the limits            22.00 mW   22.00 mW   22.00 mW   3 mW per 128x64, 2 mW
+                                                                          per 256x32 macro
+flops                                    6.36 mW    6.36 mW    6.30 mW
+clock tree and clock gates               2.69 mW    2.69 mW    2.74 mW
+hold buffers                             0.16 mW    0.16 mW    0.35 mW
+other logic and repair buffers           9.30 mW    9.30 mW    9.30 mW
+total                                    64.45 mW   64.45 mW   64.62 mW
+=======================================  =========  =========  =========  ==========================
 
 Leakage is 1.79 mW of the total. The macros' 45.9 mW (71%) is an estimate, because the kit
 gives them a typical view only, and the allowance counts each macro twice on purpose.

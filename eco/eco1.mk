@@ -17,7 +17,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/rou
 	    HANDOFF_DIR=$(ECO1_DIR)/handoff READBACK_DIR=$(ECO1_DIR)/readback \
 	    HANDOFF_NOTES=eco/eco1-manifest.txt
 
-.PHONY: eco1 eco1-tree eco1-checks eco1-equiv eco1-signoff eco1-base
+.PHONY: eco1 eco1-tree eco1-checks eco1-equiv eco1-base eco1-pictures
 
 # Rules only at the top level: a sub-make on the ECO's folder reads the stages of the flow alone.
 ifeq ($(FLOW_DIR),$(BASE_DIR))
@@ -105,3 +105,11 @@ eco1-checks: eco1
 	  $(MAKE) --no-print-directory eco1-equiv || failed="$$failed equivalence"; \
 	  if [ -n "$$failed" ]; then echo "own checks of ECO 1 failed:$$failed"; exit 1; fi; \
 	  echo "own checks of ECO 1 passed"
+
+# PICTURES
+# The regions of the new cells, for the run record: new cells red, the new flop dark red, the
+# removed cells' places outlined in blue.
+eco1-pictures: $(ECO1_DIR)/final.def $(ECO1_DIR)/reports/eco1_added.txt eco/eco1_picture.py
+	python3 eco/eco1_picture.py --def $(ECO1_DIR)/final.def --start $(BASE_DIR)/final.def \
+	  --added $(ECO1_DIR)/reports/eco1_added.txt --removed $(ECO1_DIR)/reports/eco1_removed.txt \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --output runs

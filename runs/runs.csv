@@ -26,3 +26,7 @@ layout-1,1d72866,route,+27.4,0,+8.4,70,0,,rows one row inside N and S edges; cha
 signoff-11,1d72866,sign-off,+41.1,0.0,+7.2,0,0,10626,whole run with --record on the layout of the flow of 468afe8 (lanes gathered; clean clones rebuilt the same DEF): SIGNOFF PASS 28 checks; 3338 hold buffers (391 scan only); 47371 placed cells; 64.45 mW
 handoff-2,1d72866,hand-off views,,,,,,,hand-off set of ae559d0 in the release run: every GDS and LEF shape inside the outline; models within 1.6 ps of flat timing
 signoff-12,1d72866,sign-off,+41.1,0.0,+7.2,0,0,10626,release run of release 1.1: make release from a clean clone of ae559d0 beside the lock: SIGNOFF PASS 29 checks; goal and record met; own checks pass
+eco-1,1d72866 + ECO 1 patch,ECO,+30.1,0,+7.5,0,0,,make eco1: release 1.1 rebuilt byte for byte; cones of 17 changed registers and 1 new (90 cells; 30 found in the layout); 61 cells added; 25 removed; every start cell locked; 116 nets routed again; repair stages found timing met
+signoff-13,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,,ECO 1 configuration without bench groups on the eco-1 layout: FAIL frozen (the exception FILLER_* matches no change; fill is left out of the comparison) and goals (no bench figure in a run without the bench); every layout check passed
+signoff-14,1d72866,sign-off,+41.1,0.0,+7.2,0,0,,slack only on release 1.1 rebuilt from the ECO's tree: the per-corner figures before ECO 1
+signoff-15,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,,ECO 1 configuration with --record on the eco-1 layout: SIGNOFF PASS 30 checks; frozen 61 added 25 removed 0 moved 166 nets rerouted; goals met; fault eco1_register_left_out caught; 64.45 mW
