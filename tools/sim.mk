@@ -1,6 +1,8 @@
 # FOUR-STATE SIMULATION
 # Poppy runs the testbench's runs from tb/tb.mk, and the short reset check, in four states.
-POPPY_DIR   = build/tb/poppy
+# SIM_DIR is the simulator's work folder; other makefiles name only SIM_DIR.
+SIM_DIR     = build/tb/poppy
+POPPY_DIR   = $(SIM_DIR)
 POPPY_LIST  = $(POPPY_DIR)/files.f
 POPPY_FLAGS = --top $(TB_TOP) --seed 1 --timescale 1ns/1fs --threads 4 --build-threads 4
 
