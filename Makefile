@@ -348,7 +348,7 @@ test: ci
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
-	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR) $(ECO1_DIR) build/scan_eco1 build/tb/eco1_poppy
+	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR) $(ECO1_DIR) build/scan_eco1 build/tb/eco1_sim
 
 print-%:
 	@echo '$($*)'

@@ -94,7 +94,7 @@ endif
 # The same as release 1.1's, on the patched copy's testbench and the ECO's layout and reports.
 eco1-checks: eco1
 	@failed=; \
-	  $(MAKE) --no-print-directory reset-x TB_JSON=$(ECO1_TREE)/design.json POPPY_DIR=build/tb/eco1_poppy \
+	  $(MAKE) --no-print-directory reset-x TB_JSON=$(ECO1_TREE)/design.json SIM_DIR=build/tb/eco1_sim \
 	    TB_PLUSARGS=$(ECO1_CASES) || failed="$$failed reset-x"; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_eco1 SCAN_NETLIST=$(ECO1_DIR)/final.v \
 	    SCAN_REPORT=$(ECO1_DIR)/reports/scan_chains_cts.txt || failed="$$failed scan-shift"; \
