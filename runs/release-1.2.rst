@@ -2,9 +2,9 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1 (commit ae559d0, ``runs/release-1.1.rst``) with ECO 1 made on
-its routed database (``runs/eco-1.rst``). Its release run, signoff-16, is ``make
-release`` from a clean clone of commit 6ec28ba beside the locked limits and testbench,
-with ``build/`` empty at the start, on eight threads. It took 75 minutes: the rebuild of
+its routed database (``runs/eco-1.rst``). Its release run, signoff-17, is ``make
+release`` from a clean clone of commit 8b6ed8b beside the locked limits and testbench,
+with ``build/`` empty at the start, on eight threads. It took 76 minutes: the rebuild of
 release 1.1 to GDS and views, ECO 1 on it, the own checks on both layouts, and the whole
 sign-off of both configurations with the release bars.
 
@@ -14,22 +14,30 @@ run         what ran                                   verdict
 signoff-15  ``signoff run --record`` of the ECO        SIGNOFF PASS, 30 passed (record
             configuration on the eco-1 layout          written, not compared); figures in
                                                        ``runs/signoff.csv``
-signoff-16  ``make release`` from a clean clone of     ``izumo_mdet``: SIGNOFF PASS, 29
-            6ec28ba: release 1.1 rebuilt, ECO 1,       passed, record 17 of 17;
+signoff-16  ``make release`` from a clean clone of     both configurations SIGNOFF PASS;
+            6ec28ba                                    own checks passed on both layouts
+signoff-17  ``make release`` from a clean clone of     ``izumo_mdet``: SIGNOFF PASS, 29
+            8b6ed8b: release 1.1 rebuilt, ECO 1,       passed, record 17 of 17;
             own checks on both layouts, hand-off set   ``izumo_mdet_eco1``: SIGNOFF PASS,
             of the ECO's layout with read-back,        31 passed, goals 9 of 9, fault
             sign-off of both configurations            caught, record 17 of 17; own checks
                                                        passed on both layouts
 ==========  =========================================  ====================================
 
-What the run showed besides the verdicts:
+Between 6ec28ba and 8b6ed8b only the simulator's work folder of the ECO's reset-x check
+was renamed (to ``build/tb/eco1_sim``), besides the README and ``runs/``. Signoff-16 and
+signoff-17 gave the same verdicts group by group, the same figures to the last digit,
+the same final DEFs and the same hand-off files, except the GDS, which differs only in
+the date stamps of its library and structure records.
+
+What signoff-17 showed besides the verdicts:
 
 - release 1.1's final DEF was rebuilt byte for byte (SHA-256 0a0d9aed...c1ea, checked by
   ``make eco1`` against ``eco/release-1.1.sha256``), so the ``izumo_mdet`` configuration
   signed off release 1.1's own layout again;
-- the ECO's final DEF has SHA-256 67b9aeec540020c18045b4065ad0c203dc2e1058a9887efbc4965d9492a389da.
-  The record run's DEF was not kept, so identity with it is shown by the figures only:
-  the record group compared 17 of 17 figures with signoff-15's record and found them equal;
+- the ECO's final DEF has SHA-256 67b9aeec...89da in both release runs. The record
+  run's DEF was not kept, so identity with it is shown by the figures only: the record
+  group compared 17 of 17 figures with signoff-15's record and found them equal;
 - the ECO script reported 61 cells added, 25 removed and 116 nets to route, the same as
   eco-1, and the sign-off command's frozen figures are 61 added, 25 removed, 0 resized,
   0 moved and 166 nets routed again.
@@ -37,36 +45,36 @@ What the run showed besides the verdicts:
 Sign-off verdict of the ``izumo_mdet`` configuration, release 1.1's layout
 (``build/signoff/release.log``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 72 s
-    PASS  size         2 of 2 items passed, 73 s
-    PASS  design       14 of 14 items passed, 77 s
-    PASS  structure    7 of 7 items passed, 83 s
-    PASS  grid         7 of 7 items passed, 93 s
-    PASS  crossings    8 of 8 items passed, 224 s
-    PASS  equiv        6 of 6 items passed, 271 s
-    PASS  lvs          7 of 7 items passed, 395 s
-    PASS  bench        16 of 16 items passed, 397 s
-    PASS  electrical   13 of 13 items passed, 534 s
-    PASS  parasitics   3 of 3 items passed, 540 s
-    PASS  slack        36 of 36 items passed, 546 s
-    PASS  corners      11 of 11 items passed, 546 s
-    PASS  macros       11 of 11 items passed, 806 s
-    PASS  routing      6 of 6 items passed, 895 s
-    PASS  power        4 of 4 items passed, 896 s
-    PASS  coverage     3 of 3 items passed, 897 s
-    PASS  rtl          7 of 7 items passed, 977 s
-    PASS  ir           2 of 2 items passed, 1189 s
-    PASS  gatesim      24 of 24 items passed, 1322 s
-    PASS  mutants      2 of 2 items passed, 1338 s
-    PASS  drc          3 of 3 items passed, 1379 s
-    PASS  exceptions   3 of 3 items passed, 1930 s
-    PASS  clocks       16 of 16 items passed, 1930 s
-    PASS  constrained  19 of 19 items passed, 1931 s
-    PASS  sdc          21 of 21 items passed, 1932 s
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 333 s
+    PASS  electrical   13 of 13 items passed, 337 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    PASS  slack        36 of 36 items passed, 343 s
+    PASS  corners      11 of 11 items passed, 343 s
+    PASS  macros       11 of 11 items passed, 389 s
+    PASS  crossings    8 of 8 items passed, 408 s
+    PASS  equiv        6 of 6 items passed, 568 s
+    PASS  coverage     3 of 3 items passed, 595 s
+    PASS  bench        16 of 16 items passed, 815 s
+    PASS  routing      6 of 6 items passed, 1191 s
+    PASS  gatesim      24 of 24 items passed, 1225 s
+    PASS  mutants      2 of 2 items passed, 1249 s
+    PASS  drc          3 of 3 items passed, 1264 s
+    PASS  rtl          7 of 7 items passed, 1283 s
+    PASS  power        4 of 4 items passed, 1314 s
+    PASS  ir           2 of 2 items passed, 1419 s
+    PASS  exceptions   3 of 3 items passed, 1738 s
+    PASS  constrained  19 of 19 items passed, 1739 s
+    PASS  clocks       16 of 16 items passed, 1739 s
+    PASS  sdc          21 of 21 items passed, 1740 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -79,36 +87,36 @@ Sign-off verdict of the ``izumo_mdet_eco1`` configuration, release 1.2's layout
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 83 s
-    PASS  size         2 of 2 items passed, 96 s
-    PASS  structure    7 of 7 items passed, 116 s
-    PASS  grid         7 of 7 items passed, 121 s
-    PASS  design       14 of 14 items passed, 217 s
-    PASS  crossings    8 of 8 items passed, 284 s
-    PASS  frozen       7 of 7 items passed, 295 s
-    PASS  equiv        6 of 6 items passed, 303 s
-    PASS  electrical   13 of 13 items passed, 316 s
-    PASS  parasitics   3 of 3 items passed, 317 s
-    PASS  slack        36 of 36 items passed, 332 s
-    PASS  corners      11 of 11 items passed, 334 s
-    PASS  lvs          7 of 7 items passed, 436 s
-    PASS  routing      6 of 6 items passed, 536 s
-    PASS  macros       11 of 11 items passed, 646 s
-    PASS  coverage     3 of 3 items passed, 763 s
-    PASS  bench        16 of 16 items passed, 818 s
-    PASS  power        4 of 4 items passed, 930 s
-    PASS  drc          3 of 3 items passed, 1090 s
-    PASS  mutants      2 of 2 items passed, 1092 s
-    PASS  gatesim      24 of 24 items passed, 1093 s
-    PASS  ir           2 of 2 items passed, 1132 s
-    PASS  rtl          7 of 7 items passed, 1208 s
-    PASS  exceptions   3 of 3 items passed, 1306 s
-    PASS  clocks       16 of 16 items passed, 1307 s
-    PASS  constrained  19 of 19 items passed, 1307 s
-    PASS  sdc          21 of 21 items passed, 1308 s
+    PASS  placement    4 of 4 items passed, 77 s
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 108 s
+    PASS  grid         7 of 7 items passed, 133 s
+    PASS  design       14 of 14 items passed, 184 s
+    PASS  crossings    8 of 8 items passed, 290 s
+    PASS  parasitics   3 of 3 items passed, 300 s
+    PASS  electrical   13 of 13 items passed, 302 s
+    PASS  slack        36 of 36 items passed, 309 s
+    PASS  frozen       7 of 7 items passed, 312 s
+    PASS  corners      11 of 11 items passed, 316 s
+    PASS  equiv        6 of 6 items passed, 322 s
+    PASS  bench        16 of 16 items passed, 403 s
+    PASS  lvs          7 of 7 items passed, 438 s
+    PASS  routing      6 of 6 items passed, 669 s
+    PASS  coverage     3 of 3 items passed, 694 s
+    PASS  macros       11 of 11 items passed, 709 s
+    PASS  power        4 of 4 items passed, 824 s
+    PASS  gatesim      24 of 24 items passed, 1051 s
+    PASS  mutants      2 of 2 items passed, 1067 s
+    PASS  drc          3 of 3 items passed, 1084 s
+    PASS  ir           2 of 2 items passed, 1112 s
+    PASS  rtl          7 of 7 items passed, 1139 s
+    PASS  exceptions   3 of 3 items passed, 1205 s
+    PASS  clocks       16 of 16 items passed, 1205 s
+    PASS  constrained  19 of 19 items passed, 1205 s
+    PASS  sdc          21 of 21 items passed, 1206 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        9 of 9 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 20 s
+    PASS  faults       1 of 1 items passed, 16 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS izumo_mdet_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
@@ -116,7 +124,7 @@ The ``izumo_mdet`` configuration's equiv group passed with this note from the si
 command: 918 of 29,995 compare points (the lanes' products) rest on 20,000 random cycles
 rather than on a proof. The ECO configuration's equiv group gave no such note.
 
-Own checks of signoff-16 on release 1.1's layout (``own checks passed``) and on the ECO's
+Own checks of signoff-17 on release 1.1's layout (``own checks passed``) and on the ECO's
 (``own checks of ECO 1 passed``)::
 
     reset-x        PASS on the frozen tree and on the patched copy
@@ -138,14 +146,14 @@ Own checks of signoff-16 on release 1.1's layout (``own checks passed``) and on 
 
 Head of the hand-off manifest of release 1.2 (``build/eco1/handoff/manifest.txt``)::
 
-    commit  6ec28ba6410028c1d3f33f96308e6dbd07dc8ed3
+    commit  8b6ed8bf0a077e8a47e3863aa9aedb795873e6d3
     tree  clean
     release  1.2
     base  release 1.1, commit ae559d0, final DEF sha256 0a0d9aedbd335412be636d1f0244804c5c4a637f5eae8131df3863cd2863c1ea
     eco  ECO 1 (eco/eco1-rtl.patch, eco/eco1-model.patch, eco/eco1-bench.patch; eco/eco1.tcl on the routed database)
 
-Main figures of release 1.2 (``izumo_mdet_eco1``, signoff-16) beside release 1.1
-(``izumo_mdet``, signoff-16, equal to signoff-12):
+Main figures of release 1.2 (``izumo_mdet_eco1``, signoff-17) beside release 1.1
+(``izumo_mdet``, signoff-17, equal to signoff-12):
 
 ==============================  ======================  ======================
 figure                          release 1.1             release 1.2
@@ -166,4 +174,4 @@ exceptions                      13                      13
 
 The hand-off set of release 1.2 (GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC by
 mode, scan description, manifest) is in the release run's ``build/eco1/handoff``, which is
-not kept in the repository. Commits after 6ec28ba change only the README and ``runs/``.
+not kept in the repository. Commits after 8b6ed8b change only the README and ``runs/``.

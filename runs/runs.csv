@@ -31,3 +31,4 @@ signoff-13,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,,ECO 1 configuratio
 signoff-14,1d72866,sign-off,+41.1,0.0,+7.2,0,0,,slack only on release 1.1 rebuilt from the ECO's tree: the per-corner figures before ECO 1
 signoff-15,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,,ECO 1 configuration with --record on the eco-1 layout: SIGNOFF PASS 30 checks; frozen 61 added 25 removed 0 moved 166 nets rerouted; goals met; fault eco1_register_left_out caught; 64.45 mW
 signoff-16,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,10629,release run of release 1.2: make release from a clean clone of 6ec28ba beside the lock: release 1.1 rebuilt byte for byte and SIGNOFF PASS 29 checks (record 17/17); ECO 1 configuration SIGNOFF PASS 31 checks (goals 9/9; fault caught; record 17/17); own checks pass on both layouts
+signoff-17,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,10629,release run of release 1.2: make release from a clean clone of 8b6ed8b beside the lock: the same verdicts and figures as signoff-16 (izumo_mdet SIGNOFF PASS 29 checks; ECO 1 configuration SIGNOFF PASS 31 checks; own checks pass on both layouts); same final DEFs; hand-off GDS differs only in date stamps
