@@ -3,6 +3,16 @@ FLOW_DIR := build/flow
 
 include flow/settings.mk
 
+# SPEED GRADES
+# One layout serves two grades: it is implemented at the 1.25 GHz grade and signs off at both. Each
+# grade's core period is set once, in constraints/grade_GRADE.sdc; the simulator's period and the
+# design description of the grade are derived from it.
+GRADES      := 1g0625 1g25
+FLOW_GRADE  := 1g25
+grade_period_ps = $(shell sed -n 's/^set ::core_period \([0-9.]*\).*/\1/p' constraints/grade_$(1).sdc)
+CORE_PERIOD_PS := $(call grade_period_ps,$(FLOW_GRADE))
+override TB_PERIOD := $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 FLOW_SDC ?= constraints/flow.sdc
@@ -38,7 +48,7 @@ define layout_run
 	  cat $(FLOW_DIR)/logs/$(2).time
 endef
 
-FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc \
+FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/grade_1g25.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc \
                     constraints/derates.sdc
 FLOW_TCL := flow/common.tcl flow/settings.tcl flow/settings.mk $(FLOW_CONSTRAINTS)
 
@@ -130,10 +140,10 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco
 	$(call layout_run,eco,eco,ECO_FROM=route ECO_TO=eco)
 	@cat $(FLOW_DIR)/reports/eco.wns.txt $(FLOW_DIR)/reports/eco.hold.txt
 
-$(FLOW_DIR)/stamps/eco_shift: $(FLOW_DIR)/eco.odb flow/eco.tcl constraints/shift.sdc $(CLOCKED_TCL) $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/eco_shift: $(FLOW_DIR)/eco.odb flow/eco.tcl constraints/flow_shift.sdc constraints/shift.sdc $(CLOCKED_TCL) $(FLOW_TCL) FORCE
 	$(call stamp)
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/stamps/eco_shift
-	$(call layout_run,eco,eco_shift,ECO_FROM=eco ECO_TO=eco_shift FLOW_SDC=constraints/shift.sdc)
+	$(call layout_run,eco,eco_shift,ECO_FROM=eco ECO_TO=eco_shift FLOW_SDC=constraints/flow_shift.sdc)
 	@cat $(FLOW_DIR)/reports/eco_shift.wns.txt $(FLOW_DIR)/reports/eco_shift.hold.txt
 
 # FINAL DATABASE, NETLIST AND GDS
@@ -204,7 +214,9 @@ ci-checks: $(FLOW_DIR)/place.odb flow/ci_checks.tcl
 
 equivalence: $(PROOF_DIR)/pass
 
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# A sign-off configuration for each grade: the specification's limits at 941 ps and the grade's at 800.
+SIGNOFF_CONFIG  ?= signoff/$(TOP)_1g25.toml
+SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_1g25.toml
 
 early: $(FLOW_DIR)/place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
@@ -278,18 +290,32 @@ include flow/picture.mk
 include tb/tb.mk
 include tools/sim.mk
 include tools/scan.mk
-include eco/eco1.mk
-include tools/eco.mk
 
-.PHONY: model function ci eco1-function
+.PHONY: model function ci function-ci grade-check
 
 model:
 	python3 model/mdet_model.py --self-check
 
-# The testbench on the RTL, its mutants and coverage, judged by the sign-off command.
-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out build/signoff/function
+# The design description of each grade other than the specification's is generated from design.json
+# and the grade's period file, and must be what the generator writes.
+grade-check:
+	python3 scripts/grade_design.py 1g25 --check
+
+# The testbench on the RTL, its mutants and coverage, judged by the sign-off command for each grade.
+function: grade-check
+	@failed=; for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/function_$$name || failed="$$failed $$name"; done; \
+	  test -z "$$failed" || { echo "function failed:$$failed"; exit 1; }
+
+# The lock, the design description and the testbench for each grade, the grade's bench at its period.
+function-ci: grade-check
+	@failed=; for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/function_ci_$$name || failed="$$failed $$name"; done; \
+	  test -z "$$failed" || { echo "function-ci failed:$$failed"; exit 1; }
 
 # WHOLE SIGN-OFF
 # The layout rebuilt from nothing to GDS with its views, the project's own checks, and every check
@@ -316,39 +342,31 @@ check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final views
-	$(MAKE) --no-print-directory eco1
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	  $(MAKE) --no-print-directory signoff-checks || failed="own checks"; \
-	  $(MAKE) --no-print-directory eco1-checks || failed="$$failed, own checks of ECO 1"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 \
-	    || failed="$$failed, sign-off"; \
-	  tail -40 $(SIGNOFF_OUT).log; \
-	  signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco1 \
-	    > $(SIGNOFF_OUT)_eco1.log 2>&1 || failed="$$failed, sign-off of ECO 1"; \
-	  tail -40 $(SIGNOFF_OUT)_eco1.log; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_$$name \
+	      > $(SIGNOFF_OUT)_$$name.log 2>&1 || failed="$$failed, sign-off of $$name"; \
+	    tail -40 $(SIGNOFF_OUT)_$$name.log; done; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
 # RELEASE
-# The whole sign-off from a clean tree with the release bars, in one run: release 1.1's layout, then
-# ECO 1 on it, which is release 1.2.
+# The whole sign-off from a clean tree with the release bars, in one run, for both grades.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # TESTS
-# The README's test command; CI runs it on a clean clone. The ECO's patches must still apply, and its
-# testbench pass on the patched RTL.
-ci: model function ci-flow eco1-function
-
-eco1-function: eco1-tree
-	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco1_function
+# The README's test command; CI runs it on a clean clone.
+ci: model function-ci ci-flow
 
 test: ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
-	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR) $(ECO1_DIR) build/scan_eco1 build/tb/eco1_sim
+	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR)
 
 print-%:
 	@echo '$($*)'

@@ -81,6 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_1g0625.sdc",
       "constraints/func_scan_off.sdc",
       "constraints/func.sdc"
     ]

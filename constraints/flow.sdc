@@ -1,3 +1,5 @@
+# The layout is implemented at the 1.25 GHz grade and signs off at both.
+source constraints/grade_1g25.sdc
 source constraints/func.sdc
 
 # TEST PORTS

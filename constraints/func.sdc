@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+# The core period is the grade's, set ahead of this file.
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -60,7 +61,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 # CORE RESET
 # rst_n is asynchronous to clk and enters only the first stage of the core reset synchronizer, so it
 # carries no input delay. Its wire there is bounded to one core period, and hold has no meaning for it.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 source constraints/crossings.sdc

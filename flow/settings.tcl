@@ -101,7 +101,8 @@ set eco_setup_margin 3
 set eco_hold_margin 5
 
 # MODES
+# The layout is timed at the 1.25 GHz grade, whose period file comes first.
 set mode_constraints {
-  func {constraints/func_scan_off.sdc constraints/func.sdc}
-  shift {constraints/shift.sdc}
+  func {constraints/grade_1g25.sdc constraints/func_scan_off.sdc constraints/func.sdc}
+  shift {constraints/grade_1g25.sdc constraints/shift.sdc}
 }

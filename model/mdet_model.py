@@ -132,33 +132,30 @@ def split_gram_sets(rows):
     """Frame (word, last) Gram beats into sets.
 
     Returns the sets in order (each a list of RBs, each RB eight row words,
-    or None for a void set without a whole RB) and the error flags raised:
-    SET_EMPTY, SET_PARTIAL, SET_LONG.
+    or None for a void set) and the error flags raised: SET_EMPTY,
+    SET_PARTIAL, SET_LONG. A set is void when it has no whole RB or when it
+    is longer than MAX_ROWS.
     """
     sets = []
     flags = set()
     current = []
-    overflow = False
     for word, last in rows:
-        if len(current) < MAX_ROWS:
-            current.append(word)
-        else:
-            overflow = True
+        current.append(word)
         if not last:
             continue
         whole = len(current) // LAYERS
-        if overflow:
+        if len(current) > MAX_ROWS:
             flags.add("SET_LONG")
-        elif len(current) % LAYERS and whole:
-            flags.add("SET_PARTIAL")
-        if whole == 0:
+            sets.append(None)
+        elif whole == 0:
             flags.add("SET_EMPTY")
             sets.append(None)
         else:
+            if len(current) % LAYERS:
+                flags.add("SET_PARTIAL")
             sets.append([current[LAYERS * rb:LAYERS * rb + LAYERS]
                          for rb in range(whole)])
         current = []
-        overflow = False
     return sets, flags
 
 
@@ -284,15 +281,39 @@ def self_check():
     b = random_b(rng, 400)
     mf = [(pack_mf(b), True), (pack_mf(b), True)]
     result = run(void_rows + set_rows, mf)
-    solved, _, _ = solve(other_gram, other_dinv, b)
+    solved, solved_init, solved_update = solve(other_gram, other_dinv, b)
     expect("void job", result["symbols"][0], (pack_symbols([(0, 0)] * LAYERS), True))
     expect("job after void", result["symbols"][1], (pack_symbols(solved), True))
     beats = [(w, False) for w in rows] + [(rows[0], False), (rows[1], True)]
     sets, flags = split_gram_sets(beats)
     expect("partial set", (len(sets), len(sets[0]), flags), (1, 1, {"SET_PARTIAL"}))
-    beats = [(rows[n % 8], False) for n in range(135)] + [(rows[0], True)]
+    full = [(rows[n % 8], n == 127) for n in range(128)]
+    sets, flags = split_gram_sets(full)
+    expect("128 rows", (len(sets[0]), flags), (16, set()))
+    beats = [(rows[n % 8], n == 126) for n in range(127)]
     sets, flags = split_gram_sets(beats)
-    expect("long set", (len(sets[0]), flags), (16, {"SET_LONG"}))
+    expect("127 rows", (len(sets[0]), flags), (15, {"SET_PARTIAL"}))
+
+    # a long set is void whatever its first 128 rows hold
+    for length in (129, 136, 200, 264):
+        beats = [(rows[n % 8], n == length - 1) for n in range(length)]
+        expect("%d rows" % length, split_gram_sets(beats), ([None], {"SET_LONG"}))
+
+    # the job of a long set gives zeros, and the next job is solved with its own set
+    long_rows = [(rows[n % 8], n == 135) for n in range(136)]
+    result = run(long_rows + set_rows, mf)
+    expect("long job", result["symbols"][0], (pack_symbols([(0, 0)] * LAYERS), True))
+    expect("job after long", result["symbols"][1], (pack_symbols(solved), True))
+    expect("long job counts", (result["solves"], result["sat_init"], result["sat_update"]),
+           (2, solved_init, solved_update))
+
+    # a lost gram_last joins two sets of 100 rows, so the next job takes the set after its own
+    first_rows = [(rows[n % 8], False) for n in range(100)]
+    second_rows = [(rows[n % 8], n == 99) for n in range(100)]
+    expect("joined set", split_gram_sets(first_rows + second_rows), ([None], {"SET_LONG"}))
+    result = run(first_rows + second_rows + set_rows, mf)
+    expect("joined job", result["symbols"][0], (pack_symbols([(0, 0)] * LAYERS), True))
+    expect("job after joined", result["symbols"][1], (pack_symbols(solved), True))
 
     for line in failures:
         print("MODEL FAIL", line)

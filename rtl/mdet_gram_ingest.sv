@@ -68,13 +68,15 @@ module mdet_gram_ingest (
   logic       row_fits;
   logic [7:0] rows_total;
   logic [4:0] blocks;
+  logic       long_set;
   logic       void_set;
   logic       finish;
 
   assign row_fits = row_count[7] == 1'b0;
   assign rows_total = row_count + 8'(row_fits);
   assign blocks = rows_total[7:3];
-  assign void_set = blocks == 5'd0;
+  assign long_set = overflow || !row_fits;
+  assign void_set = blocks == 5'd0 || long_set;
   assign finish = input_valid && input_last;
 
   assign write_enable = input_valid && row_fits;
@@ -138,7 +140,8 @@ module mdet_gram_ingest (
       gram_ready <= armed && !(accept && gram_last) && !loaded_next[load_set_next];
   end
 
-  // Every RB of a void set reads as zeros, so one RB serves its whole job. Both are reset, because
+  // Every RB of a void set reads as zeros, so one RB serves its whole job. A set longer than
+  // 128 rows is void too, so its job never runs on a cut set. Both are reset, because
   // they select the Gram read data and the RB count even before the first set.
   always_ff @(posedge clk) begin
     if (reset) begin

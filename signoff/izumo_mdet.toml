@@ -7,13 +7,14 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # MODES
+# The specification's grade: the layout implemented at 1.25 GHz, timed at 941 ps.
 [[mode]]
 name = "func"
-sdc = ["constraints/func_scan_off.sdc", "constraints/func.sdc"]
+sdc = ["constraints/grade_1g0625.sdc", "constraints/func_scan_off.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/grade_1g0625.sdc", "constraints/shift.sdc"]
 
 # MACROS
 [[macro]]

@@ -16,7 +16,7 @@ GRAM_DIGITS = 50
 MF_DIGITS = 69
 SYM_DIGITS = 52
 SLOTS = model.LAYERS
-GRAM_DEPTH = 2048
+GRAM_DEPTH = 4096
 MF_DEPTH = 1024
 ONE = 1 << 20
 
@@ -184,6 +184,27 @@ def malformed_set(rng, kind):
     return random_set(rng, 17)[:129 + rng.randint(0, 7)]
 
 
+def long_set_saturations(words, vectors):
+    """Saturations that a long set's job would give if its first 128 rows were kept
+    as 16 RBs, as release 1.1 did."""
+    rbs = [model.decode_rb(words[SLOTS * rb:SLOTS * rb + SLOTS]) for rb in range(16)]
+    count = 0
+    for k, b in enumerate(vectors):
+        gram, dinv = rbs[(k // model.RB_SUBCARRIERS) % len(rbs)]
+        _, sat_init, sat_update = model.solve(gram, dinv, b)
+        count += sat_init + sat_update
+    return count
+
+
+def add_long_job(case, rows, subcarriers):
+    """A job on a set longer than 128 rows, loud enough that solving it would saturate."""
+    words = random_set(case.rng, (rows + SLOTS - 1) // SLOTS, 3.0)[:rows]
+    vectors = random_vectors(case.rng, subcarriers, (2000, 20000))
+    assert long_set_saturations(words, vectors) > 0, "long set of %d rows too quiet" % rows
+    case.add_set(words)
+    case.add_beats(vectors)
+
+
 def rows_from(gram, dinv):
     return model.rb_rows(gram, dinv)
 
@@ -229,6 +250,17 @@ def core_reset():
         case.new_segment()
     add_job(case, 2, 30)
     add_job(case, 6, 30)
+    case.checkpoint()
+
+    # long sets whose gram_last meets a core reset, each in a segment of its own
+    case.rng.seed(20)
+    for rows in (131, 137, 150, 129, 133):
+        case.new_segment()
+        case.add_set(random_set(case.rng, 19)[:rows])
+        case.add_beats(random_vectors(case.rng, 12))
+        case.checkpoint()
+    case.new_segment()
+    add_job(case, 3, 24)
     case.checkpoint()
     return case
 
@@ -326,6 +358,45 @@ def malformed():
     case.add_set(random_set(rng, 1)[:3])
     case.add_beats(random_vectors(rng, 1, loud))
     add_job(case, 4, 13, 3.0, loud)
+    case.checkpoint()
+
+    # long sets are void, each loading while the job before it is solved
+    rng.seed(17)
+    add_job(case, 8, 24, 3.0, loud)
+    add_long_job(case, 136, 24)
+    add_job(case, 4, 30, 3.0, loud)
+    add_long_job(case, 200, 40)
+    add_long_job(case, 129, 12)
+    case.add_set(random_set(rng, 16, 3.0)[:127])
+    case.add_beats(random_vectors(rng, 14, loud))
+    add_job(case, 2, 26, 3.0, loud)
+    case.checkpoint()
+
+    # a row count past 256, which an 8-bit count would take for one whole RB
+    add_long_job(case, 264, 20)
+    add_job(case, 1, 12, 3.0, loud)
+    case.checkpoint()
+
+    # the testbench holds this long set back until its job fills both matched-filter buffers
+    add_long_job(case, 131, 80)
+    add_job(case, 5, 30, 3.0, loud)
+    case.checkpoint()
+
+    # a lost gram_last joins two sets of 100 rows, so the next job takes the set after its own
+    rng.seed(18)
+    joined = random_set(rng, 13, 3.0)[:100] + random_set(rng, 13, 3.0)[:100]
+    vectors = random_vectors(rng, 24, loud)
+    assert long_set_saturations(joined, vectors) > 0, "joined set too quiet"
+    case.add_set(joined)
+    case.add_beats(vectors)
+    add_job(case, 3, 20, 3.0, loud)
+    add_job(case, 2, 16, 3.0, loud)
+    case.checkpoint()
+
+    # the testbench holds CLEAR at 1 from row 129 of this set until just before its gram_last
+    rng.seed(19)
+    add_long_job(case, 150, 24)
+    add_job(case, 3, 24, 3.0, loud)
     case.checkpoint()
     return case
 
