@@ -29,6 +29,13 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
+# PLACEMENT MARGIN
+# At 800 ps, synthesis judged the lane products and the reduction met where placement found them 64
+# to 97 ps short, having built narrow carry networks for them. The core clock is therefore built
+# against 80 ps more setup uncertainty than the constraints give (28 ps), which left every loop stage
+# 35 ps or more at placement for 0.4% more cell area.
+set_clock_uncertainty -setup [expr {28 + 80}] [get_clocks clk]
+
 # CLOCK GATES
 # An instantiated gate whose enable is constant would be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
