@@ -22,7 +22,7 @@ export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS 
 
 .PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image runs-image risks signoff release signoff-checks check-floorplan-final \
+        check-skew-cts final-image runs-image risks risks-place signoff release signoff-checks check-floorplan-final \
         hold-report hold-report-cts
 .DELETE_ON_ERROR:
 
@@ -187,6 +187,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).spef
 
 views: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
 include flow/handoff.mk
+include flow/pins.mk
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -252,6 +253,11 @@ risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef flow/risks.tcl scripts/m7_
 	$(call layout_run,risks,risks,THREADS=4)
 	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def >> $(FLOW_DIR)/reports/risks.txt
 	@cat $(FLOW_DIR)/reports/risks.txt
+
+# The same paths at placement, on estimated wires with ideal clocks.
+risks-place: $(FLOW_DIR)/place.odb flow/risks.tcl
+	$(call layout_run,risks,risks_place,THREADS=4 RISKS_STAGE=place)
+	@cat $(FLOW_DIR)/reports/risks_place.txt
 
 # HOLD BY CLASS
 # Hold slack of every register and SRAM input, and the hold buffers by the class of what they feed,
@@ -331,6 +337,7 @@ signoff-checks: final views
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v \
 	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains_cts.txt || failed="$$failed scan-shift"; \
 	  $(MAKE) --no-print-directory check-floorplan-final || failed="$$failed floorplan"; \
+	  $(MAKE) --no-print-directory check-pins || failed="$$failed pins"; \
 	  $(MAKE) --no-print-directory check-skew || failed="$$failed skew"; \
 	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed hand-off"; \
 	  $(MAKE) --no-print-directory risks || failed="$$failed risks"; \

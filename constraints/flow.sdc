@@ -17,3 +17,8 @@ set_false_path -to [get_ports scan_out*]
 # bound of one core period, and it is bounded by the shift period as in the shift mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# scan_en switches only in shift, whose clocks run at 10 ns with 2.5 ns port delays, and functional
+# sign-off holds it low. Its paths here get the shift budget, so that repair does not size the enable
+# tree for a core period that it never meets.
+set_max_delay 7500 -from [get_ports scan_en]

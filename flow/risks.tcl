@@ -1,15 +1,26 @@
 source flow/common.tcl
 
-# FINAL DATABASE AT SS
+# DATABASE AT SS
+# The final database with its extracted wires, or an earlier stage on estimated wires, with ideal
+# clocks before the tree.
+set stage [expr {[info exists ::env(RISKS_STAGE)] ? $::env(RISKS_STAGE) : "final"}]
 read_libraries
-read_db $flow_dir/final.odb
-set ::clock_tree_built 1
-read_spef $flow_dir/views/$top.spef
+read_db $flow_dir/$stage.odb
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_spef $flow_dir/views/$top.spef
+}
 foreach file [dict get $mode_constraints func] {
   read_sdc $file
 }
+if {$stage ne "final"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
-set report [open $flow_dir/reports/risks.txt w]
+set suffix [expr {$stage eq "final" ? "" : "_$stage"}]
+set report [open $flow_dir/reports/risks$suffix.txt w]
+puts $report "Stage $stage, setup at SS"
 
 proc registers {pattern} {
   set pins [get_pins -quiet $pattern]
@@ -48,8 +59,9 @@ proc worst_path {from to} {
 
 proc line {label path} {
   lassign [longest_wire $path] length net
-  set text [format "%-34s slack %7.1f ps  arrival %6.1f ps  longest wire %6.1f um (%s)" \
-    $label [get_property $path slack] [get_property $path arrival] $length $net]
+  set wire [expr {$net eq "" ? "not routed" : [format "%6.1f um (%s)" $length $net]}]
+  set text [format "%-34s slack %7.1f ps  arrival %6.1f ps  longest wire %s" \
+    $label [get_property $path slack] [get_property $path arrival] $wire]
   puts $::report $text
   puts $text
 }
@@ -86,6 +98,35 @@ for {set lane 0} {$lane < 8} {incr lane} {
   line "read register to lane $lane transport" [worst_path \
     [registers {u_gram_store.read_row_*[*]$_DFF_P_/CLK}] \
     [registers "g_lane\[$lane\].u_lane.transport\[*\]\$_DFF_P_/D"]]
+}
+
+# MATCHED-FILTER READ
+puts $report "\nMatched-filter read at SS"
+line "SRAM to read word" [worst_path [get_pins u_mf_store.*.u_macro/clk] \
+  [registers {u_mf_store.read_word*/D}]]
+
+# INITIAL GUESS
+puts $report "\nInitial guess at SS"
+line "product b x dinv" [worst_path [all_registers -clock_pins] [registers {u_init_guess.product_*[*]$_DFF_P_/D}]]
+
+# PORTS
+# Each interface's worst path from its inputs and to its outputs, with the neighbours' delays.
+puts $report "\nPorts at SS"
+foreach {label pattern} {
+  "Gram stream in"        {gram_valid gram_data[*] gram_last}
+  "matched filter in"     {mf_valid mf_data[*] mf_last}
+  "symbol ready in"       {sym_ready}
+  "AHB in"                {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}
+} {
+  line $label [lindex [find_timing_paths -from [get_ports $pattern] -path_delay max -group_path_count 1] 0]
+}
+foreach {label pattern} {
+  "Gram ready out"        {gram_ready}
+  "matched-filter ready"  {mf_ready}
+  "symbol stream out"     {sym_valid sym_data[*] sym_last}
+  "AHB out"               {hreadyout hresp hrdata[*]}
+} {
+  line $label [lindex [find_timing_paths -to [get_ports $pattern] -path_delay max -group_path_count 1] 0]
 }
 
 # SRAM CLOCKS

@@ -1,0 +1,17 @@
+# PIN TABLE
+# Release 2.0 takes release 1.2's place on the SoC floorplan, so its abstract must keep release 1.2's
+# outline, pins and pin order. The table is written from release 1.2's hand-off LEF and committed,
+# because that LEF is not part of the checkout.
+PINS_RELEASE := 1.2
+PINS_TABLE   := flow/pins-release-$(PINS_RELEASE).csv
+
+$(if $(VIEWS_DIR),,$(error flow/pins.mk must be included after VIEWS_DIR is set))
+
+.PHONY: check-pins pins-table
+
+check-pins: $(VIEWS_DIR)/$(TOP).lef $(PINS_TABLE) scripts/lef_pins.py
+	python3 scripts/lef_pins.py check $< $(PINS_TABLE)
+
+pins-table:
+	@test -n "$(PINS_SOURCE_LEF)" || { echo "pins-table: set PINS_SOURCE_LEF to release $(PINS_RELEASE)'s hand-off LEF"; exit 1; }
+	python3 scripts/lef_pins.py table $(PINS_SOURCE_LEF) -o $(PINS_TABLE) --release $(PINS_RELEASE)
