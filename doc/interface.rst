@@ -206,17 +206,17 @@ Malformed Gram sets
      - the m extra rows are dropped; nRB whole RBs are kept
      - ``SET_PARTIAL``
    * - set longer than 128 rows
-     - the set stays in the job order as a void set; its job's subcarriers are taken as usual and each gives a symbol of zeros (ECO 1; release 1.1 kept the first 128 rows as 16 RBs and dropped the rest)
-     - ``SET_LONG``, raised when the set's ``gram_last`` is accepted
+     - the set stays in the job order as a void set, whatever its first 128 rows hold, and each subcarrier of its job is taken as usual and gives a symbol of zeros
+     - ``SET_LONG``, raised when the set's ``gram_last`` is accepted (not at its 129th row)
 
 The rows of a malformed set are still accepted at the usual rate up to its
 ``gram_last``, so the source never stalls on them. A void set keeps the pairing
 of later jobs with their sets, so only its own job is lost. Its symbols leave in
 order like any others (``sym_last`` on the one whose subcarrier carried
-``mf_last``), are counted in ``SOLVES`` and never saturate. A long set is void
-whatever its first 128 rows hold. No subcarrier of a job is solved before its
-set's ``gram_last`` has been accepted, so a job whose set turns out long after
-its 128th row gives only zeros, even while the matched-filter stream runs ahead.
+``mf_last``), are counted in ``SOLVES`` and never saturate. No subcarrier of a
+job is solved before its set's ``gram_last`` has been accepted. A job whose set
+turns out long after its 128th row therefore gives only zeros, even while the
+matched-filter stream runs ahead.
 
 Note that a lost ``gram_last`` joins two sets into one. If the joined set is
 longer than 128 rows, its job gives zeros with ``SET_LONG``, and every later job
@@ -274,7 +274,7 @@ accessed with ``hsize`` = 2 at a word-aligned address.
      - ``ERROR``
      - read only
      - see below
-     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [4] ``BUS_ERROR`` (ECO 1; release 1.1: 0); [31:5] 0
+     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [4] ``BUS_ERROR``; [31:5] 0
    * - 0x00C
      - ``SAT_INIT``
      - read only
@@ -294,8 +294,9 @@ accessed with ``hsize`` = 2 at a word-aligned address.
 Field meanings:
 
 * ``ENABLE`` lets the core accept work (see Enable and arming).
-* ``CLEAR``, while 1, holds the three counters and the four core flags of
-  ``ERROR`` at 0 in the core, and ``BUS_ERROR`` at 0 on ``hclk``.
+* ``CLEAR``, while 1, clears the three counters and the four core flags of
+  ``ERROR`` at every ``clk`` edge, and ``BUS_ERROR`` at every ``hclk`` edge. A
+  new event still sets its flag (see Where requests meet).
 * ``ARMED`` is 1 while the core accepts new beats.
 * ``CORE_RESET`` is 1 while the core is in reset.
 * ``IDLE`` is 1 when no accepted subcarrier waits or is in flight and no
@@ -310,15 +311,21 @@ Field meanings:
   stays set until cleared with ``CLEAR``.
 * ``BUS_ERROR`` is set by every transfer that gets the ERROR response (see
   Responses) and stays set until cleared with ``CLEAR``. It lives in the
-  ``hclk`` domain, is 0 after ``hresetn`` and is not touched by a core reset
-  (ECO 1; release 1.1 has no such flag).
+  ``hclk`` domain, is 0 after ``hresetn`` and is not touched by a core reset.
 
 Status, the four core flags and the counters live in the ``clk`` domain and
 reach ``STATUS`` and ``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``CORE_RESET``
 reaches ``STATUS`` within 3 ``hclk`` cycles of the core entering or leaving
 reset. A core reset shorter than two ``hclk`` cycles may not show in
-``CORE_RESET``, but always sets ``RESET_SEEN``. After a core reset ``SET_OPEN`` and ``JOB_OPEN`` are 0. ``ENABLE`` and
-``CLEAR`` reach the core within 3 ``clk`` cycles of the write.
+``CORE_RESET``, but always sets ``RESET_SEEN``. After a core reset ``SET_OPEN``
+and ``JOB_OPEN`` are 0. ``ENABLE`` and ``CLEAR`` reach the core within 3 ``clk``
+cycles of the write.
+
+The synchronizers that carry the core's status and flags to ``hclk`` are
+cleared by ``hresetn``. Reads taken at the first two ``hclk`` edges after
+``hresetn`` rises therefore return ``CORE_RESET`` at 1, and ``ARMED``,
+``IDLE``, ``SET_OPEN``, ``JOB_OPEN`` and the four core flags of ``ERROR`` at 0,
+whatever the core holds. From the third edge on they follow the core as above.
 
 Counter reads
 ~~~~~~~~~~~~~
@@ -332,18 +339,23 @@ counter registers change only when a snapshot completes. A ``SNAP`` write while
 Responses
 ~~~~~~~~~
 
-Every transfer completes with zero wait states and an OKAY response, except
-that a transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not 0, to an
-address above 0x014, or a write to a read-only register (0x004 to 0x014) gets
-the two-cycle ERROR response (``hreadyout`` 0 and ``hresp`` 1 in the first
-cycle, both 1 in the second) and has no effect other than setting
-``BUS_ERROR``. Only transfers that are taken (see Registers) are checked, so an
-IDLE or BUSY transfer, or a cycle with ``hsel`` or ``hready`` at 0, gets no
-response of its own and never sets ``BUS_ERROR``. In every cycle that is not
-the data phase of a transfer, ``hreadyout`` is 1 and ``hresp`` 0. Release 1.1 ignored writes to
-read-only registers with OKAY; ECO 1 gives them the ERROR response. Reads, and
-writes to ``CTRL``, are unchanged. ``hrdata`` is 0 in every data phase that is
-not an OKAY read.
+A transfer gets the two-cycle ERROR response (``hreadyout`` 0 and ``hresp`` 1
+in the first cycle, both 1 in the second) when any of the following holds:
+
+* ``hsize`` is not 2,
+* ``haddr[1:0]`` is not 0,
+* the address is above 0x014,
+* it writes a read-only register (0x004 to 0x014).
+
+Such a transfer has no effect other than setting ``BUS_ERROR``. Every other
+transfer, which is a read of a register or a write of ``CTRL``, completes with
+zero wait states and an OKAY response.
+
+Only transfers that are taken (see Registers) are checked, so an IDLE or BUSY
+transfer, or a cycle with ``hsel`` or ``hready`` at 0, gets no response of its
+own and never sets ``BUS_ERROR``. In every cycle that is not the data phase of
+a transfer, ``hreadyout`` is 1 and ``hresp`` 0. ``hrdata`` is 0 in every cycle
+that is not the data phase of an OKAY read.
 
 ``BUS_ERROR`` follows these rules at each rising edge of ``hclk`` while
 ``hresetn`` is 1:
@@ -376,9 +388,9 @@ Where requests meet
      - ``CLEAR`` wins; the counter is 0
    * - new error or core reset event and ``CLEAR``
      - the event wins; the flag is 1
-   * - transfer that gets the ERROR response and ``CLEAR`` at 1 (ECO 1)
+   * - transfer that gets the ERROR response and ``CLEAR`` at 1
      - the error wins at that edge; ``BUS_ERROR`` stays 1 only if ``CLEAR`` is 0 ahead of the next edge
-   * - ``hresetn`` low and a transfer (ECO 1)
+   * - ``hresetn`` low and a transfer
      - no transfer is taken; ``BUS_ERROR`` is 0
    * - two events of one counter
      - at most one solve and one saturation of each kind can occur per cycle, so none is lost
@@ -453,3 +465,30 @@ Outputs after reset
 Once ``rst_n`` has been low for four ``clk`` edges and ``hresetn`` for one
 ``hclk`` edge, every output is 0 or 1, never unknown, except ``sym_data``,
 which is known whenever ``sym_valid`` is 1.
+
+History
+-------
+
+This specification describes the function of release 1.2, which is release
+1.1 with ECO 1, and release 2.0 keeps it unchanged. The ports, the register map
+and every behaviour not listed here are the same in releases 1.1 and 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 1.2
+   * - Gram set longer than 128 rows
+     - the first 128 rows are kept as 16 RBs and the rest are dropped, so the job is solved on them
+     - void set, so every subcarrier of its job gives a symbol of zeros
+   * - write to a read-only register (0x004 to 0x014)
+     - OKAY, and the write is ignored
+     - two-cycle ERROR response, and the write sets ``BUS_ERROR`` only
+   * - ``ERROR`` bit 4
+     - reads 0
+     - ``BUS_ERROR``, set by every transfer that gets the ERROR response and cleared by ``CLEAR`` or ``hresetn``
+
+``SET_LONG`` is raised for the same sets in both releases. A set joined by a
+lost ``gram_last`` that is longer than 128 rows is now void too, so its job
+gives zeros where release 1.1 solved it on the first 128 rows.
