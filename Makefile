@@ -20,9 +20,9 @@ FLOW_SDC ?= constraints/flow.sdc
 export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS SLOW_LIBS DONT_USE \
        TYPICAL_LIBS FAST_LIBS CELL_GDS KLAYOUT_TECH
 
-.PHONY: all synth floorplan pdn scan global_place stitch place netlist ci-flow ci-checks equivalence early \
+.PHONY: all synth floorplan pdn scan global_place stitch spares place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image runs-image risks risks-place signoff release signoff-checks check-floorplan-final \
+        check-skew-cts final-image runs-image risks risks-place check-spares signoff release signoff-checks check-floorplan-final \
         hold-report hold-report-cts
 .DELETE_ON_ERROR:
 
@@ -101,7 +101,13 @@ $(FLOW_DIR)/stamps/stitch: $(FLOW_DIR)/global_place.odb flow/stitch.tcl flow/sca
 $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stamps/stitch
 	$(call layout_run,stitch,stitch)
 
-$(FLOW_DIR)/stamps/place: $(FLOW_DIR)/stitch.odb flow/place.tcl flow/report_timing.tcl $(FLOW_TCL) FORCE
+# Spare cells for metal-only fixes, after the chains are stitched, so that they join none.
+$(FLOW_DIR)/stamps/spares: $(FLOW_DIR)/stitch.odb flow/spares.tcl $(FLOW_TCL) FORCE
+	$(call stamp)
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/stamps/spares
+	$(call layout_run,spares,spares)
+
+$(FLOW_DIR)/stamps/place: $(FLOW_DIR)/spares.odb flow/place.tcl flow/report_timing.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place
 	$(call layout_run,place,place)
@@ -167,7 +173,8 @@ gds: $(FLOW_DIR)/final.gds
 # Liberty at SS and FF, each corner in a session of its own.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).func.sdc \
-              $(VIEWS_DIR)/$(TOP).shift.sdc $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
+              $(VIEWS_DIR)/$(TOP).shift.sdc $(VIEWS_DIR)/$(TOP)_1g0625.func.sdc $(VIEWS_DIR)/$(TOP)_1g0625.shift.sdc \
+              $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
 
 define view_run
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
@@ -180,8 +187,12 @@ $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views.tcl
 	$(call view_run,lef,VIEW=lef)
 $(VIEWS_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb flow/views.tcl
 	$(call view_run,spef,VIEW=spef)
+# The SDC of each mode at the 1.25 GHz grade, the layout's own, and at the specification's grade.
 $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func_scan_off.sdc constraints/shift.sdc
 	$(call view_run,sdc_$*,VIEW=sdc MODE=$*)
+$(VIEWS_DIR)/$(TOP)_1g0625.%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func_scan_off.sdc \
+                                 constraints/shift.sdc constraints/grade_1g0625.sdc
+	$(call view_run,sdc_$*_1g0625,VIEW=sdc MODE=$* GRADE=1g0625)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).spef
 	$(call view_run,lib_$*,VIEW=lib CORNER=$*)
 
@@ -194,6 +205,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 global_place: $(FLOW_DIR)/global_place.odb
 stitch: $(FLOW_DIR)/stitch.odb
+spares: $(FLOW_DIR)/spares.odb
 place: $(FLOW_DIR)/place.odb
 
 # NETLIST OF THE PLACED DESIGN
@@ -338,10 +350,15 @@ signoff-checks: final views
 	    SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains_cts.txt || failed="$$failed scan-shift"; \
 	  $(MAKE) --no-print-directory check-floorplan-final || failed="$$failed floorplan"; \
 	  $(MAKE) --no-print-directory check-pins || failed="$$failed pins"; \
+	  $(MAKE) --no-print-directory check-spares || failed="$$failed spares"; \
 	  $(MAKE) --no-print-directory check-skew || failed="$$failed skew"; \
 	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed hand-off"; \
 	  $(MAKE) --no-print-directory risks || failed="$$failed risks"; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# About 1% of the placed cells as spares, every row site within 20 um of a group.
+check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def
 
 check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl

@@ -2,7 +2,8 @@ HANDOFF_DIR := build/handoff
 READBACK_DIR := build/readback
 HANDOFF_NOTES ?=
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc _scan.txt)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc \
+                                                  _1g0625.func.sdc _1g0625.shift.sdc _scan.txt)
 
 .PHONY: handoff handoff-readback
 
@@ -28,7 +29,8 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).shift.sdc: $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+$(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).shift.sdc \
+  $(HANDOFF_DIR)/$(TOP)_1g0625.func.sdc $(HANDOFF_DIR)/$(TOP)_1g0625.shift.sdc: $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -223,7 +223,7 @@ dict for {chain traced} $chains {
 
 set unchained 0
 foreach inst [[block] getInsts] {
-  if {[is_scan_flop $inst] && ![dict exists $owner [$inst getName]]} {
+  if {[is_scan_flop $inst] && ![is_spare $inst] && ![dict exists $owner [$inst getName]]} {
     incr unchained
   }
 }

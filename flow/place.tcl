@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/report_timing.tcl
 
-open_stage stitch
+open_stage spares
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -105,7 +105,7 @@ proc source_flop {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
       return $inst
     }
     set input [single_input $inst]
@@ -121,7 +121,7 @@ proc source_flop {net} {
 proc chain_head_net {chain} {
   set port "scan_in\[$chain\]"
   foreach inst [[block] getInsts] {
-    if {![is_scan_flop $inst]} continue
+    if {![is_scan_flop $inst] || [is_spare $inst]} continue
     set net [net_of [$inst findITerm SI]]
     if {$net ne "" && [source_port $net] eq $port} {
       return $net
@@ -161,7 +161,7 @@ proc remove_unloaded {} {
     set found {}
     foreach inst [[block] getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
+      if {[$master isBlock] || [$master isSequential] || [is_spare $inst]} continue
       if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
       set output [driver_of_inst $inst]
       if {$output eq ""} continue

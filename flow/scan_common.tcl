@@ -82,6 +82,11 @@ proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
+# Spare cells for metal fixes join no chain, and their outputs stay open.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # The clock port behind a register clock pin, through buffers, inverters and clock gates.
 proc clock_port {iterm} {
   set net [net_of $iterm]
@@ -226,7 +231,7 @@ proc scan_flops_by_clock {} {
   set core {}
   set fabric {}
   foreach inst [[block] getInsts] {
-    if {![is_scan_flop $inst]} continue
+    if {![is_scan_flop $inst] || [is_spare $inst]} continue
     set clock [clock_port [$inst findITerm CLK]]
     switch -- $clock {
       clk { lappend core $inst }

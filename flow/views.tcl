@@ -9,10 +9,14 @@ proc read_final {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-proc read_mode {mode spef} {
+# The constraints of a mode at a grade: the flow's own, with the period file of the grade given.
+proc read_mode {mode spef {grade ""}} {
   set ::clock_tree_built 1
   read_spef $spef
   foreach file [dict get $::mode_constraints $mode] {
+    if {$grade ne "" && [string match constraints/grade_*.sdc $file]} {
+      set file constraints/grade_$grade.sdc
+    }
     read_sdc $file
   }
 }
@@ -100,11 +104,13 @@ switch $view {
     write_spef $views_dir/$top.spef
   }
   sdc {
+    # Without GRADE the grade that the layout is implemented at, else the grade named.
     set mode $::env(MODE)
+    set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
     read_libraries
     read_final
-    read_mode $mode $views_dir/$top.spef
-    write_sdc $views_dir/$top.$mode.sdc
+    read_mode $mode $views_dir/$top.spef $grade
+    write_sdc $views_dir/$top[expr {$grade eq "" ? "" : "_$grade"}].$mode.sdc
   }
   lib {
     # One corner a session: with several loaded, the fast view takes the slow clock-to-output.

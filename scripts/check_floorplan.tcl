@@ -54,8 +54,9 @@ verdict outline $ok [format "%.3f x %.3f um for k = %d, which needs %.3f x %.3f 
   $width $height $outline_k [expr {0.216 * $outline_k}] [expr {0.27 * $outline_k}] $core_edge_rows]
 
 # UTILIZATION
-# At synthesis the cells and macros fill 52% of the core; the placed design may add taps, scan and buffers.
-# Fill is left out.
+# The outline was sized for 52% at synthesis at release 1.0's RTL freeze, and release 2.0 keeps it to
+# drop into release 1.2's place, so the share at synthesis is reported, not held to 52%. The placed
+# design, with taps, scan, spares and buffers, must stay within 70%. Fill is left out.
 set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [area_of [$inst getMaster]]}]
@@ -79,8 +80,9 @@ foreach inst [$block getInsts] {
 }
 set synth_share [expr {($synth_area + $macro_area) / $core_area}]
 set placed_share [expr {$placed_area / $core_area}]
-verdict utilization [expr {abs($synth_share - 0.52) <= 0.02 && $placed_share <= 0.70}] \
-  [format "%.1f%% at synthesis (target 52), %.1f%% placed (at most 70)" [expr {100 * $synth_share}] [expr {100 * $placed_share}]]
+verdict utilization [expr {$placed_share <= 0.70}] \
+  [format "%.1f%% at synthesis (52 at release 1.0's freeze, which sized the outline), %.1f%% placed (at most 70)" \
+    [expr {100 * $synth_share}] [expr {100 * $placed_share}]]
 
 # MACROS
 # West column: Gram set 0 top to bottom, then matched-filter buffer 0, mirrored and flush with the west
@@ -433,7 +435,7 @@ proc foreign_source {inst} {
 
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }

@@ -337,7 +337,12 @@ def main():
             problems.append(str(error) if str(error).startswith("chain") else f"chain {chain}: {error}")
 
     # COVERAGE AND CLOCKS
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if cells[master].is_scan_flop()}
+    # Spare flops are left out of the chains on purpose.
+    scan_flops = {
+        name
+        for name, (master, _) in netlist.instances.items()
+        if cells[master].is_scan_flop() and not name.startswith("spare_")
+    }
     owner = defaultdict(list)
     for chain, (stages, _) in chains.items():
         for stage in stages:
