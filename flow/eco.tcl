@@ -11,9 +11,10 @@ report_stage_timing ${to}_before
 
 # REPAIR ON EXTRACTED WIRES
 # Only what fails is repaired, and only the nets of changed cells are routed again. A routed layout
-# that meets timing passes through unchanged.
+# that meets timing passes through unchanged. Hold is repaired only here and behind the tree, so an end
+# that holds less than the ECO's margin counts as a miss: sign-off's extraction may take a few ps.
 set setup_misses [expr {[sta::worst_slack -max] < 0}]
-set hold_misses [expr {[sta::worst_slack -min] < 0}]
+set hold_misses [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 puts "ECO $to: setup [expr {$setup_misses ? "misses" : "met"}], hold [expr {$hold_misses ? "misses" : "met"}]"
 
 if {$setup_misses || $hold_misses} {
