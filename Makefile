@@ -107,7 +107,7 @@ $(FLOW_DIR)/stamps/spares: $(FLOW_DIR)/stitch.odb flow/spares.tcl $(FLOW_TCL) FO
 $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/stamps/spares
 	$(call layout_run,spares,spares)
 
-$(FLOW_DIR)/stamps/place: $(FLOW_DIR)/spares.odb flow/place.tcl flow/report_timing.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/place: $(FLOW_DIR)/spares.odb flow/place.tcl flow/lanes.tcl flow/report_timing.tcl $(FLOW_TCL) FORCE
 	$(call stamp)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place
 	$(call layout_run,place,place)

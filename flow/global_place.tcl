@@ -11,6 +11,8 @@ global_placement -timing_driven -density $place_density
 # apart. Each lane's registers and logic are gathered into a column against the update, a quarter of
 # the field wide, and placement goes on from there (run lanes-1). Guide regions served worse: the
 # router's placer closes a region to every other cell, the lanes' unnamed logic and their buffers too.
+# Left free in the incremental placement, the registers of lanes 0, 1 and 5 drifted up to 86 um apart
+# again, so they are held in place while the logic follows (run grade-1).
 if {$gather_lanes} {
   set field_left 0
   foreach inst [macros] {
@@ -23,7 +25,10 @@ if {$gather_lanes} {
                   [microns [$core yMin]] [microns [$core yMax]]] {
     puts $line
   }
+  # The lanes' registers hold their columns while their logic follows them.
+  hold_lane_registers FIRM
   global_placement -incremental -timing_driven -density $place_density
+  hold_lane_registers PLACED
 }
 
 save_stage global_place

@@ -124,3 +124,12 @@ proc gather_lanes {field_left field_right update_bottom update_top core_bottom c
   }
   return $report
 }
+
+# Holds the lanes' registers in place (FIRM) for an incremental placement, or frees them (PLACED).
+proc hold_lane_registers {status} {
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [register_lane [$inst getName]] ne "other"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}

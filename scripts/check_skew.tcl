@@ -39,6 +39,8 @@ verdict utilization [expr {$utilization <= 70.0}] [format "%.1f%% of %.0f um2 (a
 
 # TIMING
 set ::clock_tree_built 1
+# The grade that the layout is implemented at, whose shorter period gives the tighter bar.
+read_sdc constraints/grade_1g25.sdc
 read_sdc constraints/func_scan_off.sdc
 read_sdc constraints/func.sdc
 if {$spef ne ""} {
