@@ -358,7 +358,9 @@ signoff-checks: final views
 
 # About 1% of the placed cells as spares, every row site within 20 um of a group.
 check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py
-	python3 scripts/check_spares.py $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def --list $(FLOW_DIR)/reports/spares_final.tsv \
+	  --groups-rst $(FLOW_DIR)/reports/spares_groups.rst
 
 check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl

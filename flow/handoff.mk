@@ -3,7 +3,7 @@ READBACK_DIR := build/readback
 HANDOFF_NOTES ?=
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc \
-                                                  _1g0625.func.sdc _1g0625.shift.sdc _scan.txt)
+                                                  _1g0625.func.sdc _1g0625.shift.sdc _scan.txt _spares.txt)
 
 .PHONY: handoff handoff-readback
 
@@ -41,6 +41,11 @@ $(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_c
 	@STITCH_REPORT=$(FLOW_DIR)/reports/scan_chains_cts.txt SCAN_DESCRIPTION=$@ $(PNR_RUN) flow/handoff_scan.tcl \
 	  > $(FLOW_DIR)/logs/handoff_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_scan.log; rm -f $@; exit 1; }
 	@grep '^Chain' $(FLOW_DIR)/logs/handoff_scan.log
+
+# The spare cells with their groups and places, read from the final DEF.
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(FLOW_DIR)/final.def scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def --list $@
 
 # The manifest is written last, and again on every call, since it names the commit.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE

@@ -169,6 +169,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--cells", type=int, help="placed standard cells, if not counted from the DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the cells' and macros' sizes")
+    parser.add_argument("--list", help="writes every spare cell with its group, master and place (um)")
+    parser.add_argument("--groups-rst", help="writes the groups and their centres as a reStructuredText table")
     arguments = parser.parse_args()
 
     lefs = arguments.lef or (os.environ.get("CELL_LEFS", "") + " " + os.environ.get("MACRO_LEFS", "")).split()
@@ -201,7 +203,7 @@ def main():
                     failures.append(f"{name} is not placed")
                     continue
                 width, height = footprint(master, orient, sizes)
-                groups[int(match.group(1))].append((match.group(2), x, y, x + width, y + height))
+                groups[int(match.group(1))].append((match.group(2), x, y, x + width, y + height, name, master))
         if not groups:
             raise InputError(f"{arguments.def_file}: no spare cells (spare_*)")
         cells = arguments.cells or placed
@@ -235,6 +237,19 @@ def main():
             f"{far} row sites lie beyond {REACH:g} um of every group centre, the farthest "
             f"{distance:.2f} um at ({site[0]:.3f}, {site[1]:.3f})"
         )
+
+    # LISTS
+    if arguments.list:
+        with open(arguments.list, "w") as handle:
+            handle.write("group\tname\tmaster\tx_um\ty_um\n")
+            for group in sorted(groups):
+                for member in sorted(groups[group], key=lambda item: item[5]):
+                    handle.write(f"{group}\t{member[5]}\t{member[6]}\t{member[1]:.3f}\t{member[2]:.3f}\n")
+    if arguments.groups_rst:
+        with open(arguments.groups_rst, "w") as handle:
+            handle.write(".. list-table::\n   :header-rows: 1\n\n   * - group\n     - centre x (um)\n     - centre y (um)\n")
+            for group, (x, y) in sorted(zip(groups, centres)):
+                handle.write(f"   * - ``spare_{group}_*``\n     - {x:.1f}\n     - {y:.1f}\n")
 
     summary = f"{spares} cells, {share:.2f}% of placed cells, worst site distance {distance:.2f} um"
     if failures:
