@@ -1,6 +1,6 @@
 HANDOFF_DIR := build/handoff
 READBACK_DIR := build/readback
-HANDOFF_NOTES ?=
+HANDOFF_NOTES ?= flow/handoff-notes.txt
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc \
                                                   _1g0625.func.sdc _1g0625.shift.sdc _scan.txt _spares.txt)
