@@ -97,8 +97,12 @@ foreach vt {L R SL} {
 }
 
 # ECO
+# With hold no longer repaired on global routes, the routed ECO sets the final hold margin. At 5 ps
+# the Gram and matched-filter port inputs ended at +5.5 ps in the flow and +1.9 ps at sign-off (FF,
+# signoff-19), so 9 ps keeps about 5 ps at sign-off for a top whose flat timing reads the block
+# a little worse than the block alone.
 set eco_setup_margin 3
-set eco_hold_margin 5
+set eco_hold_margin 9
 
 # MODES
 # The layout is timed at the 1.25 GHz grade, whose period file comes first.

@@ -10,18 +10,21 @@ account for is the limits' allowance for the macros, which sign-off adds on top.
   flops              scan flops (SDFH*) and other flip-flops
   clock tree         the tree's buffers, the SRAM clock buffers and the clock gates (ICG*)
   hold buffers       cells named hold* (the repair's hold buffers)
+  spare cells        cells named spare_* (tied, so leakage alone)
   other logic        every other cell, repair buffers included
 """
 import json
 import re
 import sys
 
-PARTS = ["SRAM macros", "macro allowance", "flops", "clock tree", "hold buffers", "other logic"]
+PARTS = ["SRAM macros", "macro allowance", "flops", "clock tree", "hold buffers", "spare cells", "other logic"]
 
 
 def part_of(instance, cell):
     if cell.startswith("fakeram"):
         return "SRAM macros"
+    if instance.startswith("spare_"):
+        return "spare cells"
     if cell.startswith(("SDFH", "DFF", "SDF")):
         return "flops"
     if cell.startswith("ICG") or re.match(r"(clkbuf|clkload|clkinv|sram_clock_buffer|cts)", instance):
