@@ -3,15 +3,17 @@ izumo-mdet integration notes
 
 izumo-mdet is delivered as one flat hard macro with its eight SRAM macros inside. The SoC
 carries eight instances, four per 100 MHz carrier, and each solves a quarter of its
-carrier's subcarriers. The ports and registers are specified in the interface
+carrier's subcarriers. From release 2.0 on, the same macro serves two speed grades of the
+SoC (section Speed grades). The ports and registers are specified in the interface
 specification, and the design is described in the plan. These notes cover what the top
 must provide and what it receives.
 
 Clocks and resets
 -----------------
 
-``clk`` (1.0625 GHz, 941 ps) and ``hclk`` (400 MHz) are asynchronous to each other and
-enter on the north edge. The constraints give both 28 ps of setup and 8 ps of hold
+``clk`` (1.25 GHz, 800 ps, in the faster grade, or 1.0625 GHz, 941 ps, in the
+specification's grade) and ``hclk`` (400 MHz) are asynchronous to each other and enter
+on the north edge. The constraints give both 28 ps of setup and 8 ps of hold
 uncertainty.
 
 * ``rst_n`` is active low and may change at any time, asynchronously to ``clk``. The
@@ -39,6 +41,34 @@ again, because the core takes the next row and subcarrier as part of them. After
 fabric reset the software reads ``SET_OPEN`` and ``JOB_OPEN`` in ``STATUS``. If the
 sources cannot continue, the software asserts ``rst_n`` to abandon the open set and job.
 
+Speed grades
+------------
+
+Release 2.0 is one layout that is signed off for both grades of the SoC. It was
+implemented at 800 ps and meets the specification's limits at 941 ps as well. The fabric
+clock (2.5 ns) and scan shift (10 ns) are the same in both grades, and so are the port
+budgets, which are the neighbours' absolute delays.
+
+=========  =======  =========================================  ==========================
+grade      ``clk``  constraints of the hand-off set            sign-off configuration
+=========  =======  =========================================  ==========================
+1.25 GHz   800 ps   ``izumo_mdet.func.sdc``,                   ``izumo_mdet_1g25``
+                    ``izumo_mdet.shift.sdc``
+1.0625     941 ps   ``izumo_mdet_1g0625.func.sdc``,            ``izumo_mdet``
+GHz                 ``izumo_mdet_1g0625.shift.sdc``
+=========  =======  =========================================  ==========================
+
+The two SDC pairs differ only in the ``clk`` period and in the bounds that follow it (the
+crossings between ``clk`` and ``hclk`` and the core reset's wire, one ``clk`` period
+each). The top takes the pair of its grade. One pair of timing models serves both grades,
+because their arcs and checks do not depend on the period.
+
+Release 2.0 drops into release 1.2's place: the outline (117.936 x 147.420 um), every
+pin's layer, shape and place, and the pin order along each edge are release 1.2's, which
+``make check-pins`` confirms against a table written from release 1.2's LEF. The M7
+stripes, the supply pins and the function are also unchanged. Everything inside the
+outline is new.
+
 Streams
 -------
 
@@ -56,14 +86,14 @@ specification, sections Streams, Jobs and Buffers and rates. In short:
 * Every output comes from a flop, so no path runs through the block from an input to an
   output.
 
-The block solves about 64 M subcarriers/s at the full input rate by design, against the
-23 M that an instance needs. The measured figure is the workload run's, in the runs table.
+The block solves about 75 M subcarriers/s at 800 ps and 64 M at 941 ps at the full input
+rate by design, against the 23 M that an instance needs. The measured figure is the workload run's, in the runs table.
 
 Floorplan and layers
 --------------------
 
-The outline is 0.216k um wide by 0.27k um tall, a ratio of 1.25. The value of k is fixed
-at RTL freeze and given in the plan, section Floorplan.
+The outline is 0.216k um wide by 0.27k um tall, a ratio of 1.25, with k = 546 (117.936 x
+147.420 um) since release 1.0.
 
 =====  ====  ========================================================  ===============
 edge   pins  ports                                                     layer
@@ -90,8 +120,8 @@ stripe  x range (um)            stripe  x range (um)
 ======  ======================  ======  ======================
 
 The block's own M7 holds a pair of supply straps in the middle of each gap between
-stripes, and its signal wires use about 17% of the free M7 track length (plan, section
-Known risks on the final layout).
+stripes, and its signal wires use about 24% of the free M7 track length in release 2.0
+(plan, section Known risks on the final layout).
 
 Supplies
 --------
@@ -118,37 +148,44 @@ Every shape of the GDS and of the LEF lies inside the outline. The rows stop one
 147.159 um, so the top needs no halo round the block. The hand-off checks both
 (``scripts/check_outline.py`` on the GDS, ``scripts/check_abstract.py`` on the LEF).
 
-The block's static IR limit is 3% per rail (18.9 mV at SS), fed from its M9 pins. The
-final layout drops 2.35% on ``VDD`` and 1.93% on ``VSS`` at SS with the workload's power
-and the macro allowance of the sign-off limits (3 mW per 128x64 macro and 2 mW per
-256x32 macro, on top of their Liberty power). The drop in the SoC grid down to the M9
+The block's static IR limit is 3% per rail (18.9 mV at SS), fed from its M9 pins. At 800
+ps release 2.0 drops 2.75% on ``VDD`` and 2.26% on ``VSS`` at SS with the workload's power
+and the macro allowance of the grade's limits (3.53 mW per 128x64 macro and 2.35 mW per
+256x32 macro, on top of their Liberty power), and 2.35% and 1.93% at 941 ps with the
+specification's allowance (3 mW and 2 mW), runs signoff-21 and signoff-22. The drop in the SoC grid down to the M9
 pins comes on top, so the top must keep its own share within what is left.
 
 Power
 -----
 
 The sign-off power run takes the workload run's activity on the final netlist with its
-extracted wires, at SS and the signed-off periods. Release 1.2 draws 64.45 mW (run
-signoff-15, summed by part from the run's report of each instance with
-``scripts/power_parts.py``), 0.003 mW more than release 1.1 (run signoff-11); release 1.0,
-run signoff-10, drew 64.6 mW:
+extracted wires, at SS and the period of each grade. Release 2.0 draws 78.69 mW at 800 ps
+(run signoff-21) and 67.25 mW at 941 ps (run signoff-22), summed by part from the run's
+report of each instance with ``scripts/power_parts.py``. Release 1.2 drew 64.45 mW at 941
+ps (run signoff-15):
 
-=======================================  =========  =========  =========  ==========================
-part                                     1.2        1.1        1.0        source
-=======================================  =========  =========  =========  ==========================
-eight SRAM macros, by their Liberty      23.93 mW   23.93 mW   23.93 mW   typical-only view,
-                                                                          estimate
-macro allowance of the limits            22.00 mW   22.00 mW   22.00 mW   3 mW per 128x64, 2 mW
-                                                                          per 256x32 macro
-flops                                    6.36 mW    6.36 mW    6.30 mW
-clock tree and clock gates               2.69 mW    2.69 mW    2.74 mW
-hold buffers                             0.16 mW    0.16 mW    0.35 mW
-other logic and repair buffers           9.30 mW    9.30 mW    9.30 mW
-total                                    64.45 mW   64.45 mW   64.62 mW
-=======================================  =========  =========  =========  ==========================
+=======================================  ==========  ==========  =========  ==========================
+part                                     2.0,        2.0,        1.2,       source
+                                         800 ps      941 ps      941 ps
+=======================================  ==========  ==========  =========  ==========================
+eight SRAM macros, by their Liberty      27.97 mW    23.93 mW    23.93 mW   typical-only view,
+                                                                            estimate
+macro allowance of the limits            25.88 mW    22.00 mW    22.00 mW   per 128x64 and 256x32
+                                                                            macro: 3.53 and 2.35 mW
+                                                                            at 800 ps, 3 and 2 mW
+                                                                            at 941 ps
+flops                                    7.50 mW     6.43 mW     6.36 mW
+clock tree and clock gates               3.00 mW     2.57 mW     2.69 mW
+hold buffers                             0.08 mW     0.07 mW     0.16 mW
+spare cells                              0.05 mW     0.05 mW
+other logic and repair buffers           14.21 mW    12.20 mW    9.30 mW
+total                                    78.69 mW    67.25 mW    64.45 mW
+=======================================  ==========  ==========  =========  ==========================
 
-Leakage is 1.79 mW of the total. The macros' 45.9 mW (71%) is an estimate, because the kit
-gives them a typical view only, and the allowance counts each macro twice on purpose.
+Leakage is 1.95 mW of the total in release 2.0 (1.79 mW in release 1.2), which the
+larger cells and the SLVT share of the faster grade raise. The macros' 53.85 mW at 800
+ps (68%) is an estimate, because the kit gives them a typical view only, and the
+allowance counts each macro twice on purpose.
 The activity comes from a run without cell delays, so glitch power is left out.
 
 Port budgets
@@ -180,20 +217,20 @@ order. The scan flops have only an inverted output, so a chain with an odd numbe
 flops inverts its pattern at ``scan_out``.
 
 =====  =========  =====  =====================================================
-chain  clock      flops  first flop
+chain  clock      flops  first flop (release 2.0)
 =====  =========  =====  =====================================================
-0      ``clk``    1,369  ``u_gram_ingest.write_data[190]``
-1      ``clk``    1,369  ``g_lane[0].u_lane.transport[21]``
-2      ``clk``    1,369  ``g_lane[0].u_lane.product_ir[6]``
-3      ``clk``    1,370  ``u_regs.u_enable_sync.second_stage``
-4      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[60]``
-5      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[84]``
-6      ``clk``    1,370  ``u_regs.solve_count[17]``
-7      ``hclk``   161    ``u_regs.ctrl_enable``
+0      ``clk``    1,369  ``u_mf_ingest.beat[253]``
+1      ``clk``    1,369  ``g_lane[1].u_lane.transport[7]``
+2      ``clk``    1,369  ``g_lane[0].u_lane.transport[8]``
+3      ``clk``    1,370  ``g_lane[0].u_lane.product_rr[11]``
+4      ``clk``    1,369  ``g_lane[4].u_lane.product_imag[15]``
+5      ``clk``    1,369  ``g_lane[4].u_lane.bank[2][5]``
+6      ``clk``    1,370  ``g_lane[6].u_lane.product_ir[23]``
+7      ``hclk``   161    ``u_regs.u_job_open_sync.first_stage``
 =====  =========  =====  =====================================================
 
-Chain 7 has 161 flops from release 1.2 on (160 in release 1.1), with the new
-``u_regs.bus_error`` between two of its flops. The other chains are unchanged.
+Chain 7 has 161 flops from release 1.2 on (160 in release 1.1), with ``u_regs.bus_error``
+among them. The spare flops (section Spares) are on no chain.
 
 The chains are stitched once the clock tree is built, so that each takes whole clock
 leaves one after the other (plan, section Scan). The order therefore follows the tree of
@@ -207,7 +244,7 @@ no lockup latch is needed.
 ====================  ===========  =============  ==============================
 mode                  ``scan_en``  ``test_mode``  clocks
 ====================  ===========  =============  ==============================
-functional (func)     0            0              941 ps and 2.5 ns
+functional (func)     0            0              800 or 941 ps, and 2.5 ns
 scan shift (shift)    1            1              both at 10 ns (100 MHz)
 ====================  ===========  =============  ==============================
 
@@ -215,30 +252,173 @@ The core reset synchronizer's stages are scan flops, so test controls the core r
 through the chains. Each ``scan_out`` is 0 unless ``scan_en`` and ``test_mode`` are both 1.
 These two modes are the signed-off ones.
 
+Spares
+------
+
+Release 2.0 carries 507 spare cells for fixes in metal only, in 39 groups of 13 LVT
+cells: three ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI22x1``,
+``OAI22x1``, ``AO22x1`` (the kit has no 2:1 mux, so an AO22 with one of the inverters
+serves as one), ``SDFHx1``, ``TIELOx1`` and ``TIEHIx1``. Each is named
+``spare_GROUP_KINDn`` (for example ``spare_12_nand0``). The gates' inputs are tied to the
+group's tie cells and their outputs are open. The flop's data, scan input and scan enable
+are tied low, and its clock pin is on ``clk``, so the tree already reaches it. The gates
+are under dont_touch, which a fix must lift from the cells that it connects; the flops are
+not. Every row site lies within 14.4 um of a group's centre. ``izumo_mdet_spares.txt`` in
+the hand-off set lists every cell with its place, and the groups stand at these centres
+(written by ``scripts/check_spares.py --groups-rst`` from the final DEF of release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - centre x (um)
+     - centre y (um)
+   * - ``spare_0_*``
+     - 9.8
+     - 10.7
+   * - ``spare_1_*``
+     - 29.5
+     - 10.7
+   * - ``spare_2_*``
+     - 49.1
+     - 10.7
+   * - ``spare_3_*``
+     - 68.8
+     - 10.7
+   * - ``spare_4_*``
+     - 88.5
+     - 10.7
+   * - ``spare_5_*``
+     - 108.1
+     - 10.7
+   * - ``spare_6_*``
+     - 9.8
+     - 30.1
+   * - ``spare_7_*``
+     - 29.5
+     - 30.1
+   * - ``spare_8_*``
+     - 49.1
+     - 31.7
+   * - ``spare_9_*``
+     - 68.8
+     - 31.7
+   * - ``spare_10_*``
+     - 88.5
+     - 31.7
+   * - ``spare_11_*``
+     - 108.1
+     - 31.7
+   * - ``spare_12_*``
+     - 13.1
+     - 52.8
+   * - ``spare_13_*``
+     - 26.0
+     - 52.8
+   * - ``spare_14_*``
+     - 49.1
+     - 52.8
+   * - ``spare_15_*``
+     - 68.8
+     - 52.8
+   * - ``spare_16_*``
+     - 88.5
+     - 52.8
+   * - ``spare_17_*``
+     - 108.4
+     - 52.8
+   * - ``spare_18_*``
+     - 13.1
+     - 73.6
+   * - ``spare_19_*``
+     - 26.0
+     - 73.6
+   * - ``spare_20_*``
+     - 49.1
+     - 73.6
+   * - ``spare_21_*``
+     - 68.8
+     - 73.6
+   * - ``spare_22_*``
+     - 88.5
+     - 73.8
+   * - ``spare_23_*``
+     - 108.4
+     - 73.6
+   * - ``spare_24_*``
+     - 26.0
+     - 94.6
+   * - ``spare_25_*``
+     - 52.2
+     - 94.6
+   * - ``spare_26_*``
+     - 68.8
+     - 94.6
+   * - ``spare_27_*``
+     - 88.5
+     - 94.6
+   * - ``spare_28_*``
+     - 108.4
+     - 94.6
+   * - ``spare_29_*``
+     - 26.0
+     - 115.7
+   * - ``spare_30_*``
+     - 52.2
+     - 115.7
+   * - ``spare_31_*``
+     - 68.8
+     - 115.7
+   * - ``spare_32_*``
+     - 88.5
+     - 115.7
+   * - ``spare_33_*``
+     - 108.1
+     - 115.7
+   * - ``spare_34_*``
+     - 26.0
+     - 136.8
+   * - ``spare_35_*``
+     - 52.2
+     - 136.8
+   * - ``spare_36_*``
+     - 68.8
+     - 136.8
+   * - ``spare_37_*``
+     - 88.5
+     - 136.8
+   * - ``spare_38_*``
+     - 108.1
+     - 136.8
+
 Hand-off
 --------
 
 The block is handed off as one folder, which ``make handoff`` writes from the final
 database:
 
-=========================  ===================================================
-file                       contents
-=========================  ===================================================
-``izumo_mdet.gds``         layout with the cells merged
-``izumo_mdet.lef``         abstract
-``izumo_mdet.v``           final netlist
-``izumo_mdet_ss.lib``      timing model at SS
-``izumo_mdet_ff.lib``      timing model at FF
-``izumo_mdet.spef``        extracted wires of the final layout
-``izumo_mdet.func.sdc``    constraints of the functional mode
-``izumo_mdet.shift.sdc``   constraints of the scan shift mode
-``izumo_mdet_scan.txt``    scan chains with their clock, length and flop order
-``manifest.txt``           size and SHA-256 of each file, and the commit
-=========================  ===================================================
+================================  ===================================================
+file                              contents
+================================  ===================================================
+``izumo_mdet.gds``                layout with the cells merged
+``izumo_mdet.lef``                abstract
+``izumo_mdet.v``                  final netlist
+``izumo_mdet_ss.lib``             timing model at SS
+``izumo_mdet_ff.lib``             timing model at FF
+``izumo_mdet.spef``               extracted wires of the final layout
+``izumo_mdet.func.sdc``           functional mode at 800 ps (1.25 GHz grade)
+``izumo_mdet.shift.sdc``          scan shift mode of the 1.25 GHz grade
+``izumo_mdet_1g0625.func.sdc``    functional mode at 941 ps (1.0625 GHz grade)
+``izumo_mdet_1g0625.shift.sdc``   scan shift mode of the 1.0625 GHz grade
+``izumo_mdet_scan.txt``           scan chains with their clock, length and flop order
+``izumo_mdet_spares.txt``         spare cells with their group, cell and place
+``manifest.txt``                  size and SHA-256 of each file, the commit, the
+                                  release and the grades
+================================  ===================================================
 
-For release 1.2 the set is written from the ECO's final database into
-``build/eco1/handoff`` (``make eco1-checks``), and its manifest also names the release,
-the base release with the SHA-256 of its final DEF, and the ECO.
+In release 2.0 every file of the set is new, since the layout is new. The pins of the LEF
+are release 1.2's. The SDC files now come in one pair for each grade, and the spare list
+is new.
 
 The measured solve rate of the workload run is given in the runs table. None of these
 files is kept in the repository.
@@ -266,32 +446,38 @@ the top's own registers at these interfaces:
 =========  ===========  ===========
 clock      SS           FF
 =========  ===========  ===========
-``clk``    261.2 ps     160.9 ps
-``hclk``   132.9 ps     77.9 ps
+``clk``    276.0 ps     172.1 ps
+``hclk``   143.4 ps     83.9 ps
 =========  ===========  ===========
 
+These are release 2.0's (runs signoff-21 and signoff-22). Release 1.2 needed 261.2 and
+160.9 ps for ``clk``, so a top balanced for release 1.2 must move its ``clk`` tap about
+15 ps earlier at SS.
+
 Measured from the edge at the block's own clock pin, the models give the following
-worst figures (``make handoff-readback``, run handoff-2, which agrees with the flat
-timing of the final layout within 1.6 ps). Setup and hold include the 28 ps and 8 ps of
-clock uncertainty, and a negative setup allows the input to arrive after the edge.
+worst figures (``make handoff-readback`` on layout-800-5, which agrees with the flat
+timing of the final layout within 2.7 ps, on the AHB pins; 1.6 ps in release 1.2). Setup
+and hold include the 28 ps and 8 ps of clock uncertainty, and a negative setup allows
+the input to arrive after the edge. These are times at the pins and hold for both
+grades.
 
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
 interface              setup, SS    hold, SS    output, SS   setup, FF    hold, FF    output, FF
                                                 (latest)                              (earliest)
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
-Gram stream            93.2 ps      122.8 ps    475.6 ps     35.7 ps      109.9 ps    229.6 ps
-matched-filter stream  195.2 ps     187.3 ps    446.4 ps     84.6 ps      132.8 ps    219.7 ps
-symbol stream          133.8 ps     151.3 ps    545.3 ps     70.1 ps      118.7 ps    220.4 ps
-AHB (``hclk``)         467.8 ps     78.4 ps     319.9 ps     219.0 ps     60.0 ps     133.6 ps
-scan ports in func     15.5 ps      163.6 ps                 11.1 ps      121.6 ps
+Gram stream            5.8 ps       230.0 ps    508.5 ps     -1.2 ps      151.6 ps    262.9 ps
+matched-filter stream  74.0 ps      210.8 ps    478.1 ps     20.8 ps      152.8 ps    240.2 ps
+symbol stream          -10.2 ps     214.8 ps    515.0 ps     -4.0 ps      144.6 ps    213.6 ps
+AHB (``hclk``)         454.7 ps     84.5 ps     418.6 ps     237.4 ps     64.3 ps     155.3 ps
+scan ports in func     -0.7 ps      238.1 ps                 0.4 ps       147.4 ps
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
 
-Input pins load 0.9 to 5.5 fF at SS, and the two clock pins 9.1 fF at most, most of it
+Input pins load 0.7 to 5.4 fF at SS, and the two clock pins 12.1 fF at most, most of it
 the wire from the pin to the root buffer.
 
-The models give the spread of the clock pins as their clock tree paths (166 to 336 ps
-for ``clk`` at SS, 227 to 334 ps in release 1.0). A tree balanced on the maximum would
-clock the block about 74 ps earlier than the budgets assume.
+The models give the spread of the clock pins as their clock tree paths (189 to 344 ps
+for ``clk`` at SS in release 2.0, 166 to 336 ps in release 1.2). A tree balanced on the
+maximum would clock the block about 68 ps earlier than the budgets assume.
 
 The models also hold a setup arc from ``rst_n`` to ``clk``, which comes from the bound on
 its wire inside the block. ``rst_n`` is asynchronous and takes no input delay at the top.
@@ -308,10 +494,29 @@ following figures rest on it and are estimates:
 
 * the SRAM read and write paths inside the block, timed with the typical view and a
   derate of 10% each way, and the models' minimum periods, which include them;
-* the macros' share of the power (45.9 mW of 64.4 mW at SS);
+* the macros' share of the power (53.85 mW of 78.69 mW at SS and 800 ps, 45.93 mW of
+  67.25 mW at 941 ps);
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.2's function, with ECO 1 merged into the source.
+For the top, the outline, the pins and their order, the M7 stripes and the supply pins are
+release 1.2's, so the block drops into the same place. What changes:
+
+* The block is signed off at 800 ps as well as at 941 ps, and the hand-off set carries the
+  SDC of both grades (section Speed grades).
+* Every view is new: the GDS, the LEF's obstructions, the netlist, the SPEF, the timing
+  models, the scan description (the chains keep their lengths, but their order follows the
+  new tree) and the SDC files, whose reference pins moved to the registers nearest the new
+  mean clock arrival.
+* The block holds spare cells (section Spares), listed in the new
+  ``izumo_mdet_spares.txt``.
+* The clock arrives later in the block than in release 1.2 (section Timing models), and the
+  power at 800 ps is higher (section Power).
 
 Release 1.2 (ECO 1)
 -------------------
@@ -339,7 +544,8 @@ Every file of the hand-off set changed: the GDS, the LEF's obstructions, the net
 the SPEF with the new cells and wires, and the scan description with chain 7 one flop
 longer. In the timing models, 19 pin capacitances at SS changed by up to 0.18 fF
 (``hclk``, which now clocks one more flop), and the models still agree with the flat
-timing of the ECO's layout within 1.6 ps (``make eco1-checks``, read-back). The SDC views
+timing of the ECO's layout within 1.6 ps (the ECO's own read-back in release 1.2's
+release run). The SDC views
 keep the port budgets, but their reference pins moved to the registers nearest the new
 mean clock arrival.
 

@@ -598,68 +598,141 @@ Threshold voltages
 ------------------
 
 LVT is the default threshold. Synthesis maps to LVT alone, and the clock tree uses LVT
-buffers. Repair may also use RVT and SLVT, with SLVT on at most 25% of cells. The final
-layout has 4,885 SLVT cells of 47,371 (10.3%, run signoff-11; 11.3% of 53,629 in
-release 1.0), which our floorplan check holds to the limit.
+buffers. Repair may also use RVT and SLVT, with SLVT on at most 25% of cells. Release
+2.0's layout has 10,599 SLVT cells of 49,438 (21.4%, layout-800-5), which our floorplan
+check holds to the limit. At 941 ps, release 1.1 needed 4,885 of 47,371 (10.3%).
 
 Known risks on the final layout
 -------------------------------
 
 The requirements name four risks. The timer read them on the final database at SS with
-the extracted wires and the ``func`` constraints, 5% derate and 28 ps uncertainty
-included (``make risks``, excerpt in ``runs/risks-2.txt``; release 1.0 in
-``runs/risks-1.txt``).
+the extracted wires and the ``func`` constraints of the 1.25 GHz grade, 5% derate and
+28 ps uncertainty included (``make risks``; release 2.0 in ``runs/risks-3.txt``, release
+1.1 at 941 ps in ``runs/risks-2.txt``, release 1.0 in ``runs/risks-1.txt``).
 
 ===============================  ===================================================
-risk                             final layout (run signoff-11)
+risk                             release 2.0 at 800 ps (layout-800-5)
 ===============================  ===================================================
 recurrence latency, at most 16   a row's result reaches the next row's operand
 cycles after issue               register at the end of cycle 10, through the
-                                 eight-stage loop. Worst stage slack 30.1 ps (M1),
-                                 then 36.4 ps (M2) and 36.8 ps (S1); 31.0 ps (M1)
-                                 in release 1.0
-one-cycle path, N register       slack 261.2, 234.5, 346.9, 242.4, 248.9, 334.0,
-through saturation and the       333.2 and 345.3 ps into the operand registers of
-bypass into each lane            lanes 0 to 7 (223.5 ps at worst in release 1.0).
-                                 The longest wire on them is 154.6 um (lanes 5
-                                 to 7), against 97.8 um in release 1.0
-Gram read, SRAM to read          SRAM to read register 657.3 ps of slack, read
-register to lane transport       register to the transport registers 430.6 ps at
-                                 worst (lane 2), longest wire 76.8 um
-M7 in the two thirds left to     signal wires use 16.6% of the free M7 track length
+                                 eight-stage loop. Worst stage slack 32.5 ps (M1),
+                                 then 37.3 ps (S1) and 45.9 ps (SB); release 1.1
+                                 had 30.1 ps (M1) at 941 ps
+one-cycle path, N register       slack 157.1, 144.1, 215.5, 220.7, 143.4, 196.9,
+through saturation and the       140.3 and 202.6 ps into the operand registers of
+bypass into each lane            lanes 0 to 7, longest wire 105.3 um
+Gram read, SRAM to read          SRAM to read register 473.1 ps of slack, read
+register to lane transport       register to the transport registers 300.0 ps at
+                                 worst (lane 2), longest wire 72.5 um
+M7 in the two thirds left to     signal wires use 23.8% of the free M7 track length
 the block                        and the supply straps about 12.3% of the free
                                  tracks. No signal wire touches a reserved stripe
-SLVT share                       10.3% of cells against the cap of 25%
+SLVT share                       21.4% of cells against the cap of 25%
 ===============================  ===================================================
 
-The bypass has over 200 ps to spare because rounding and saturation sit in N, so the
+The bypass has over 140 ps to spare because rounding and saturation sit in N, so the
 SAT/BYP cycle holds only the compare, the mux and the wire. The SRAM read arrival
-includes the clock insertion at the macro (about 195 to 235 ps, now ahead of the
-registers) and the 218 ps access time of the typical view with its 10% derate.
+includes the clock insertion at the macro and the 218 ps access time of the typical view
+with its 10% derate.
 
 Port budgets
 ------------
 
-The budgets are the locked limits. Minimum delays are 0 ps, every input is driven by
+The budgets are the locked limits. They are the neighbours' delays, so they are the same
+in both grades. Minimum delays are 0 ps, every input is driven by
 ``BUFx4_ASAP7_75t_L``, and the uncertainty is 28 ps for setup and 8 ps for hold. The last
-column gives what remains inside the block for setup before OCV.
+two columns give what remains inside the block for setup before OCV, at 941 and at 800 ps.
 
-=============================  =====  ========  ========  =======  ===========
-ports                          mode   input     output    load     left inside
-=============================  =====  ========  ========  =======  ===========
-Gram stream (``gram_*``)       func   425 ps    425 ps    10 fF    488 ps
-matched filter (``mf_*``)      func   375 ps    375 ps    5 fF     538 ps
-symbol stream (``sym_*``)      func   470 ps    470 ps    15 fF    443 ps
-AHB, ``hresetn`` included      func   1,250 ps  1,250 ps  10 fF    1,222 ps
+=============================  =====  ========  ========  =======  ========  ========
+ports                          mode   input     output    load     941 ps    800 ps
+=============================  =====  ========  ========  =======  ========  ========
+Gram stream (``gram_*``)       func   425 ps    425 ps    10 fF    488 ps    347 ps
+matched filter (``mf_*``)      func   375 ps    375 ps    5 fF     538 ps    397 ps
+symbol stream (``sym_*``)      func   470 ps    470 ps    15 fF    443 ps    302 ps
+AHB, ``hresetn`` included      func   1,250 ps  1,250 ps  10 fF    1,222 ps  1,222 ps
 scan ports, ``test_mode``      func   470 ps    470 ps    10 fF
 every port                     shift  2,500 ps  2,500 ps  as func
-=============================  =====  ========  ========  =======  ===========
+=============================  =====  ========  ========  =======  ========  ========
 
 A stream budget covers both directions of its interface, so ``gram_ready`` and
 ``mf_ready`` carry their stream's output delay and ``sym_ready`` the symbol stream's input
 delay. An input-to-output path would keep 1 ps of the 941 ps period on the symbol stream
-and none of the 2.5 ns on AHB, so every output comes from a flop. ``rst_n`` has no input
+(none at 800 ps) and none of the 2.5 ns on AHB, so every output comes from a flop. ``rst_n`` has no input
 delay, and its wire to the synchronizer's first stage is bounded to one core period.
+
+Speed grades
+------------
+
+One hard macro serves two grades of the SoC: the specification's 1.0625 GHz (941 ps) and
+a faster grade at 1.25 GHz (800 ps), both with the fabric clock at 400 MHz and scan shift
+at 100 MHz. Release 2.0 is one layout, implemented at 800 ps, that signs off against the
+specification's limits at 941 ps (configuration ``izumo_mdet``) and against the grade's
+limits at 800 ps (``izumo_mdet_1g25``). It keeps release 1.2's outline, pins and pin
+order, so it drops into release 1.2's place on the SoC floorplan, and release 1.2's
+function, with ECO 1 merged into the source.
+
+The core period of each grade is set once, in ``constraints/grade_1g0625.sdc`` and
+``constraints/grade_1g25.sdc``. The clock, the bounds on the crossings and on the core
+reset's wire follow it, and so do the design description of the grade
+(``design_1g25.json``, written by ``scripts/grade_design.py``), the simulator's period and
+the own checks' bars, such as port register skew at 5% of the period (40 ps at 800 ps).
+The port delays are the neighbours' and stay absolute. Synthesis, the flow and the own
+checks run at 800 ps.
+
+**Pipeline at 800 ps.** The schedule, the eight loop stages and the work in each are
+those of the table under Solver schedule. At 800 ps with the 5% derate and 28 ps
+uncertainty, the first synthesis left M1, M2, R, SB and S1 47 to 97 ps short at
+placement, because synthesis built narrow carry networks where its own estimate saw
+time (run grade-1). Synthesis now builds the core clock against 80 ps more setup
+uncertainty than the constraints give, and every stage then closed by sizing, with no
+change to the RTL. Data path delays at SS below are those of placement with ideal
+clocks (clock to output included); slacks on the final layout include the clock tree
+and the extracted wires (``runs/risks-3.txt``).
+
+=======  ======================================  ===============  ===============
+stage    work                                    delay, placed    slack, final
+=======  ======================================  ===============  ===============
+M1       four real 12x12 products per lane       708.2 ps         +32.5 ps
+M2       complex product, 25 bits                688.2 ps         +46.5 ps
+R        sum of the eight lane products          700.7 ps         +53.3 ps
+SB       b_i x 2^8 minus the sum                 642.0 ps         +45.9 ps
+S1       residual times both halves of dinv_i    693.2 ps         +37.3 ps
+S2       scaled value                            636.6 ps         +66.4 ps
+N        round half to even, saturate            593.6 ps         +162.6 ps
+SAT/BYP  compare, bypass mux, wire to the lane   551.2 ps         +140.3 ps
+=======  ======================================  ===============  ===============
+
+The RTL of release 2.0 is frozen at commit c537330, release 1.2's RTL with ECO 1
+merged. No stage moved, so the tags, the bypass timing, the refresh and assembly turns
+and the reset behaviour are release 1.2's. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+**Threshold voltages.** Repair uses SLVT where LVT and RVT do not close: 21.4% of cells at
+800 ps, against the cap of 25% (section Threshold voltages).
+
+**Lanes.** Each lane is gathered into a column against the update, four north and four
+south of it, as in release 1.1. The lanes' registers are now held in place through the
+incremental placements, so a lane's bank, operand, product and transport registers stay
+within 16.5 to 41.7 um of each other (117.4 um at worst in release 1.1). The long wires
+are then the Gram read register's to the transport registers, which have 300 ps to spare.
+
+**Hold.** Hold is repaired behind the tree, on placement estimates, and on the routed
+layout, on extracted wires, where every end that holds less than 5 ps is repaired. It is
+not repaired on global routes: there the clock behind a clock gate came out 15 to 22 ps
+late at FF, and the repair padded the gated Gram and matched-filter input registers and
+the b register file with buffers that sign-off did not need. This had raised release
+1.1's buffers on other ends, and took 4,159 buffers in the first layout at 800 ps.
+The ECO keeps 9 ps in hand, since sign-off read the port inputs 3.6 ps below the flow
+(signoff-19). Release 2.0 has 1,846 hold buffers, against the cap of 3,338.
+
+**Spares.** 39 groups of 13 LVT cells (three inverters, NAND2, NOR2, AND2, OR2, AOI22,
+OAI22, AO22 as the 2:1 mux, a scan flop, tie-low and tie-high cells), 507 cells or
+1.03% of the placed cells, stand on a grid of 19.7 x 21.0 um, so that every row site lies
+within 14.4 um of a group. They are placed after the chains are stitched and join no
+chain. Inputs are tied, outputs open, and the gates are under dont_touch. The flop takes
+``clk`` and is left free, because a flop under dont_touch stops the tree builder. A fix
+in metal only must lift dont_touch from the spares that it connects. The integration
+notes list the groups.
 
 Verification
 ------------
@@ -732,7 +805,8 @@ random pattern through all eight chains of the final netlist and checks ``scan_o
 gated to 0 outside shift. A skew script reports insertion and port-register skew at SS,
 TT and FF. ``make signoff`` runs all of them, the hand-off set with its read-back and the
 known risks with the whole sign-off, and ``make release`` does the same with the release
-bars. The release run of release 1.1 passed on commit ae559d0 (run signoff-12), and that
+bars. The release run of release 1.2 passed on commit 8b6ed8b (run signoff-17), that of
+release 1.1 on commit ae559d0 (run signoff-12), and that
 of release 1.0 on commit 7edd195 (run signoff-10), as the
 whole sign-off had on commit 0ead73f (run signoff-7) and, for the first RTL, on commit
 f26e841 (run signoff-4).
@@ -742,7 +816,10 @@ Functional ECO
 
 Once the SoC floorplan and the block's pins are fixed, a change of function is made as an
 ECO on the routed database of the last release, and signed off with its own
-configuration. ECO 1 (release 1.2) is the first, on release 1.1's database. The tree that
+configuration. ECO 1 (release 1.2) is the first, on release 1.1's database. Release 2.0
+merged ECO 1 into the source, and its patches, script, configuration and make rules left
+the tree with that, so the files named below are those of release 1.2's commit
+(074b3e2). A later ECO on release 2.0 would use its spare cells (section Speed grades). The tree that
 builds the release stays as it is, so that ``make`` still rebuilds its final DEF byte for
 byte. The ECO checks that DEF against the SHA-256 in ``eco/release-1.1.sha256`` before it
 starts.

@@ -32,3 +32,16 @@ signoff-14,1d72866,sign-off,+41.1,0.0,+7.2,0,0,,slack only on release 1.1 rebuil
 signoff-15,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,,ECO 1 configuration with --record on the eco-1 layout: SIGNOFF PASS 30 checks; frozen 61 added 25 removed 0 moved 166 nets rerouted; goals met; fault eco1_register_left_out caught; 64.45 mW
 signoff-16,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,10629,release run of release 1.2: make release from a clean clone of 6ec28ba beside the lock: release 1.1 rebuilt byte for byte and SIGNOFF PASS 29 checks (record 17/17); ECO 1 configuration SIGNOFF PASS 31 checks (goals 9/9; fault caught; record 17/17); own checks pass on both layouts
 signoff-17,1d72866 + ECO 1 patch,sign-off,+41.1,0.0,+7.2,0,0,10629,release run of release 1.2: make release from a clean clone of 8b6ed8b beside the lock: the same verdicts and figures as signoff-16 (izumo_mdet SIGNOFF PASS 29 checks; ECO 1 configuration SIGNOFF PASS 31 checks; own checks pass on both layouts); same final DEFs; hand-off GDS differs only in date stamps
+place-800-1,c537330,placement,-100.7,-149470.8,,,,,first synthesis at 800 ps (make risks-place): M1 -93.9; M2 -64.4; R -87.5; SB -46.8; S1 -96.6 ps; scan_en to the b register file -96.9 ps at the functional period
+place-800-speed,c537330,placement,+20.4,0,,,,10417,trial: synthesis with its speed goal; 15.8% SLVT; not kept
+place-800-2,c537330,placement,+34.2,0,,,,10515,synthesis with 80 ps more setup uncertainty (757d7b8) and scan_en at the shift budget in the flow (e9e3ad8); every loop stage +35.7 ps or more
+layout-800-1,c537330,route,+21.4,0,+7.4,,,,first routed layout at 800 ps (e9e3ad8); sign-off of slack and electrical alone: setup +9.9 ps at SS and hold +6.9 ps at FF; 4159 hold buffers (2100 added on global routes)
+layout-800-2,c537330,route,+24.0,0,+0.2,,,,no hold repair on global routes: 2535 hold buffers; flow hold +0.2 ps routed
+layout-800-3,c537330,route,+23.2,0,+5.0,,,,spares (507 cells) and the routed ECO repairing ends under its 5 ps margin (1b2c7ec): 3095 hold buffers; lanes 26.2 to 85.9 um; own checks pass once the skew check reads the grade's period
+signoff-18,c537330,sign-off,+25.3,0,+5.0,,0,,izumo_mdet_1g25 whole run started on layout-800-3 whose build was replaced by layout-800-4 while it ran: every group passed but record (no row); decides nothing
+layout-800-4,c537330,route,+28.9,0,+5.5,,0,10902,lanes held in the incremental placements (aaa6bf7); 128 gcell edges in the congestion report of the global route: lanes 16.5 to 41.7 um; worst loop stage +32.5 ps; 1826 hold buffers; clean clone rebuilt the same final DEF
+signoff-19,c537330,sign-off,+35.5,0,+1.9,,0,,izumo_mdet_1g25 with --record on layout-800-4: SIGNOFF PASS 27 checks; 78.69 mW; hold +1.9 ps at FF on the ingest port inputs
+signoff-20,c537330,sign-off,,,,,,,izumo_mdet with --record on layout-800-4: stopped before its end for the change of the ECO's hold margin
+layout-800-5,c537330,route,+28.9,0,+9.1,,0,10902,routed ECO hold margin 9 ps (e512ff9): 1846 hold buffers; clean clone of e512ff9 rebuilt the same final DEF; own checks pass
+signoff-21,c537330,sign-off,+35.5,0,+5.0,,0,10902,izumo_mdet_1g25 with --record on layout-800-5 in a clean clone of e512ff9 beside the lock: SIGNOFF PASS 28 checks; 78.69 mW; 75.45 M solves/s; IR 2.75% VDD; setup +109.1 TT +147.9 FF; hold +18.2 SS +11.9 TT +5.0 FF
+signoff-22,c537330,sign-off,+176.5,0,+5.0,,0,10902,izumo_mdet with --record on layout-800-5 (the same clone): SIGNOFF PASS 28 checks; 67.25 mW; 64.14 M solves/s; IR 2.35% VDD; setup at 941 ps +250.1 TT +288.9 FF
