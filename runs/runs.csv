@@ -45,3 +45,4 @@ signoff-20,c537330,sign-off,,,,,,,izumo_mdet with --record on layout-800-4: stop
 layout-800-5,c537330,route,+28.9,0,+9.1,,0,10902,routed ECO hold margin 9 ps (e512ff9): 1846 hold buffers; clean clone of e512ff9 rebuilt the same final DEF; own checks pass
 signoff-21,c537330,sign-off,+35.5,0,+5.0,,0,10902,izumo_mdet_1g25 with --record on layout-800-5 in a clean clone of e512ff9 beside the lock: SIGNOFF PASS 28 checks; 78.69 mW; 75.45 M solves/s; IR 2.75% VDD; setup +109.1 TT +147.9 FF; hold +18.2 SS +11.9 TT +5.0 FF
 signoff-22,c537330,sign-off,+176.5,0,+5.0,,0,10902,izumo_mdet with --record on layout-800-5 (the same clone): SIGNOFF PASS 28 checks; 67.25 mW; 64.14 M solves/s; IR 2.35% VDD; setup at 941 ps +250.1 TT +288.9 FF
+signoff-23,c537330,sign-off,+35.5,0.0,+5.0,,0,10902,release run of release 2.0: make release from a clean clone of 67f4075 beside the lock: layout-800-5 rebuilt byte for byte; izumo_mdet SIGNOFF PASS 29 checks (record 17/17; setup +176.5 ps at 941 ps); izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 4/4; record 17/17; setup +35.5 ps at 800 ps; 78.69 mW); own checks pass
