@@ -274,7 +274,7 @@ accessed with ``hsize`` = 2 at a word-aligned address.
      - ``ERROR``
      - read only
      - see below
-     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [4] ``BUS_ERROR``; [31:5] 0
+     - [0] ``SET_EMPTY``; [1] ``SET_PARTIAL``; [2] ``SET_LONG``; [3] ``RESET_SEEN``; [4] ``BUS_ERROR``; [5] ``COUNT_WRAP``; [31:6] 0
    * - 0x00C
      - ``SAT_INIT``
      - read only
@@ -294,9 +294,10 @@ accessed with ``hsize`` = 2 at a word-aligned address.
 Field meanings:
 
 * ``ENABLE`` lets the core accept work (see Enable and arming).
-* ``CLEAR``, while 1, clears the three counters and the four core flags of
+* ``CLEAR``, while 1, clears the three counters and the five core flags of
   ``ERROR`` at every ``clk`` edge, and ``BUS_ERROR`` at every ``hclk`` edge. A
-  new event still sets its flag (see Where requests meet).
+  new error or core reset event still sets its flag (see Where requests meet).
+  No counter wraps while ``CLEAR`` is 1, so ``COUNT_WRAP`` stays 0.
 * ``ARMED`` is 1 while the core accepts new beats.
 * ``CORE_RESET`` is 1 while the core is in reset.
 * ``IDLE`` is 1 when no accepted subcarrier waits or is in flight and no
@@ -312,8 +313,30 @@ Field meanings:
 * ``BUS_ERROR`` is set by every transfer that gets the ERROR response (see
   Responses) and stays set until cleared with ``CLEAR``. It lives in the
   ``hclk`` domain, is 0 after ``hresetn`` and is not touched by a core reset.
+* ``COUNT_WRAP`` is set when one of the three counters steps from 0xFFFFFFFF
+  to 0 by its own increment, and stays set until cleared with ``CLEAR``. A
+  counter zeroed by ``CLEAR`` or by a core reset never sets it. It is 0 after
+  a core reset, since the counters start again from 0 there. The flag is set
+  at the ``clk`` edge at which the counter steps to 0. ``SOLVES`` steps one
+  ``clk`` cycle after the edge that takes its symbol.
 
-Status, the four core flags and the counters live in the ``clk`` domain and
+The counters count on at full speed. ``SAT_UPDATE`` can step once per ``clk``
+cycle, so it can wrap after 2^32 cycles (4.0 s at 941 ps, 3.4 s at 800 ps),
+and ``SOLVES`` after about 55 s at 800 ps. Software that takes the difference
+of two snapshots reads ``ERROR`` once ``SNAP_BUSY`` has read 0 for the second
+snapshot, whose ``SNAP`` was written after the last ``hresetn``. If
+``COUNT_WRAP`` and ``RESET_SEEN`` both read 0 then, and no ``CLEAR`` was written
+after the first snapshot, no counter wrapped and the core was not reset between
+the two samples. A wrap at the edge that takes the snapshot, or later, may also
+read 1 there.
+
+A wrap at edges 1 to 3 of a core reset (see Resets), or in the ``clk`` cycle
+before ``CLEAR`` reaches the core, sets ``COUNT_WRAP`` for less than an ``hclk``
+cycle, so a read may or may not return it. Reads taken 3 ``hclk`` plus 3 ``clk``
+cycles after edge 4, or 4 ``hclk`` plus 6 ``clk`` cycles after the edge that
+takes the ``CLEAR`` write, return 0 until the next wrap.
+
+Status, the five core flags and the counters live in the ``clk`` domain and
 reach ``STATUS`` and ``ERROR`` within 3 ``hclk`` cycles plus 3 ``clk`` cycles. ``CORE_RESET``
 reaches ``STATUS`` within 3 ``hclk`` cycles of the core entering or leaving
 reset. A core reset shorter than two ``hclk`` cycles may not show in
@@ -324,7 +347,7 @@ cycles of the write.
 The synchronizers that carry the core's status and flags to ``hclk`` are
 cleared by ``hresetn``. Reads taken at the first two ``hclk`` edges after
 ``hresetn`` rises therefore return ``CORE_RESET`` at 1, and ``ARMED``,
-``IDLE``, ``SET_OPEN``, ``JOB_OPEN`` and the four core flags of ``ERROR`` at 0,
+``IDLE``, ``SET_OPEN``, ``JOB_OPEN`` and the five core flags of ``ERROR`` at 0,
 whatever the core holds. From the third edge on they follow the core as above.
 
 Counter reads
@@ -395,7 +418,13 @@ Where requests meet
    * - two events of one counter
      - at most one solve and one saturation of each kind can occur per cycle, so none is lost
    * - counter at 0xFFFFFFFF and an increment
-     - the counter wraps to 0
+     - the counter wraps to 0 and ``COUNT_WRAP`` is set
+   * - counter at 0xFFFFFFFF, an increment and ``CLEAR``
+     - ``CLEAR`` wins; the counter is 0 and ``COUNT_WRAP`` is 0
+   * - counter at 0xFFFFFFFF and an increment at edge 4 of a core reset
+     - the reset wins; the counter is 0 and ``COUNT_WRAP`` is 0
+   * - two or three counters wrap at one edge
+     - ``COUNT_WRAP`` is set once; it does not say which counter wrapped
    * - ``SNAP`` and a counter increment
      - the snapshot holds the counter before or after the increment (the order is free)
    * - ``SNAP`` while ``SNAP_BUSY``
@@ -438,7 +467,7 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` falls
-     - with edge 1 the first ``clk`` edge that samples it low, ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 from edge 3 on and stay 0 while the core is in reset, and the core is reset at edge 4; every set, buffer, subcarrier in flight and symbol is lost, beats transferred up to edge 3 included; ``CORE_RESET`` and ``RESET_SEEN`` read 1; ``SET_EMPTY``, ``SET_PARTIAL`` and ``SET_LONG`` are cleared, and a set whose ``gram_last`` is transferred at edges 1 to 3 leaves none of them set once the core is out of reset
+     - with edge 1 the first ``clk`` edge that samples it low, ``gram_ready``, ``mf_ready`` and ``sym_valid`` are 0 from edge 3 on and stay 0 while the core is in reset, and the core is reset at edge 4; every set, buffer, subcarrier in flight and symbol is lost, beats transferred up to edge 3 included; ``CORE_RESET`` and ``RESET_SEEN`` read 1; ``SET_EMPTY``, ``SET_PARTIAL``, ``SET_LONG`` and ``COUNT_WRAP`` are cleared, and a set whose ``gram_last`` is transferred at edges 1 to 3 leaves none of them set once the core is out of reset
    * - ``rst_n`` rises
      - with edge 1 the first ``clk`` edge that samples it high, the core leaves reset at edge 3, not armed; counters are 0; a beat offered in the first cycle after ``rst_n`` rises is not accepted if ``rst_n`` was sampled low at three edges or more (after a shorter pulse the rule of the falling edge holds, so a beat may be transferred at its edge 3 and is lost)
    * - ``hresetn`` low
@@ -469,9 +498,22 @@ which is known whenever ``sym_valid`` is 1.
 History
 -------
 
-This specification describes the function of release 1.2, which is release
-1.1 with ECO 1, and release 2.0 keeps it unchanged. The ports, the register map
-and every behaviour not listed here are the same in releases 1.1 and 1.2.
+This specification describes the function of release 2.1, which is release
+2.0 with ECO 2. Release 2.0 has the function of release 1.2, which is release
+1.1 with ECO 1. The ports, the register map and every behaviour not listed
+here are the same in all four releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - releases 1.1 to 2.0
+     - release 2.1
+   * - ``ERROR`` bit 5
+     - reads 0
+     - ``COUNT_WRAP``, set when a counter steps from 0xFFFFFFFF to 0 by its own increment, cleared by ``CLEAR`` or a core reset
+
+The changes of release 1.2 were these.
 
 .. list-table::
    :header-rows: 1

@@ -251,7 +251,8 @@ counters, 3 x 32 bits   clk to hclk  held in the snapshot register while the
 ``SET_OPEN``,
 ``JOB_OPEN``, core in
 reset
-error flags (4)         clk to hclk  sticky levels, a two-flop synchronizer each
+error flags (4, 5 in    clk to hclk  sticky levels, a two-flop synchronizer each
+release 2.1)
 ``rst_n``               into clk     both edges through the core reset synchronizer
                                      and a register
 ======================  ===========  ================================================
@@ -905,3 +906,78 @@ caught only by a core reset one ``clk`` edge long, which the specification allow
 have no effect; the bench accepts either outcome there. With mutant seed 5 the check
 stays under its bar (23 of 30), with seven survivors outside the changed logic; seeds 1 to
 4 and 6 to 8 pass.
+
+Metal-only ECO
+--------------
+
+Release 2.0 placed 507 spare cells in 39 groups (section Speed grades), so that a later
+change can be made in metal alone. ECO 2 (release 2.1) is the first such change: the
+``COUNT_WRAP`` flag of ``ERROR`` bit 5 (interface specification, section Registers).
+Every cell of release 2.0 keeps its master, name and place, the fill stays, and only the
+wires of the nets whose pins change are drawn again. No cell can be added, so a hold
+miss can only be met by the choice of spares and their wiring.
+
+The flag is one more core flag:
+
+* the wrap event of a counter is its increment while it holds all ones; the incrementer
+  already forms the carry into bit 31 (all lower bits at 1 and the increment), so a
+  counter's event is that carry with bit 31 at 1;
+* the flag's next state is (flag OR events) AND NOT (``CLEAR`` OR core reset), so both
+  clears win over a wrap; the OR of ``CLEAR`` and the core reset is the counters' own
+  clear, which the layout already forms;
+* two synchronizer flops on ``hclk``, cleared by ``hresetn``, carry it to the fabric;
+* bit 5 of the read data takes the synchronized flag under the select that bits 0 to 4
+  of ``ERROR`` use (an OKAY read of 0x008 taken by the slave), ORed into the old terms of
+  that bit, which come from ``STATUS`` bit 5 and the counter words.
+
+The RTL patch names the flag ``u_regs.error_flags[4]`` and its synchronizer
+``u_regs.g_error_sync[4]``. In the layout the three registers are spare flops and keep the
+spares' names, so ``eco/eco2-spares.tsv``, the spare map, is the name map: each row gives
+a function, the cell that takes it, and its pins. The sign-off command pairs registers by
+behaviour where names differ, and the ECO's crossing entry names the flag's spare.
+
+* ``eco/eco2.tcl`` opens release 2.0's routed database, lifts dont_touch from the used
+  spares, and connects their pins as the map says, with no input left on a tie cell. The
+  flag's spare keeps its ``clk`` leaf. Each synchronizer flop takes the ``hclk`` leaf of
+  the nearest ``hclk`` flop whose scan input comes from a flop on the same leaf, and joins
+  the chain ahead of that flop, so no shift path crosses leaves. The flag joins a ``clk``
+  chain by the same rule on its own leaf. A net that gained a pin loses its wires.
+* A net that only lost pins (a tie net, or a ``clk`` leaf that gave up a spare flop)
+  keeps its wires. ``eco/eco2_trim.py`` cuts from its DEF wiring only the stub that led
+  to each lost pin, up to the first point that still joins two wires or reaches a kept
+  pin, so a clock leaf keeps its routing and its upper layers.
+* ``eco/eco2_route.tcl`` reads that DEF in a scratch session and turns every other net
+  into a special net, its wires into special shapes, so the router sees them as fixed
+  obstacles and moves none of them. The nets that gained pins are routed on M2 to M5,
+  below the clock trunks and the SoC's M7 tracks. ``eco/eco2_splice.py`` copies their
+  wires back into the ECO's DEF, which is read back as the ECO's database.
+* The flow's final stage, GDS and views follow on ``build/eco2``. The flow's repair stages
+  are not run, because they could add cells.
+
+The cone of the flag stands in spare group 31, next to bit 31 of the three counters; the
+flag is that group's flop. The first synchronizer stage is group 30's flop, beside the
+other core flags' synchronizers on ``clknet_leaf_2_hclk``, and the second is group 26's,
+whose ``clk`` stub reaches no higher than M5, on ``clknet_leaf_4_hclk`` next to the read
+data register. The flops of groups 35 and 36, nearer to that leaf, hang from M6 and M7
+stubs of their ``clk`` leaf, which the ECO would have had to cut.
+
+What changes: the pins of 11 spare cells and of ``u_regs.hrdata[5]``, and the wires of 37
+nets: 30 routed again (11 new nets, the 11 nets that the new logic reads, two ``hclk``
+leaves, and for each new flop the scan enable net and the scan input that it takes over)
+and 7 trimmed (the tie nets of three spare groups and two ``clk`` leaves). What is kept: every cell's master and
+place, fill, ports, pin shapes and order, outline, the clock tree's cells, and every wire
+on M6 and above. The sign-off command's frozen comparison holds the ECO to that, with the
+two synchronizer flops named as the clock tree's exceptions.
+
+Verification of ECO 2:
+
+* the copy's testbench expects ``COUNT_WRAP`` at 0 in all twelve runs, where no counter can
+  wrap; a wrap run, outside the sign-off bench because it deposits counter values into
+  the design's registers, checks each counter's wrap, the clears, the reset edges, the
+  read select and the read timing on the patched RTL, and fails on release 2.0's RTL;
+* our equivalence check (``make eco2-equiv``) proves the ECO's final netlist equal to
+  release 2.0's at every register and output but ``u_regs.hrdata[5]`` and the three
+  spare flops, and fails when ``u_regs.hrdata[5]`` is left off its list;
+* the sign-off command's equivalence and RTL checks compare the ECO's netlist with the
+  patched RTL, in ``signoff/izumo_mdet_eco2.toml`` (941 ps) and
+  ``signoff/izumo_mdet_1g25_eco2.toml`` (800 ps).
