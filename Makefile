@@ -230,6 +230,8 @@ equivalence: $(PROOF_DIR)/pass
 # A sign-off configuration for each grade: the specification's limits at 941 ps and the grade's at 800.
 SIGNOFF_CONFIG  ?= signoff/$(TOP)_1g25.toml
 SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_1g25.toml
+# With ECO 2's configurations of each grade, on its own layout.
+ALL_CONFIGS      = $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS)
 
 early: $(FLOW_DIR)/place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
@@ -308,8 +310,11 @@ include flow/picture.mk
 include tb/tb.mk
 include tools/sim.mk
 include tools/scan.mk
+include eco/eco2.mk
+include tools/eco.mk
+include tools/wrap.mk
 
-.PHONY: model function ci function-ci grade-check
+.PHONY: model function ci function-ci mutants-ci grade-check
 
 model:
 	python3 model/mdet_model.py --self-check
@@ -327,13 +332,20 @@ function: grade-check
 	    --out build/signoff/function_$$name || failed="$$failed $$name"; done; \
 	  test -z "$$failed" || { echo "function failed:$$failed"; exit 1; }
 
-# The lock, the design description and the testbench for each grade, the grade's bench at its period.
-function-ci: grade-check
-	@failed=; for config in $(SIGNOFF_CONFIGS); do \
+# The lock, the design description and the testbench for each grade, the grade's bench at its period,
+# on release 2.0's sources and on the copy with ECO 2's patches.
+function-ci: grade-check eco2-tree
+	@failed=; for config in $(ALL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/function_ci_$$name || failed="$$failed $$name"; done; \
 	  test -z "$$failed" || { echo "function-ci failed:$$failed"; exit 1; }
+
+# The mutants of release 2.1's RTL, judged on the specification's grade.
+MUTANTS_CONFIG := signoff/$(TOP)_eco2.toml
+
+mutants-ci: eco2-tree
+	signoff run $(MUTANTS_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants_ci
 
 # WHOLE SIGN-OFF
 # The layout rebuilt from nothing to GDS with its views, the project's own checks, and every check
@@ -365,34 +377,45 @@ check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py
 check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
+# Release 2.0's two configurations run side by side, then ECO 2's two, each on half the cores.
+SIGNOFF_THREADS ?= 7
+
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory eco2
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	  $(MAKE) --no-print-directory signoff-checks || failed="own checks"; \
-	  for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_$$name \
-	      > $(SIGNOFF_OUT)_$$name.log 2>&1 || failed="$$failed, sign-off of $$name"; \
-	    tail -40 $(SIGNOFF_OUT)_$$name.log; done; \
+	  $(MAKE) --no-print-directory eco2-checks || failed="$$failed, own checks of ECO 2"; \
+	  for pair in "$(SIGNOFF_CONFIGS)" "$(ECO2_CONFIGS)"; do \
+	    runs=; \
+	    for config in $$pair; do \
+	      name=$$(basename $$config .toml); \
+	      signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_$$name \
+	        > $(SIGNOFF_OUT)_$$name.log 2>&1 & runs="$$runs $$!:$$name"; done; \
+	    for run in $$runs; do \
+	      wait $${run%%:*} || failed="$$failed, sign-off of $${run#*:}"; \
+	      tail -40 $(SIGNOFF_OUT)_$${run#*:}.log; done; \
+	  done; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
 # RELEASE
-# The whole sign-off from a clean tree with the release bars, in one run, for both grades.
+# The whole sign-off from a clean tree with the release bars, in one run, for both grades of release
+# 2.0's layout and of ECO 2's.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci ci-flow
+ci: model function-ci mutants-ci eco2-wrap ci-flow
 
 test: ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
-	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR)
+	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR) $(ECO2_DIR)
 
 print-%:
 	@echo '$($*)'
