@@ -14,6 +14,14 @@ against ``CLEAR`` and both resets, and the first cycle after each reset. Its sev
 findings are R46 to R52, each fixed in the text before the patches and each with a check
 in the patched testbench. R53 was found while the checks were written.
 
+The specification's text for ECO 2 (``COUNT_WRAP``) and the plan's section on the
+metal-only ECO got the same review before the ECO script was written, by a reviewer who
+saw only the requirements, the plan and the interface specification. It worked the
+cases where the flag meets the rest: a wrap at the edges of ``CLEAR`` and of a core
+reset, two counters at one edge, a snapshot in flight, ``hresetn`` alone, scan shift and
+both grades. Its eight findings are R54 to R61. R62 and R63 were found while the checks
+were written.
+
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
 named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group. A
@@ -430,6 +438,94 @@ finding was worked in the layout of release 1.1.
        and ``SET_LONG``, and that such a set leaves none of them set.
      - ``+test=core_reset`` (long sets cut at reset edges 1, 2 and 3), which catches the
        mutant that drops the reset of the ``SET_LONG`` event register
+   * - R54
+     - A wrap at edge 4 of a core reset one ``clk`` edge long: the plan gated the wrap event
+       with ``CLEAR`` alone, and a flag whose events win over the clear would be set by it
+       and stay set after the reset.
+     - serious
+     - The flag's next state is (flag OR events) AND NOT (``CLEAR`` OR core reset), so both
+       clears win. The RTL patch's reset branch and the layout's OR of ``CLEAR`` and the
+       core reset both give that.
+     - wrap run (a symbol at reset edge 2 with ``SOLVES`` at all ones, all three counters
+       at all ones ahead of edge 4: ``ERROR`` reads ``RESET_SEEN`` alone afterwards)
+   * - R55
+     - "While ``COUNT_WRAP`` reads 0, no counter has wrapped" was false for a read in the
+       first two ``hclk`` cycles after ``hresetn``, a read while the flag is still in its
+       synchronizer, and a read of ``ERROR`` ahead of the second ``SNAP``. A core reset
+       between two snapshots showed nowhere if ``RESET_SEEN`` was never cleared.
+     - serious
+     - The specification gives the order: ``ERROR`` is read once ``SNAP_BUSY`` has read 0
+       for the second snapshot, and ``COUNT_WRAP`` and ``RESET_SEEN`` both at 0 then mean
+       no wrap and no core reset between the two samples.
+     - wrap run (``hresetn`` with the flag set: edges 1 and 2 read 0, edges 3 on the
+       core's value; wraps deposited just before, at and after the snapshot's sample)
+   * - R56
+     - A wrap at edges 1 to 3 of a core reset, or in the cycle before ``CLEAR`` reaches the
+       core, sets the flag for less than an ``hclk`` cycle, so a read may or may not see
+       it, and differently at the two grades.
+     - minor
+     - The specification says such a pulse may or may not be read, and from when reads
+       return 0 (3 ``hclk`` plus 3 ``clk`` cycles after edge 4, 4 ``hclk`` plus 6 ``clk``
+       cycles after the edge that takes the ``CLEAR`` write).
+     - wrap run (wraps at reset edges 1 to 4 and ``CLEAR`` reaching the core 0 to 3
+       cycles after a wrap, either value accepted in the window and 0 required after it)
+   * - R57
+     - No run reaches a wrap (2^32 events), and the plan named no bench change,
+       equivalence run or sign-off configuration for the ECO.
+     - minor
+     - The wrap run deposits counter values through a wrapper top, outside the sign-off
+       bench, which may not reach into the design. The plan lists it with the equivalence
+       check against release 2.0 and a sign-off configuration for each grade.
+     - ``make eco2-wrap`` and ``make eco2-wrap-netlist`` at both grades, seen failing on
+       release 2.0's RTL; ``make eco2-equiv``; sign-off of both ECO configurations
+   * - R58
+     - The spare flops keep their names, while the RTL names the flag
+       ``u_regs.error_flags[4]``; name-matched equivalence, constraints and frozen
+       exceptions would miss the three registers, and more than one clock leaf changes.
+     - minor
+     - The spare map is the name map. The sign-off equivalence pairs the registers by
+       behaviour, the crossing entry names the flag's spare, the frozen table names the two
+       flops that change leaves, and our equivalence check takes those two out of release
+       2.0's netlist.
+     - sign-off equiv, crossings and frozen of both ECO configurations; ``make eco2-equiv``,
+       which fails when ``u_regs.hrdata[5]`` is left off its list
+   * - R59
+     - Bit 5 built from the address alone would drive ``hrdata[5]`` on an erroring read or
+       a transfer that is not taken at 0x008.
+     - minor
+     - Bit 5 takes the flag under the select that bits 0 to 4 use: the layout's net that
+       holds the read data at 0 outside an OKAY read, with the decode of word 2.
+     - sign-off equiv and rtl of both ECO configurations (netlist equal to the patched
+       RTL); wrap run (erroring and untaken reads at 0x008 with the flag at 1)
+   * - R60
+     - Wording: the ``CLEAR`` bullet said that a new event still sets its flag, against
+       the table for ``COUNT_WRAP``; the plan's crossing table counted four core flags.
+     - minor
+     - Both texts fixed.
+     - none needed
+   * - R61
+     - A chain insertion ahead of a flop that is the first of its leaf would make a shift
+       path across leaves, which no hold buffer can mend in metal.
+     - minor
+     - A new flop goes ahead of a flop whose scan input comes from a flop on the same leaf,
+       and takes that leaf, as in ECO 1.
+     - ``make scan-shift`` on the ECO's netlist (chain 2 one flop longer, chain 7 two);
+       shift-mode hold at FF in sign-off
+   * - R62
+     - Found while the checks were written: release 2.0's bench failed any ``sym_valid`` at
+       edge 3 of a core reset, although the specification lets a symbol be transferred up
+       to edge 3. No release 2.0 run puts a symbol there; the wrap run does.
+     - minor
+     - The patched bench accepts ``sym_valid`` at edge 3 and counts the symbol. Release
+       2.0's bench, which is locked, keeps its stricter check.
+     - the twelve runs and the wrap run on the patched copy
+   * - R63
+     - Found while the checks were written: the specification did not say at which edge a
+       counter steps, which the read timing of ``COUNT_WRAP`` counts from.
+     - minor
+     - The flag is set at the edge at which the counter steps to 0, and ``SOLVES`` steps
+       one ``clk`` cycle after the edge that takes its symbol.
+     - wrap run (first read of 1 between 3 ``hclk`` plus 4 ``clk`` cycles of the symbol)
 
 Not adopted
 -----------

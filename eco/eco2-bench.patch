@@ -11,7 +11,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
  
    localparam logic [1:0] TRANS_IDLE = 2'b00;
    localparam logic [1:0] TRANS_BUSY = 2'b01;
-@@ -177,6 +178,42 @@
+@@ -177,6 +178,43 @@
    logic [31:0] flags_expected;
    realtime release_time;
  
@@ -50,11 +50,12 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
 +  bit [2:0] deposit_together;       // kind 3: counters that stepped at one edge, 0 for none
 +  int deposit_events [3];           // kind 3: steps of each counter up to and with that edge
 +  realtime deposit_wrap_time [3];   // last edge at which each counter stepped from all ones to 0
++  realtime deposit_zero_time [3];   // last edge at which each counter went to 0 from another value
 +
    // CHECKER STATE
    bit rst_seen;
    bit hreset_seen;
-@@ -299,6 +336,7 @@
+@@ -299,6 +337,7 @@
      if (mf_valid && mf_ready) begin
        if (mf_pos > 0 && $realtime - mf_time < 7.5 * clk_period)
          fail($sformatf("matched-filter beats %0.1f cycles apart", ($realtime - mf_time) / clk_period));
@@ -62,7 +63,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
        mf_pos++;
        mf_time = $realtime;
        mf_outstanding = mf_pos - sym_pos;
-@@ -342,6 +380,116 @@
+@@ -342,6 +381,116 @@
      end
    end
  
@@ -179,7 +180,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
    // CORE RESET, SCOREBOARD AND STREAM PROTOCOL
    // One process, so that the edge counts are settled before the checks at the same edge use them.
    function automatic void count_reset_edges();
-@@ -380,6 +528,7 @@
+@@ -380,6 +529,7 @@
                           sym_mem[sym_pos][191:0]));
          if (gram_pos < int'(mf_mem[sym_pos][275:260]))
            fail($sformatf("symbol %0d sent before its Gram set was complete", sym_pos));
@@ -187,7 +188,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
          sat_init_sum += int'(sym_mem[sym_pos][199:196]);
          sat_update_sum += int'(sym_mem[sym_pos][204:200]);
          solves_sum++;
-@@ -392,6 +541,7 @@
+@@ -392,6 +542,7 @@
        sat_init_sum = 0;
        sat_update_sum = 0;
        solves_sum = 0;
@@ -195,7 +196,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
      end
    endfunction
  
-@@ -424,7 +574,8 @@
+@@ -424,7 +575,8 @@
            fail($sformatf("ready while the core is not armed: gram_ready %b mf_ready %b",
                           gram_ready, mf_ready));
        end
@@ -205,7 +206,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
          fail("sym_valid after a core reset before any new subcarrier");
        if (sym_held && fall_edges < 4) begin
          if (sym_valid !== 1'b1)
-@@ -479,6 +630,7 @@
+@@ -479,6 +631,7 @@
  
    // AHB PROTOCOL
    always @(posedge hclk) begin
@@ -213,7 +214,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
      if (hresetn === 1'b0) begin
        hreset_seen = 1'b1;
        hreset_low_edges++;
-@@ -518,6 +670,9 @@
+@@ -518,6 +671,9 @@
    bit bus_error_model;
    bit clear_model;
    bit read_bus_error;               // BUS_ERROR ahead of the edge that took the read
@@ -223,7 +224,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
  
    always @(negedge hclk) begin
      cycle_hreadyout = hreadyout;
-@@ -535,7 +690,10 @@
+@@ -535,7 +691,10 @@
        bus_phase = 0;
        bus_error_model = 1'b0;
        clear_model = 1'b0;
@@ -234,7 +235,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
        ready = cycle_hreadyout === 1'b1 && !hready_hold;
        clear_next = clear_model;
  
-@@ -559,6 +717,8 @@
+@@ -559,6 +718,8 @@
        end else if (bus_phase == 1 && !bus_write && bus_address == ERROR) begin
          if (checking && cycle_hrdata[4] !== read_bus_error)
            fail($sformatf("ERROR reads %h, BUS_ERROR expected %b", cycle_hrdata, read_bus_error));
@@ -243,7 +244,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
        end else if (bus_phase == 1 && bus_write && bus_address == CTRL && ready) begin
          clear_next = hwdata[1];
        end
-@@ -575,6 +735,8 @@
+@@ -575,6 +736,8 @@
          bus_write = hwrite;
          bus_address = haddr;
          read_bus_error = bus_error_model;
@@ -252,7 +253,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
        end
  
        // BUS_ERROR: an error wins over CLEAR
-@@ -609,8 +771,10 @@
+@@ -609,8 +772,10 @@
        disarm_by = $realtime + 4.0 * clk_period + HCLK_PERIOD;
      end
      ctrl_value = value & (ENABLE | CLEAR);
@@ -264,7 +265,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
    endfunction
  
    // BUS ERRORS
-@@ -1056,9 +1220,10 @@
+@@ -1056,9 +1221,10 @@
    task automatic check_counters(string where);
      logic [31:0] values [3];
      snapshot(values);
@@ -277,7 +278,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
    endtask
  
    task automatic check_flags(string where);
-@@ -1076,6 +1241,9 @@
+@@ -1076,6 +1242,9 @@
      sat_init_sum = 0;
      sat_update_sum = 0;
      solves_sum = 0;
@@ -287,7 +288,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
      flags_expected = 0;
      check_flags("after CLEAR");
    endtask
-@@ -1284,6 +1452,10 @@
+@@ -1284,6 +1453,10 @@
        fail($sformatf("core reset: no time found for a reset of mode %0d", mode));
      rst_n = 1'b0;
      flags_expected |= RESET_SEEN;
@@ -298,7 +299,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
      wait_clk(low_edges);
      #(rise_after);
      rst_n = 1'b1;
-@@ -2449,6 +2621,538 @@
+@@ -2449,6 +2622,977 @@
      quiet_end();
    endtask
  
@@ -807,6 +808,434 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
 +    clear_all();
 +  endtask
 +
++  task automatic expect_word(string where, logic [11:0] address, logic [31:0] value);
++    logic [31:0] got;
++    ahb_read(address, got);
++    if (got !== value)
++      fail($sformatf("%s: register %h reads %h, expected %h", where, address, got, value));
++  endtask
++
++  // READ SELECT
++  // With COUNT_WRAP at 1 in the core and its synchronizer, only an OKAY read of ERROR returns it.
++  task automatic wrap_read_select();
++    logic [31:0] values [3];
++    string kinds [4];
++    string what;
++    string where;
++    where = "read select with COUNT_WRAP at 1";
++
++    // COUNT_WRAP set, with the job still open
++    restart_job();
++    sym_mode = 0;
++    values = '{32'h0, 32'h0, 32'hFFFF_FFFF};
++    deposit_quiet(3'b100, values);
++    send_job(2, where);
++    drain_job(where);
++    flags_expected |= COUNT_WRAP;
++    check_flags(where);
++    expect_word(where, CTRL, ctrl_value);
++    expect_word(where, STATUS, ARMED | IDLE | JOB_OPEN);
++
++    // every erroring read of 0x008 to 0x00B: both ERROR cycles and the cycle after carry no data
++    for (logic [11:0] address = ERROR; address <= ERROR + 12'd3; address++) begin
++      for (int size = 0; size < 8; size++) begin
++        if (address == ERROR && size == 2)
++          continue;
++        what = $sformatf("%s, read of %h with hsize %0d", where, address, size);
++        @(negedge hclk);
++        ahb_address(1'b0, address, 3'(size), TRANS_NONSEQ);
++        for (int cycle = 1; cycle <= 3; cycle++) begin
++          @(negedge hclk);
++          ahb_idle();
++          if (hreadyout !== 1'(cycle > 1) || hresp !== 1'(cycle < 3) || hrdata !== 32'h0)
++            fail($sformatf("%s: hreadyout %b hresp %b hrdata %h in cycle %0d, expected %0d %0d 0",
++                           what, hreadyout, hresp, hrdata, cycle, cycle > 1, cycle < 3));
++        end
++        note_bus_error();
++      end
++    end
++
++    // reads of ERROR that are not taken
++    kinds = '{"IDLE", "BUSY", "hsel 0", "hready 0"};
++    for (int n = 0; n < 4; n++) begin
++      what = $sformatf("%s, %s read of %h", where, kinds[n], ERROR);
++      @(negedge hclk);
++      ahb_address(1'b0, ERROR, 3'd2, n == 0 ? TRANS_IDLE : (n == 1 ? TRANS_BUSY : TRANS_NONSEQ));
++      hsel = n != 2;
++      hready_hold = n == 3;
++      for (int cycle = 1; cycle <= 3; cycle++) begin
++        @(negedge hclk);
++        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
++          fail($sformatf("%s: hreadyout %b hresp %b hrdata %h in cycle %0d, expected 1 0 0", what,
++                         hreadyout, hresp, hrdata, cycle));
++        if (cycle == 2) begin
++          ahb_idle();
++          hready_hold = 1'b0;
++        end
++      end
++    end
++
++    // the rest of the job closes it
++    send_job(wrap_subcarriers, where);
++    drain_job(where);
++    settle();
++    expect_word(where, STATUS, ARMED | IDLE);
++    expect_word(where, CTRL, ctrl_value);
++
++    // counter words with bit 5 at 0 and at 1
++    values = '{32'hA5C3_0FC0, 32'h5A3C_F01F, 32'h0FF0_A5C5};
++    deposit_quiet(3'b111, values);
++    check_counters({where, ", counters with bit 5 at 0"});
++    values = '{32'hA5C3_0FE0, 32'h5A3C_F03F, 32'h0FF0_A5E5};
++    deposit_quiet(3'b111, values);
++    check_counters({where, ", counters with bit 5 at 1"});
++    check_flags(where);
++    clear_all();
++  endtask
++
++  // The first clk edge after a given time.
++  function automatic realtime next_clk_edge(realtime after);
++    return clk_rise + $floor((after - clk_rise) / clk_period + 1.0) * clk_period;
++  endfunction
++
++  function automatic bit near_clk_edge(realtime moment);
++    realtime next;
++    next = next_clk_edge(moment);
++    return next - moment < 0.05 || moment - (next - clk_period) < 0.05;
++  endfunction
++
++  // A write driven at the second falling hclk edge after this task returns is taken at write_edge.
++  // The next two rising hclk edges, at which CTRL and the snapshot request change, keep clear of
++  // clk edges, so the order of the two clocks' processes never decides where a plan lands.
++  task automatic plan_write(output realtime write_edge);
++    forever begin
++      @(negedge hclk);
++      write_edge = $realtime + 2.5 * HCLK_PERIOD;
++      if (!near_clk_edge(write_edge + HCLK_PERIOD)
++          && !near_clk_edge(write_edge + 2.0 * HCLK_PERIOD))
++        break;
++    end
++  endtask
++
++  // CLEAR AGAINST A WRAP
++  // The clk edge at which CLEAR reaches the core, counted from the end of the write's data phase,
++  // is measured on SAT_INIT, which holds a marker until CLEAR zeroes it.
++  int clear_edges;
++
++  task automatic measure_clear();
++    logic [31:0] values [3];
++    realtime write_edge;
++    realtime first_clk;
++    string where;
++    where = "CLEAR reaching the core";
++    values = '{32'h0000_1234, 32'h0, 32'h0};
++    deposit_quiet(3'b001, values);
++    deposit_zero_time = '{0.0, 0.0, 0.0};
++    plan_write(write_edge);
++    @(negedge hclk);
++    hold_clear();
++    first_clk = next_clk_edge(write_edge + HCLK_PERIOD);
++    clear_edges = 1 + int'($floor((deposit_zero_time[0] - first_clk) / clk_period + 0.5));
++    if (deposit_zero_time[0] == 0.0 || clear_edges < 1 || clear_edges > 3) begin
++      fail($sformatf("%s: SAT_INIT zeroed at %0.3f ns, %0d clk edges after the write", where,
++                     deposit_zero_time[0], clear_edges));
++      clear_edges = 3;
++    end
++    $display("%s: at clk edge %0d after the write's data phase", where, clear_edges);
++    end_clear(where);
++  endtask
++
++  // Reads taken at or after bound must return COUNT_WRAP 0, and earlier ones may return either.
++  function automatic void judge_cleared(string where, realtime bound, realtime origin,
++                                        ref int either, ref int ones, ref int late);
++    for (int n = 0; n < READS; n++) begin
++      if (reply_time[n] < bound) begin
++        either++;
++        ones += read_values[n][5];
++      end else begin
++        late++;
++        if (read_values[n][5] !== 1'b0)
++          fail($sformatf("%s: ERROR read %h %0.3f ns after the edge that took CLEAR", where,
++                         read_values[n], reply_time[n] - origin));
++      end
++    end
++  endfunction
++
++  // CLEAR reaches the core lag clk cycles after SOLVES wraps, and is then held at 1 over 40 reads
++  // of ERROR, or written back to 0 at once. The symbol is taken the edge before the wrap, with
++  // SOLVES at all ones.
++  task automatic wrap_before_clear(int lag, bit pulse);
++    logic [31:0] values [3];
++    realtime write_edge;
++    realtime clear_edge;
++    realtime take_edge;
++    realtime bound;
++    int either;
++    int ones;
++    int late;
++    string where;
++    where = $sformatf("SOLVES wrap %0d clk cycles ahead of CLEAR %s", lag,
++                      pulse ? "for one hclk cycle" : "held at 1");
++    hold_symbols(1, where);
++    values = '{32'h0000_1234, 32'h0, 32'hFFFF_FFFF};
++    deposit_quiet(3'b101, values);
++    counts_known = 1'b0;
++    deposit_wrap_time = '{0.0, 0.0, 0.0};
++    deposit_zero_time = '{0.0, 0.0, 0.0};
++    note_wrap(1'b0, $realtime, NEVER);
++
++    plan_write(write_edge);
++    clear_edge = next_clk_edge(write_edge + HCLK_PERIOD) + (clear_edges - 1) * clk_period;
++    take_edge = clear_edge - (lag + 1) * clk_period;
++    bound = write_edge + 4.0 * HCLK_PERIOD + 6.0 * clk_period;
++    fork
++      begin
++        @(negedge hclk);
++        if (pulse) begin
++          ahb_mode = 2;
++          request_address[0] = CTRL;
++          request_address[1] = CTRL;
++          request_values[0] = ctrl_value | CLEAR;
++          request_values[1] = ctrl_value & ~CLEAR;
++          ahb_go = 1'b1;
++          wait (!ahb_go);
++        end else begin
++          ahb_write(CTRL, ctrl_value | CLEAR);
++        end
++      end
++      begin
++        // sym_ready rises at the edge before the symbol's
++        #(take_edge - 1.75 * clk_period - $realtime);
++        @(negedge clk);
++        sym_mode = 0;
++      end
++    join
++    flags_expected = 0;
++
++    either = 0;
++    ones = 0;
++    late = 0;
++    read_error_each_cycle();
++    judge_cleared(where, bound, write_edge, either, ones, late);
++    if (!pulse)
++      ahb_write(CTRL, ctrl_value & ~CLEAR);
++    read_error_each_cycle();
++    judge_cleared({where, ", after CLEAR fell"}, bound, write_edge, either, ones, late);
++    $display("%s: COUNT_WRAP read 1 in %0d of %0d reads up to %0.3f ns after the write, %0d later",
++             where, ones, either, bound - write_edge, late);
++
++    // the plan landed
++    if (sym_pos != 1 || sym_time[0] < take_edge - 0.001 || sym_time[0] > take_edge + 0.001)
++      fail($sformatf("%s: the symbol was not taken at the planned edge", where));
++    if (deposit_zero_time[0] < clear_edge - 0.001 || deposit_zero_time[0] > clear_edge + 0.001)
++      fail($sformatf("%s: CLEAR reached the core %0.3f ns after the planned edge", where,
++                     deposit_zero_time[0] - clear_edge));
++    if (deposit_wrap_time[2] < take_edge + clk_period - 0.001
++        || deposit_wrap_time[2] > take_edge + clk_period + 0.001)
++      fail($sformatf("%s: SOLVES left all ones %0.3f ns after the planned edge", where,
++                     deposit_wrap_time[2] - take_edge - clk_period));
++
++    // counting starts again from 0
++    sat_init_sum = 0;
++    sat_update_sum = 0;
++    solves_sum = 0;
++    for (int counter = 0; counter < 3; counter++)
++      count_start[counter] = 32'h0;
++    counts_known = 1'b1;
++    send_job(wrap_subcarriers, where);
++    drain_job(where);
++    check_counters(where);
++    check_flags(where);
++  endtask
++
++  // CORE RESET AGAINST A WRAP
++  // The held symbol is taken the edge before reset edge wrap_edge with SOLVES at all ones, so
++  // SOLVES steps from all ones at that edge. A pulse sampled low at one edge may also have no
++  // effect, and then the wrap stands.
++  task automatic wrap_at_reset_edge(int wrap_edge, int low_edges);
++    logic [31:0] values [3];
++    realtime wrap_time;
++    realtime bound;
++    bit acted;
++    int either;
++    int ones;
++    int late;
++    string where;
++    where = $sformatf("SOLVES wrap at reset edge %0d, rst_n low for %0d edges", wrap_edge,
++                      low_edges);
++    hold_symbols(1, where);
++    values = '{32'h0, 32'h0, 32'hFFFF_FFFF};
++    deposit_quiet(3'b100, values);
++    counts_known = 1'b0;
++    deposit_wrap_time = '{0.0, 0.0, 0.0};
++    if (low_edges < 2)
++      note_wrap(1'b0, $realtime, NEVER);
++
++    // from a falling clk edge: sym_ready rises at the third rising edge, the symbol is taken at
++    // the fourth and SOLVES steps at the fifth, which is reset edge wrap_edge
++    fork
++      read_error_each_cycle();
++      begin
++        wait_hclk(2);
++        @(negedge clk);
++        fork
++          begin
++            repeat (4 - wrap_edge)
++              @(posedge clk);
++            core_reset_at(0.3, low_edges, 0.4, 0);
++          end
++          begin
++            repeat (2)
++              @(posedge clk);
++            @(negedge clk);
++            sym_mode = 0;
++          end
++        join
++      end
++    join
++
++    wrap_time = fall_edge_time + (wrap_edge - 1) * clk_period;
++    if (sym_pos != 1 || sym_time[0] < wrap_time - clk_period - 0.001
++        || sym_time[0] > wrap_time - clk_period + 0.001)
++      fail($sformatf("%s: the symbol was not taken at the edge before", where));
++    if (deposit_wrap_time[2] < wrap_time - 0.001 || deposit_wrap_time[2] > wrap_time + 0.001)
++      fail($sformatf("%s: SOLVES left all ones %0.3f ns from reset edge %0d", where,
++                     deposit_wrap_time[2] - wrap_time, wrap_edge));
++
++    // from 3 hclk plus 3 clk cycles after edge 4 only the reset's own flag reads 1
++    bound = core_entry_time + 3.0 * HCLK_PERIOD + 3.0 * clk_period;
++    acted = read_values[READS - 1][3];
++    either = 0;
++    ones = 0;
++    late = 0;
++    for (int n = 0; n < READS; n++) begin
++      if (reply_time[n] <= wrap_time) begin
++        if (read_values[n] !== 32'h0)
++          fail($sformatf("%s: ERROR read %h %0.3f ns before the wrap", where, read_values[n],
++                         wrap_time - reply_time[n]));
++      end else if (reply_time[n] < bound) begin
++        either++;
++        ones += read_values[n][5];
++      end else begin
++        late++;
++        if (acted ? read_values[n] !== RESET_SEEN : read_values[n] !== COUNT_WRAP) begin
++          fail($sformatf("%s: ERROR read %h %0.3f ns after edge 4, expected %h", where,
++                         read_values[n], reply_time[n] - core_entry_time,
++                         acted ? RESET_SEEN : COUNT_WRAP));
++          break;
++        end
++      end
++    end
++    if (late == 0)
++      fail($sformatf("%s: no read taken %0.3f ns after edge 4", where, bound - core_entry_time));
++    $display("%s: COUNT_WRAP read 1 in %0d of %0d reads up to %0.3f ns after edge 4, %0d later",
++             where, ones, either, bound - core_entry_time, late);
++
++    if (!acted && low_edges >= 2) begin
++      fail($sformatf("%s: RESET_SEEN read 0 after the core reset", where));
++    end else if (!acted) begin
++      // A full reset clears the wrap that stood, before the checks below.
++      $display("%s: the pulse had no effect", where);
++      core_reset_at(0.3, 6, 0.4, 0);
++    end else if (low_edges < 2) begin
++      wrap_latest = bound;
++    end
++
++    sym_mode = 0;
++    wait_clk(40);
++    settle();
++    wait_status(ARMED | IDLE | CORE_RESET, IDLE, 8, where);
++    check_flags(where);
++    check_counters(where);
++    clear_all();
++    rearm();
++  endtask
++
++  // SNAPSHOT AGAINST A WRAP
++  // Five symbols wait on the stream and are taken at five edges in a row, placed so that the third
++  // steps SOLVES at the edge that samples the snapshot. With SOLVES at 0xFFFFFFFF - k, the wrap
++  // moves across that edge as k goes from 0 to 4.
++  task automatic wrap_snapshot_order();
++    logic [31:0] values [3];
++    logic [31:0] status;
++    logic [31:0] error_value;
++    logic [31:0] start;
++    realtime write_edge;
++    realtime sample_edge;
++    realtime take_edge;
++    int included;                   // steps of SOLVES ahead of the sample
++    int polls;
++    int wraps_before;
++    int wraps_at;
++    int wraps_after;
++    string side;
++    string where;
++    wraps_before = 0;
++    wraps_at = 0;
++    wraps_after = 0;
++    for (int k = 0; k < 5; k++) begin
++      where = $sformatf("SNAP against a wrap, SOLVES at FFFFFFFF - %0d", k);
++      hold_symbols(5, where);
++      start = 32'hFFFF_FFFF - 32'(k);
++      values = '{32'h0, 32'h0, start};
++      deposit_quiet(3'b100, values);
++
++      // the request reaches the core two hclk cycles after the write, and the third clk edge
++      // from there samples the snapshot
++      plan_write(write_edge);
++      sample_edge = next_clk_edge(write_edge + 2.0 * HCLK_PERIOD) + 2.0 * clk_period;
++      take_edge = sample_edge - 3.0 * clk_period;
++      fork
++        begin
++          @(negedge hclk);
++          ahb_write(CTRL, ctrl_value | SNAP);
++        end
++        begin
++          #(take_edge - 1.75 * clk_period - $realtime);
++          @(negedge clk);
++          sym_mode = 0;
++        end
++      join
++
++      // software's order: SNAP_BUSY read 0, then ERROR, then the counters
++      polls = 0;
++      do begin
++        ahb_read(STATUS, status);
++        polls++;
++      end while (status[3] && polls < 20);
++      if (status[3])
++        fail($sformatf("%s: SNAP_BUSY still 1 after %0d reads", where, polls));
++      ahb_read(ERROR, error_value);
++      ahb_read_three(SAT_INIT, SAT_UPDATE, SOLVES, values);
++      included = int'(values[2] - start);
++      if (included > k && error_value[5] !== 1'b1)
++        fail($sformatf("%s: SOLVES snapshot %h holds the wrap, and ERROR read %h after SNAP_BUSY",
++                       where, values[2], error_value));
++      if (included > k) begin
++        side = "before";
++        wraps_before++;
++      end else if (included == k) begin
++        side = "at";
++        wraps_at++;
++      end else begin
++        side = "after";
++        wraps_after++;
++      end
++      $display("%s: %0d steps ahead of the sample, wrap %s it, COUNT_WRAP read %b", where,
++               included, side, error_value[5]);
++
++      send_job(wrap_subcarriers, where);
++      drain_job(where);
++      flags_expected |= COUNT_WRAP;
++      check_counters(where);
++      check_flags(where);
++      clear_all();
++    end
++    if (wraps_before == 0 || wraps_at == 0 || wraps_after == 0)
++      fail($sformatf("SNAP against a wrap: %0d wraps before the sample, %0d at it, %0d after",
++                     wraps_before, wraps_at, wraps_after));
++  endtask
++
 +  task automatic test_wrap();
 +    wrap_rows = set_end(0, 0);
 +    wrap_subcarriers = job_end(0, 0);
@@ -825,6 +1254,17 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
 +    wrap_series_against_clear();
 +    wrap_against_core_reset();
 +    wrap_two_counters();
++    wrap_read_select();
++    measure_clear();
++    for (int lag = 0; lag < 4; lag++) begin
++      wrap_before_clear(lag, 1'b0);
++      wrap_before_clear(lag, 1'b1);
++    end
++    for (int wrap_edge = 1; wrap_edge <= 4; wrap_edge++) begin
++      wrap_at_reset_edge(wrap_edge, 1);
++      wrap_at_reset_edge(wrap_edge, 5);
++    end
++    wrap_snapshot_order();
 +
 +    // the other jobs of the case as the arithmetic run sends them
 +    for (int n = 1; n < checkpoints; n++)
@@ -837,7 +1277,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
    // MAIN
    initial begin
      errors = 0;
-@@ -2501,6 +3205,18 @@
+@@ -2501,6 +3645,18 @@
      sat_update_sum = 0;
      solves_sum = 0;
      flags_expected = 0;
@@ -856,7 +1296,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
  
      if (!$value$plusargs("period_ns=%f", clk_period))
        clk_period = 0.941;
-@@ -2511,8 +3227,12 @@
+@@ -2511,8 +3667,12 @@
      seed_streams(seed);
      $display("test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period);
  
@@ -870,7 +1310,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
      load_case(case_name);
      start_run();
      started = 1'b1;
-@@ -2529,7 +3249,7 @@
+@@ -2529,7 +3689,7 @@
      wait (started);
      case (test_name)
        "workload", "backpressure", "core_reset", "fabric_reset", "enable", "malformed", "jobs",
@@ -879,7 +1319,7 @@ diff -ru a/tb/izumo_mdet_tb.sv b/tb/izumo_mdet_tb.sv
        default: begin
          fail({"unknown test ", test_name});
          test_done = 1'b1;
-@@ -2639,5 +3359,13 @@
+@@ -2639,5 +3799,13 @@
        test_done = 1'b1;
      end
    end

@@ -5,9 +5,10 @@
 # touched nets with every other wire held, and the flow's final stage, GDS and views follow.
 ECO2_DIR      := build/eco2
 ECO2_TREE     := $(ECO2_DIR)/tree
-ECO2_PATCHES  := $(wildcard eco/eco2-rtl.patch eco/eco2-model.patch eco/eco2-cases.patch eco/eco2-bench.patch)
+ECO2_PATCHES  := $(wildcard eco/eco2-rtl.patch eco/eco2-model.patch eco/eco2-cases.patch eco/eco2-bench.patch \
+                 eco/eco2-checks.patch)
 ECO2_SOURCES  := $(RTL_FILES) $(wildcard tb/*.sv tb/*.py tb/*.mk model/*.py sim/*.sv) tests/gen_cases.py \
-                 design.json design_1g25.json
+                 design.json design_1g25.json scripts/check_floorplan.tcl
 ECO2_CONFIGS  := signoff/$(TOP)_eco2.toml signoff/$(TOP)_1g25_eco2.toml
 BASE_DIR      := build/flow
 
@@ -29,9 +30,10 @@ $(ECO2_DIR)/stamps/tree: $(ECO2_PATCHES) $(ECO2_SOURCES) eco/relocate.py eco/eco
 $(ECO2_TREE)/design.json: $(ECO2_DIR)/stamps/tree
 	@echo "== eco2 tree"
 	@rm -rf $(ECO2_TREE)
-	@mkdir -p $(ECO2_TREE)/tests
+	@mkdir -p $(ECO2_TREE)/tests $(ECO2_TREE)/scripts
 	@cp -r rtl tb model sim design.json design_1g25.json $(ECO2_TREE)/
 	@cp tests/gen_cases.py $(ECO2_TREE)/tests/
+	@cp scripts/check_floorplan.tcl $(ECO2_TREE)/scripts/
 	@for patch in $(ECO2_PATCHES); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO2_TREE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
@@ -106,8 +108,7 @@ endif
 
 # PATHS THROUGH THE NEW CELLS
 # Each mode, grade and corner in a session of its own, on the final database's extracted wires.
-ECO2_PATH_RUNS := func_1g25_ss func_1g25_ff shift_1g25_ss shift_1g25_ff func_1g0625_ss func_1g0625_ff \
-                  shift_1g0625_ss shift_1g0625_ff
+ECO2_PATH_RUNS := $(foreach mode,func shift,$(foreach grade,1g25 1g0625,$(foreach corner,ss tt ff,$(mode)_$(grade)_$(corner))))
 PATHS_DIR ?= $(ECO2_DIR)
 
 eco2-paths:
@@ -129,14 +130,16 @@ eco2-wrap-netlist: $(ECO2_TREE)/design.json
 
 # OWN CHECKS ON THE ECO'S LAYOUT
 # Those of release 2.0, on the copy's testbench and the ECO's layout and reports, with the equivalence
-# against release 2.0 and the wrap run on both the RTL and the netlist.
+# against release 2.0 and the wrap run on both the RTL and the netlist. The floorplan check is the
+# copy's, which takes the spare flops that the ECO put into the chains as scan flops.
 eco2-checks: eco2
 	@failed=; \
 	  $(MAKE) --no-print-directory reset-x TB_JSON=$(ECO2_TREE)/design_1g25.json SIM_DIR=build/tb/eco2_sim \
 	    TB_PLUSARGS=+cases=$(ECO2_TREE)/tests/cases/ || failed="$$failed reset-x"; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_eco2 SCAN_NETLIST=$(ECO2_DIR)/final.v \
 	    SCAN_REPORT=$(ECO2_DIR)/reports/scan_chains_cts.txt || failed="$$failed scan-shift"; \
-	  $(ECO2_MAKE) check-floorplan-final || failed="$$failed floorplan"; \
+	  FLOW_DIR=$(ECO2_DIR) CHECK_DEF=$(ECO2_DIR)/final.def openroad -exit -no_init -threads $(THREADS) \
+	    $(ECO2_TREE)/scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
 	  $(ECO2_MAKE) check-pins || failed="$$failed pins"; \
 	  $(ECO2_MAKE) check-spares || failed="$$failed spares"; \
 	  $(ECO2_MAKE) check-skew || failed="$$failed skew"; \

@@ -206,6 +206,25 @@ foreach row $map {
 }
 close $out
 
+# The spares left in each group, for the integration notes.
+set left [dict create]
+set taken [dict create]
+foreach inst [[block] getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z]+)\d+$} [$inst getName] -> group kind] || $kind in {tielo tiehi}} continue
+  if {[$inst getName] in $used} {
+    dict lappend taken $group $kind
+  } else {
+    dict lappend left $group $kind
+  }
+}
+set out [open $reports/eco2_spares_left.txt w]
+puts $out "group\tused\tleft"
+foreach group [lsort -integer [dict keys $left]] {
+  set used_kinds [expr {[dict exists $taken $group] ? [lsort [dict get $taken $group]] : {}}]
+  puts $out "$group\t[join $used_kinds ,]\t[join [lsort [dict get $left $group]] ,]"
+}
+close $out
+
 # Stubs are cut in the DEF by eco/eco2_trim.py, which keeps every part of a wire that leads to a pin
 # still on the net; each line gives the net, then the boxes of its lost pins and of its kept pins.
 set route_out [open $reports/eco2_nets.txt w]

@@ -2,8 +2,8 @@ source flow/common.tcl
 
 # PATHS THROUGH THE ECO'S CELLS
 # One mode, grade and corner a session, on the extracted wires of the final database, with the
-# sign-off modes' constraints. The worst path through each used cell's output and the worst ends of
-# the block are written to reports/eco2_paths_MODE_GRADE_CORNER.txt.
+# sign-off modes' constraints. The worst setup and hold paths through each used cell's output, and
+# the worst of the block, are written to reports/eco2_paths_MODE_GRADE_CORNER.txt.
 set mode $::env(PATHS_MODE)
 set grade $::env(PATHS_GRADE)
 set corner $::env(PATHS_CORNER)
@@ -21,9 +21,16 @@ foreach file [dict get $mode_constraints $mode] {
   read_sdc $file
 }
 
-set check [expr {$corner eq "ss" ? "max" : "min"}]
 set out [open $flow_dir/reports/eco2_paths_${mode}_${grade}_$corner.txt w]
-puts $out "cell\tpin\t${check}_slack_ps\tstart\tend"
+puts $out "cell\tpin\tsetup_ps\tsetup_end\thold_ps\thold_end"
+
+proc worst_through {through check} {
+  set path [lindex [find_timing_paths -path_delay $check -through $through -group_path_count 1] 0]
+  if {$path eq ""} {
+    return [list unconstrained -]
+  }
+  return [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+}
 
 set file [open eco/eco2-spares.tsv]
 gets $file
@@ -36,15 +43,9 @@ while {[gets $file line] >= 0} {
     set pin D
   }
   set through [get_pins "[string map {\\ {}} $name]/$pin"]
-  set path [lindex [find_timing_paths -path_delay $check -through $through -group_path_count 1] 0]
-  if {$path eq ""} {
-    puts $out "$name\t$pin\tunconstrained\t-\t-"
-    continue
-  }
-  puts $out [format "%s\t%s\t%.1f\t%s\t%s" $name $pin [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $out [join [concat $name $pin [worst_through $through max] [worst_through $through min]] \t]
 }
 close $file
 
-puts $out [format "block\tworst\t%.1f\t-\t-" [sta::worst_slack -$check]]
+puts $out [format "block\tworst\t%.1f\t-\t%.1f\t-" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $out

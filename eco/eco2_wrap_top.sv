@@ -97,8 +97,9 @@ module eco2_wrap_top;
     end
   end
 
-  // WRAPS SEEN
-  // Reported only, so that the testbench can tell that two counters wrapped at one edge.
+  // WRAPS AND CLEARS SEEN
+  // Reported only, so that the testbench can tell that two counters wrapped at one edge, and at
+  // which edge CLEAR or a core reset zeroed a counter.
   initial begin
     logic [31:0] before_edge [3];
     logic [31:0] after_edge [3];
@@ -108,9 +109,12 @@ module eco2_wrap_top;
       @(posedge tb.clk);
       #(0.001);
       read_counters(after_edge);
-      for (int counter = 0; counter < 3; counter++)
+      for (int counter = 0; counter < 3; counter++) begin
         if (before_edge[counter] === 32'hFFFF_FFFF && after_edge[counter] === 32'h0)
           tb.deposit_wrap_time[counter] = $realtime - 0.001;
+        if (before_edge[counter] !== 32'h0 && after_edge[counter] === 32'h0)
+          tb.deposit_zero_time[counter] = $realtime - 0.001;
+      end
     end
   end
 
