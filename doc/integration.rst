@@ -230,7 +230,9 @@ chain  clock      flops  first flop (release 2.0)
 =====  =========  =====  =====================================================
 
 Chain 7 has 161 flops from release 1.2 on (160 in release 1.1), with ``u_regs.bus_error``
-among them. The spare flops (section Spares) are on no chain.
+among them. The spare flops (section Spares) are on no chain. In release 2.1 the three
+spare flops that ECO 2 put to use join the chains: ``spare_31_flop0`` on chain 2 (1,370
+flops), and ``spare_30_flop0`` and ``spare_26_flop0`` on chain 7 (163 flops).
 
 The chains are stitched once the clock tree is built, so that each takes whole clock
 leaves one after the other (plan, section Scan). The order therefore follows the tree of
@@ -391,6 +393,19 @@ the hand-off set lists every cell with its place, and the groups stand at these 
      - 108.1
      - 136.8
 
+Release 2.1 used 11 spare cells of three groups for ECO 2, and every other group is
+whole. ``make eco2`` writes the list below to ``build/eco2/reports/eco2_spares_left.txt``:
+
+=====  ======================================  ===========================================
+group  used by ECO 2                           left
+=====  ======================================  ===========================================
+26     flop                                    every gate, three inverters and the ties
+30     AOI22, flop, NOR2, OR2                  AND2, AO22, NAND2, OAI22, three inverters
+31     AO22, AOI22, flop, NOR2, OAI22, OR2     AND2, NAND2, three inverters
+=====  ======================================  ===========================================
+
+The 36 other groups keep all 13 cells, so 496 spare cells are left, 36 of them flops.
+
 Hand-off
 --------
 
@@ -499,6 +514,39 @@ following figures rest on it and are estimates:
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
+
+Release 2.1 (ECO 2)
+-------------------
+
+Release 2.1 is release 2.0 with ECO 2 made in metal on its routed database, for both
+grades. For the top nothing moves: the outline, the pins with their shapes and order, the
+M7 stripes, the supply pins, every cell and its place, the clock tree's cells and every
+wire on M6 and above are release 2.0's. The block's function changes in one way that
+software sees:
+
+* ``ERROR`` bit 5, ``COUNT_WRAP``, is set when ``SAT_INIT``, ``SAT_UPDATE`` or
+  ``SOLVES`` steps from 0xFFFFFFFF to 0 by its own increment, and cleared by ``CLEAR`` or
+  a core reset. Software that takes the difference of two snapshots reads ``ERROR`` once
+  ``SNAP_BUSY`` has read 0 for the second one, as the interface specification says
+  (section Registers). At 800 ps ``SAT_UPDATE`` can wrap after 3.4 s.
+
+The views change as follows:
+
+* GDS: metal and vias on M1 to M5 in the ECO's region (spare groups 26, 30 and 31, next to
+  the AHB register block); no cell, fill or upper-layer shape moves.
+* LEF: the pins, their order, the size and the supply pins are release 2.0's. About 20
+  obstruction rectangles on each of M3, M4 and M5 follow the new wires.
+* Netlist: the 11 spare cells that ECO 2 used have new connections, and
+  ``u_regs.hrdata[5]`` a new data input. Three spare flops are registers now, under their
+  spare names: the flag (``spare_31_flop0``, on ``clk``) and its two synchronizer stages
+  (``spare_30_flop0`` and ``spare_26_flop0``, on ``hclk``).
+* SPEF and timing models: new for the changed nets. The clock arrival figures of section
+  Timing models are unchanged at the 0.1 ps shown.
+* Scan description: chain 2 is one flop longer and chain 7 two (section Scan).
+* Spare list: the same cells, of which 11 are used (section Spares).
+
+The hand-off set's manifest names release 2.1 and the ECO's sign-off configurations of
+both grades.
 
 Release 2.0
 -----------
