@@ -791,7 +791,8 @@ caught), with four survivors that no functional run can see:
 * a lane's stage-valid reset lost, which only opens the lane's own clock gates before
   the first row, while the update's valids ignore what they load.
 
-Known weaknesses of the bench: counter wrap at 0xFFFFFFFF is not reached, scan mode is
+Known weaknesses of the bench: counter wrap at 0xFFFFFFFF is not reached in its twelve
+runs (release 2.1's wrap run reaches it by deposits, section Metal-only ECO), scan mode is
 checked only through ``scan_out`` being 0 in functional use, the core reset is never
 asserted exactly on a rising clock edge, and the exact three-cycle latencies of the
 status crossings are checked only as upper bounds. Simulation has no metastability, so a
@@ -972,9 +973,12 @@ two synchronizer flops named as the clock tree's exceptions.
 Verification of ECO 2:
 
 * the copy's testbench expects ``COUNT_WRAP`` at 0 in all twelve runs, where no counter can
-  wrap; a wrap run, outside the sign-off bench because it deposits counter values into
-  the design's registers, checks each counter's wrap, the clears, the reset edges, the
-  read select and the read timing on the patched RTL, and fails on release 2.0's RTL;
+  wrap; a wrap run (``+test=wrap`` under ``eco/eco2_wrap_top.sv``), outside the sign-off
+  bench because it deposits counter values into the design's registers, checks each
+  counter's wrap, two counters at one edge, ``CLEAR`` and core resets against a wrap at
+  every edge of their windows, ``hresetn`` alone, the read select with the flag set, the
+  snapshot order and the read timing, on the patched RTL and on the ECO's netlist at both
+  grades, and fails on release 2.0's RTL;
 * our equivalence check (``make eco2-equiv``) proves the ECO's final netlist equal to
   release 2.0's at every register and output but ``u_regs.hrdata[5]`` and the three
   spare flops, and fails when ``u_regs.hrdata[5]`` is left off its list;
