@@ -46,3 +46,7 @@ layout-800-5,c537330,route,+28.9,0,+9.1,,0,10902,routed ECO hold margin 9 ps (e5
 signoff-21,c537330,sign-off,+35.5,0,+5.0,,0,10902,izumo_mdet_1g25 with --record on layout-800-5 in a clean clone of e512ff9 beside the lock: SIGNOFF PASS 28 checks; 78.69 mW; 75.45 M solves/s; IR 2.75% VDD; setup +109.1 TT +147.9 FF; hold +18.2 SS +11.9 TT +5.0 FF
 signoff-22,c537330,sign-off,+176.5,0,+5.0,,0,10902,izumo_mdet with --record on layout-800-5 (the same clone): SIGNOFF PASS 28 checks; 67.25 mW; 64.14 M solves/s; IR 2.35% VDD; setup at 941 ps +250.1 TT +288.9 FF
 signoff-23,c537330,sign-off,+35.5,0.0,+5.0,,0,10902,release run of release 2.0: make release from a clean clone of 67f4075 beside the lock: layout-800-5 rebuilt byte for byte; izumo_mdet SIGNOFF PASS 29 checks (record 17/17; setup +176.5 ps at 941 ps); izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 4/4; record 17/17; setup +35.5 ps at 800 ps; 78.69 mW); own checks pass
+eco-2,c537330 + ECO 2 patch,ECO,+28.9,0,+5.7,0,0,,make eco2 (flow timing at 800 ps): release 2.0 rebuilt byte for byte; 11 spare cells and u_regs.hrdata[5] connected; 30 nets routed on M2-M5 with 52671 nets held (467 um; 0 violations); 7 nets trimmed; worst path through the new cells +61.8 SS setup and +21.4 FF hold; after first tries that failed frozen layers (M6/M7 vias of a clk stub) and left 19 then 2 router violations at cut stubs
+frozen-eco2,c537330 + ECO 2 patch,sign-off,,,,,,,izumo_mdet_1g25_eco2 with --only on the first eco-2 layouts: equiv crossings and structure PASS (the spare flops paired with the RTL's registers by behaviour); frozen FAIL while nets that lost pins were routed again (clknet_leaf_32_clk lost VIA56 and VIA67 on M6/M7); frozen 16/16 once their stubs were cut instead
+signoff-24,c537330 + ECO 2 patch,sign-off,+35.5,0.0,+5.3,0,0,10902,izumo_mdet_1g25_eco2 with --record on the eco-2 layout in a clean clone of e66076c beside the lock: SIGNOFF PASS 30 checks; frozen 0 added 0 removed 0 moved 0 resized 37 nets rerouted; goals 12/12; faults 2/2; 78.69 mW; hold +17.5 SS +11.5 TT +5.3 FF
+signoff-25,c537330 + ECO 2 patch,sign-off,+176.5,0.0,+5.3,0,0,10902,izumo_mdet_eco2 with --record on the eco-2 layout (the same clone): SIGNOFF PASS 30 checks; goals 12/12; faults 2/2; 67.25 mW; mutants 26/30 and 20/20
