@@ -543,7 +543,8 @@ The views change as follows:
 * SPEF and timing models: new for the changed nets. The clock arrival figures of section
   Timing models are unchanged at the 0.1 ps shown.
 * Scan description: chain 2 is one flop longer and chain 7 two (section Scan).
-* Spare list: the same cells, of which 11 are used (section Spares).
+* Spare list: the same 507 cells as release 2.0's; it does not mark the 11 that ECO 2
+  used, which section Spares lists.
 
 The hand-off set's manifest names release 2.1 and the ECO's sign-off configurations of
 both grades.
