@@ -50,3 +50,4 @@ eco-2,c537330 + ECO 2 patch,ECO,+28.9,0,+5.7,0,0,,make eco2 (flow timing at 800 
 frozen-eco2,c537330 + ECO 2 patch,sign-off,,,,,,,izumo_mdet_1g25_eco2 with --only on the first eco-2 layouts: equiv crossings and structure PASS (the spare flops paired with the RTL's registers by behaviour); frozen FAIL while nets that lost pins were routed again (clknet_leaf_32_clk lost VIA56 and VIA67 on M6/M7); frozen 16/16 once their stubs were cut instead
 signoff-24,c537330 + ECO 2 patch,sign-off,+35.5,0.0,+5.3,0,0,10902,izumo_mdet_1g25_eco2 with --record on the eco-2 layout in a clean clone of e66076c beside the lock: SIGNOFF PASS 30 checks; frozen 0 added 0 removed 0 moved 0 resized 37 nets rerouted; goals 12/12; faults 2/2; 78.69 mW; hold +17.5 SS +11.5 TT +5.3 FF
 signoff-25,c537330 + ECO 2 patch,sign-off,+176.5,0.0,+5.3,0,0,10902,izumo_mdet_eco2 with --record on the eco-2 layout (the same clone): SIGNOFF PASS 30 checks; goals 12/12; faults 2/2; 67.25 mW; mutants 26/30 and 20/20
+signoff-26,c537330 + ECO 2 patch,sign-off,+35.5,0.0,+5.3,,0,10902,release run of release 2.1: make release from a clean clone of 17497f9 beside the lock: release 2.0 and ECO 2 rebuilt byte for byte; izumo_mdet and izumo_mdet_1g25 SIGNOFF PASS 29 checks (record 17/17); izumo_mdet_eco2 and izumo_mdet_1g25_eco2 SIGNOFF PASS 31 checks (frozen 16/16; goals 11/11 and 12/12; faults 2/2; record 17/17; setup +176.5 and +35.5 ps; hold +5.3 ps FF; 67.25 and 78.69 mW); own checks of both layouts pass; 83 min
