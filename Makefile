@@ -230,8 +230,6 @@ equivalence: $(PROOF_DIR)/pass
 # A sign-off configuration for each grade: the specification's limits at 941 ps and the grade's at 800.
 SIGNOFF_CONFIG  ?= signoff/$(TOP)_1g25.toml
 SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_1g25.toml
-# With ECO 2's configurations of each grade, on its own layout.
-ALL_CONFIGS      = $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS)
 
 early: $(FLOW_DIR)/place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
@@ -310,8 +308,6 @@ include flow/picture.mk
 include tb/tb.mk
 include tools/sim.mk
 include tools/scan.mk
-include eco/eco2.mk
-include tools/eco.mk
 include tools/wrap.mk
 
 .PHONY: model function ci function-ci mutants-ci grade-check
@@ -332,20 +328,29 @@ function: grade-check
 	    --out build/signoff/function_$$name || failed="$$failed $$name"; done; \
 	  test -z "$$failed" || { echo "function failed:$$failed"; exit 1; }
 
-# The lock, the design description and the testbench for each grade, the grade's bench at its period,
-# on release 2.0's sources and on the copy with ECO 2's patches.
-function-ci: grade-check eco2-tree
-	@failed=; for config in $(ALL_CONFIGS); do \
+# The lock, the design description and the testbench for each grade, the grade's bench at its period.
+function-ci: grade-check
+	@failed=; for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/function_ci_$$name || failed="$$failed $$name"; done; \
 	  test -z "$$failed" || { echo "function-ci failed:$$failed"; exit 1; }
 
-# The mutants of release 2.1's RTL, judged on the specification's grade.
-MUTANTS_CONFIG := signoff/$(TOP)_eco2.toml
+# The mutants, judged on the specification's grade.
+MUTANTS_CONFIG := signoff/$(TOP).toml
 
-mutants-ci: eco2-tree
+mutants-ci:
 	signoff run $(MUTANTS_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants_ci
+
+# WRAP RUN
+# The testbench's wrap run, which reaches COUNT_WRAP by depositing the counters, at both grades: on the
+# RTL, and on the final netlist.
+.PHONY: wrap wrap-netlist
+wrap:
+	@$(MAKE) --no-print-directory wrap-sim WRAP_DIR=build/wrap/rtl
+
+wrap-netlist: $(FLOW_DIR)/final.v
+	@$(MAKE) --no-print-directory wrap-sim WRAP_DIR=build/wrap/netlist WRAP_NETLIST=$(FLOW_DIR)/final.v
 
 # WHOLE SIGN-OFF
 # The layout rebuilt from nothing to GDS with its views, the project's own checks, and every check
@@ -366,6 +371,7 @@ signoff-checks: final views
 	  $(MAKE) --no-print-directory check-skew || failed="$$failed skew"; \
 	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed hand-off"; \
 	  $(MAKE) --no-print-directory risks || failed="$$failed risks"; \
+	  $(MAKE) --no-print-directory wrap-netlist || failed="$$failed wrap-netlist"; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # About 1% of the placed cells as spares, every row site within 20 um of a group.
@@ -377,45 +383,40 @@ check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py
 check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# Release 2.0's two configurations run side by side, then ECO 2's two, each on half the cores.
+# The two grades' configurations run side by side, each on half the cores.
 SIGNOFF_THREADS ?= 7
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final views
-	$(MAKE) --no-print-directory eco2
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	  $(MAKE) --no-print-directory signoff-checks || failed="own checks"; \
-	  $(MAKE) --no-print-directory eco2-checks || failed="$$failed, own checks of ECO 2"; \
-	  for pair in "$(SIGNOFF_CONFIGS)" "$(ECO2_CONFIGS)"; do \
-	    runs=; \
-	    for config in $$pair; do \
-	      name=$$(basename $$config .toml); \
-	      signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_$$name \
-	        > $(SIGNOFF_OUT)_$$name.log 2>&1 & runs="$$runs $$!:$$name"; done; \
-	    for run in $$runs; do \
-	      wait $${run%%:*} || failed="$$failed, sign-off of $${run#*:}"; \
-	      tail -40 $(SIGNOFF_OUT)_$${run#*:}.log; done; \
-	  done; \
+	  runs=; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_$$name \
+	      > $(SIGNOFF_OUT)_$$name.log 2>&1 & runs="$$runs $$!:$$name"; done; \
+	  for run in $$runs; do \
+	    wait $${run%%:*} || failed="$$failed, sign-off of $${run#*:}"; \
+	    tail -40 $(SIGNOFF_OUT)_$${run#*:}.log; done; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
 # RELEASE
-# The whole sign-off from a clean tree with the release bars, in one run, for both grades of release
-# 2.0's layout and of ECO 2's.
+# The whole sign-off from a clean tree with the release bars, in one run, for both grades.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci eco2-wrap ci-flow
+ci: model function-ci mutants-ci wrap ci-flow
 
 test: ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v \
 	  $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEWS_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
-	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR) $(ECO2_DIR)
+	  $(PROOF_DIR) $(HANDOFF_DIR) $(READBACK_DIR)
 
 print-%:
 	@echo '$($*)'

@@ -476,8 +476,10 @@ finding was worked in the layout of release 1.1.
      - The wrap run deposits counter values through a wrapper top, outside the sign-off
        bench, which may not reach into the design. The plan lists it with the equivalence
        check against release 2.0 and a sign-off configuration for each grade.
-     - ``make eco2-wrap`` and ``make eco2-wrap-netlist`` at both grades, seen failing on
-       release 2.0's RTL; ``make eco2-equiv``; sign-off of both ECO configurations
+     - at release 2.1 ``make eco2-wrap`` and ``make eco2-wrap-netlist`` at both grades, seen
+       failing on release 2.0's RTL, ``make eco2-equiv`` and sign-off of both ECO
+       configurations; from release 3.0 on ``make wrap`` and ``make wrap-netlist``, seen
+       failing on the fault ``wrap_not_read``
    * - R58
      - The spare flops keep their names, while the RTL names the flag
        ``u_regs.error_flags[4]``; name-matched equivalence, constraints and frozen
@@ -487,8 +489,8 @@ finding was worked in the layout of release 1.1.
        behaviour, the crossing entry names the flag's spare, the frozen table names the two
        flops that change leaves, and our equivalence check takes those two out of release
        2.0's netlist.
-     - sign-off equiv, crossings and frozen of both ECO configurations; ``make eco2-equiv``,
-       which fails when ``u_regs.hrdata[5]`` is left off its list
+     - at release 2.1: sign-off equiv, crossings and frozen of both ECO configurations;
+       ``make eco2-equiv``, which failed when ``u_regs.hrdata[5]`` was left off its list
    * - R59
      - Bit 5 built from the address alone would drive ``hrdata[5]`` on an erroring read or
        a transfer that is not taken at 0x008.

@@ -394,7 +394,8 @@ the hand-off set lists every cell with its place, and the groups stand at these 
      - 136.8
 
 Release 2.1 used 11 spare cells of three groups for ECO 2, and every other group is
-whole. ``make eco2`` writes the list below to ``build/eco2/reports/eco2_spares_left.txt``:
+whole. At release 2.1, ``make eco2`` wrote the list below to
+``build/eco2/reports/eco2_spares_left.txt``:
 
 =====  ======================================  ===========================================
 group  used by ECO 2                           left

@@ -499,9 +499,10 @@ History
 -------
 
 This specification describes the function of release 2.1, which is release
-2.0 with ECO 2. Release 2.0 has the function of release 1.2, which is release
-1.1 with ECO 1. The ports, the register map and every behaviour not listed
-here are the same in all four releases.
+2.0 with ECO 2, and which release 3.0 keeps with ECO 2 merged into its source.
+Release 2.0 has the function of release 1.2, which is release 1.1 with ECO 1.
+The ports, the register map and every behaviour not listed here are the same in
+all five releases.
 
 .. list-table::
    :header-rows: 1

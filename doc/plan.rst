@@ -914,6 +914,13 @@ Metal-only ECO
 Release 2.0 placed 507 spare cells in 39 groups (section Speed grades), so that a later
 change can be made in metal alone. ECO 2 (release 2.1) is the first such change: the
 ``COUNT_WRAP`` flag of ``ERROR`` bit 5 (interface specification, section Registers).
+Release 3.0 merged ECO 2 into the RTL, the model, the cases and the testbench, and its
+patches, scripts, configurations and make rules left the tree with that, so the ECO's
+files named below are those of release 2.1's commit (0ab3aca). The wrap run stays as an
+own check: ``make wrap`` on the RTL and ``make wrap-netlist`` on the final netlist, both
+grades each, under ``tests/wrap/wrap_top.sv``, seen failing on the planted fault
+``wrap_not_read`` (``ERROR`` bit 5 never reads the flag) in the sign-off configuration of
+the specification's grade.
 Every cell of release 2.0 keeps its master, name and place, the fill stays, and only the
 wires of the nets whose pins change are drawn again. No cell can be added, so a hold
 miss can only be met by the choice of spares and their wiring.

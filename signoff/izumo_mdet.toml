@@ -67,3 +67,11 @@ scheme = "qualified"
 from = ["u_regs.u_snapshot.snapshot"]
 to = ["u_regs.u_snapshot.held_data"]
 reason = "the counter snapshot stays still until the fabric side loads it under the synchronized acknowledge"
+
+# FAULTS
+# The wrap run fails when ERROR bit 5 never reads COUNT_WRAP.
+[[fault]]
+name = "wrap_not_read"
+patch = "tests/faults/wrap_not_read.patch"
+command = "make wrap"
+says = "FAIL, see"

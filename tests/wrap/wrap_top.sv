@@ -1,6 +1,6 @@
 `timescale 1ns/1fs
 
-module eco2_wrap_top;
+module wrap_top;
 
   izumo_mdet_tb tb ();
 
@@ -10,7 +10,7 @@ module eco2_wrap_top;
   // The netlist keeps each counter bit in a flop under its RTL name. A flop is loaded by forcing
   // its D pin across one rising edge, and read through QN.
 `ifdef WRAP_NETLIST
-  `include "eco2_wrap_flops.svh"
+  `include "wrap_flops.svh"
 `else
   task automatic force_counters(bit [2:0] mask);
     if (mask[0])
