@@ -992,3 +992,87 @@ Verification of ECO 2:
 * the sign-off command's equivalence and RTL checks compare the ECO's netlist with the
   patched RTL, in ``signoff/izumo_mdet_eco2.toml`` (941 ps) and
   ``signoff/izumo_mdet_1g25_eco2.toml`` (800 ps).
+
+Release 3.0: power recovery, the SRAM clocks gated
+--------------------------------------------------
+
+Release 2.1's power at SS on the workload is 78.69 mW at 800 ps and 67.25 mW at 941 ps
+(its release run, signoff-26). By part, the SRAM macros' Liberty power is 27.97 mW of it
+at 800 ps (23.93 mW at 941 ps), more than all the flops, the clock tree and the logic
+together (24.7 mW), and 26.9 mW (22.9 mW) of that is the macros' clock pins: the kit's
+128x64 and 256x32 models charge 1.345 pJ on every clock edge, whatever ``ce_in`` does,
+and every macro is clocked in every cycle. The rest is the macros' leakage, about 1 mW
+in all, which no gate stops. The fixed macro allowance of the limits, which the IR check
+counts, is not touched. This is the first change of the RTL since its freeze for release
+2.0 (commit c537330), and its reason is that power by part; the function is release
+2.1's.
+
+The gates
+~~~~~~~~~
+
+* Each SRAM wrapper (``mdet_sram_128x64``, ``mdet_sram_256x32``) holds a clock gate of
+  its own (``u_clock_gate``, an ``ICGx1``) in front of its macro's clock pin: enabled by
+  the macro's chip enable of the same cycle, with the internal scan enable on its test
+  input. The chip enables stay as they are, so the macro sees a clock edge exactly in
+  the cycles in which it reads or writes, and in every cycle of scan shift and capture.
+  There are eight gates, one for each macro, even where three Gram macros share one chip
+  enable; synthesis keeps each instantiated gate.
+* The enables are those of release 2.1: for each Gram set, a row write from the ingest
+  into that set or a read of that set by the sequencer (issue turns and the diagonal
+  refresh, from registers); for each matched-filter buffer, a word written into it or a
+  read request registered for it.
+* A macro that is not clocked keeps its contents and its read data, as a macro with
+  ``ce_in`` at 0 does; the read registers load only in the cycle after a read, so no
+  output can tell the two apart.
+
+Duty on the sustained workload, from the schedule: the Gram set that serves the solver is
+read in about 97% of cycles (a row per issue turn and the diagonal refresh), the loading
+set is written in about 4% (eight rows an RB at the input rate), and each matched-filter
+buffer is active in about half the cycles (eight writes a beat, eight reads a solve).
+That is about four macros' worth of clocking, so about 13.4 mW goes at 800 ps and
+11.4 mW at 941 ps (about 65.3 and 55.8 mW left). At idle (core enabled, no traffic) every
+macro clock stops, so the 26.9 mW of clock-pin power at 800 ps goes; the leakage stays.
+The estimate is checked against the sign-off power at the first placement, which counts
+the gated clocks from the workload's activity.
+
+Clock tree
+~~~~~~~~~~
+
+Since release 1.1 each SRAM's clock is a ``BUFx16f`` at its pin, fed from the input of
+the tree buffer two levels above the nearest ungated leaf driver (section Clock tree), so
+that it arrives early (128 to 147 ps at FF against a register mean of 160.9 ps) and the
+SRAM inputs need about one hold buffer instead of 1,167.
+
+* A gate balanced by the tree builder as an ordinary sink would put the macro pin behind
+  the register mean, release 1.0's case. The gate therefore takes the place of the tap,
+  not of the pin buffer: the flow's SRAM clock step finds each macro's gate by query (the
+  gate cell whose output net reaches the macro's clock pin), takes the gate off the tree
+  before the tree is built, and afterwards feeds it from the input of the tree buffer
+  three levels above the nearest ungated leaf driver, one level higher than release 2.1's
+  tap. The gate stands at the macro's clock pin and drives the ``BUFx16f`` there, which
+  drives the pin; the gate's delay takes the place of one tree buffer's, so the pin's
+  arrival stays release 2.1's.
+* A lone ``ICGx1`` never drives the macro pin (314 ps of slew at SS against the macro's
+  227 ps table and the 60 ps clock-pin limit at TT).
+* The gate samples its enable at its own clock input, which arrives one gate and one
+  buffer delay before the macro pin. The matched-filter macros' inputs had about 99 ps of
+  setup at SS at 800 ps in release 2.1. The enable path to each gate is measured behind
+  the tree; where it is short, each macro's enable for the next cycle is registered in a
+  flop beside its gate, since the terms are known a cycle ahead.
+* The known SRAM read risk stays: the read register takes the data 218 ps after the
+  macro's own clock edge, and the pin's arrival does not move.
+
+The layout
+~~~~~~~~~~
+
+The layout is new, implemented at 800 ps for both grades, at release 2.1's outline, pins
+and pin order (``make check-pins`` against the same table), with spare cells as in
+release 2.0 and the lanes held together. It is also the place to rebalance the sign-off
+port skew in ``shift`` (48.3 ps in release 2.0, late gated branches of the b register
+file) to at most 40 ps in both modes, and to keep at least +5.0 ps of hold at FF on the
+ingest ports.
+
+Targets of release 3.0, as goals in both configurations where the sign-off command
+measures them: power at SS on the workload at most 70.0 mW at 800 ps and 60.0 mW at
+941 ps; setup at SS at 800 ps at least +25 ps; hold at FF at least +5.0 ps; at most 2,300
+hold buffers; port skew at most 40 ps; the solve rate, IR drop and SLVT share as locked.

@@ -213,6 +213,7 @@ module izumo_mdet #(
   mdet_mf_store u_mf_store (
     .clk            (clk),
     .reset          (reset),
+    .scan_enable    (scan_enable),
     .write_enable   (mf_write_enable),
     .write_index    (mf_write_index),
     .write_layer    (mf_write_layer),

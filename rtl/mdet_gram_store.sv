@@ -36,6 +36,7 @@ module mdet_gram_store (
 
   mdet_sram_128x64 u_set0_sram0 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (enable_0),
     .write_enable (write_0),
     .address      (address_0),
@@ -45,6 +46,7 @@ module mdet_gram_store (
 
   mdet_sram_128x64 u_set0_sram1 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (enable_0),
     .write_enable (write_0),
     .address      (address_0),
@@ -54,6 +56,7 @@ module mdet_gram_store (
 
   mdet_sram_128x64 u_set0_sram2 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (enable_0),
     .write_enable (write_0),
     .address      (address_0),
@@ -72,6 +75,7 @@ module mdet_gram_store (
 
   mdet_sram_128x64 u_set1_sram0 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (enable_1),
     .write_enable (write_1),
     .address      (address_1),
@@ -81,6 +85,7 @@ module mdet_gram_store (
 
   mdet_sram_128x64 u_set1_sram1 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (enable_1),
     .write_enable (write_1),
     .address      (address_1),
@@ -90,6 +95,7 @@ module mdet_gram_store (
 
   mdet_sram_128x64 u_set1_sram2 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (enable_1),
     .write_enable (write_1),
     .address      (address_1),

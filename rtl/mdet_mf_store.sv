@@ -2,6 +2,7 @@
 module mdet_mf_store (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_enable,
 
   // write side
   input  logic        write_enable,
@@ -116,6 +117,7 @@ module mdet_mf_store (
 
   mdet_sram_256x32 u_buffer0_sram (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (writing[0] || reading[0]),
     .write_enable (writing[0]),
     .address      (address[0]),
@@ -125,6 +127,7 @@ module mdet_mf_store (
 
   mdet_sram_256x32 u_buffer1_sram (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .chip_enable  (writing[1] || reading[1]),
     .write_enable (writing[1]),
     .address      (address[1]),

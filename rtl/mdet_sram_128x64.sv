@@ -1,6 +1,8 @@
-// Wrapper for one 128x64 SRAM macro of the Gram store.
+// Wrapper for one 128x64 SRAM macro of the Gram store, with a clock gate of its own: the macro is clocked
+// only in the cycles in which its chip enable is 1, and in every cycle while scan is enabled.
 module mdet_sram_128x64 (
   input  logic        clk,
+  input  logic        scan_enable,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [6:0]  address,
@@ -8,8 +10,17 @@ module mdet_sram_128x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  mdet_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
