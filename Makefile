@@ -22,7 +22,7 @@ export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS 
 
 .PHONY: all synth floorplan pdn scan global_place stitch spares place netlist ci-flow ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
-        check-skew-cts final-image runs-image risks risks-place check-spares signoff release signoff-checks check-floorplan-final \
+        check-skew-cts final-image runs-image risks risks-place risks-cts check-spares signoff release signoff-checks check-floorplan-final \
         hold-report hold-report-cts
 .DELETE_ON_ERROR:
 
@@ -266,10 +266,10 @@ risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef flow/risks.tcl scripts/m7_
 	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def >> $(FLOW_DIR)/reports/risks.txt
 	@cat $(FLOW_DIR)/reports/risks.txt
 
-# The same paths at placement, on estimated wires with ideal clocks.
-risks-place: $(FLOW_DIR)/place.odb flow/risks.tcl
-	$(call layout_run,risks,risks_place,THREADS=4 RISKS_STAGE=place)
-	@cat $(FLOW_DIR)/reports/risks_place.txt
+# The same paths at placement, on estimated wires with ideal clocks, and behind the tree.
+risks-place risks-cts: risks-%: $(FLOW_DIR)/%.odb flow/risks.tcl
+	$(call layout_run,risks,risks_$*,THREADS=4 RISKS_STAGE=$*)
+	@cat $(FLOW_DIR)/reports/risks_$*.txt
 
 # HOLD BY CLASS
 # Hold slack of every register and SRAM input, and the hold buffers by the class of what they feed,

@@ -296,7 +296,9 @@ Gates in front of resettable flops include the reset in their enable, so that a 
 reaches flops behind a closed gate. These are the CTRL register and the counter holding
 register. Every other gate feeds datapath flops without reset, which need no such term.
 Valid bits, states and counters run on the free clock. The test enable of every gate is
-the internal scan enable.
+the internal scan enable. From release 3.0 on, each of the eight SRAM macros has a gate of
+its own as well, enabled by the macro's chip enable (section Release 3.0), so there are
+127 gates in all.
 
 Scan
 ----
@@ -488,8 +490,10 @@ slew at TT in an early tree, against the limit of 60 ps. In the final layout the
 builder placed 598 buffers (89 ``BUFx4``, 333 ``BUFx8``, 23 ``BUFx12``, 39 ``BUFx16f``,
 114 ``BUFx24``) for 9,745 register sinks, 9,585 on ``clk`` and 160 on ``hclk``.
 
-The 119 clock gates (all ``ICGx1``) sit inside the tree as ordinary sinks, and the
-registers behind them hang on gated branches that the builder balances with the rest.
+The 119 register clock gates (all ``ICGx1``) sit inside the tree as ordinary sinks, and
+the registers behind them hang on gated branches that the builder balances with the rest.
+From release 3.0 on, a gate whose registers arrive late is fed one level higher, and the
+eight SRAM gates are no sinks of the tree at all (section Release 3.0).
 
 SRAM clocks. The tree builder would put the eight SRAMs on a tree of their own, clocked
 well before the registers. Their clock pins are therefore taken off before the tree is
@@ -1014,7 +1018,9 @@ The gates
   its own (``u_clock_gate``, an ``ICGx1``) in front of its macro's clock pin: enabled by
   the macro's chip enable of the same cycle, with the internal scan enable on its test
   input. The chip enables stay as they are, so the macro sees a clock edge exactly in
-  the cycles in which it reads or writes, and in every cycle of scan shift and capture.
+  the cycles in which it reads or writes, and in every cycle of scan shift. In a capture
+  cycle ``scan_en`` is 0, so a macro is clocked there only if its shifted-in chip enable
+  is 1, and then reads or writes at the shifted-in address as in release 2.1.
   There are eight gates, one for each macro, even where three Gram macros share one chip
   enable; synthesis keeps each instantiated gate.
 * The enables are those of release 2.1: for each Gram set, a row write from the ingest
@@ -1051,7 +1057,8 @@ SRAM inputs need about one hold buffer instead of 1,167.
   three levels above the nearest ungated leaf driver, one level higher than release 2.1's
   tap. The gate stands at the macro's clock pin and drives the ``BUFx16f`` there, which
   drives the pin; the gate's delay takes the place of one tree buffer's, so the pin's
-  arrival stays release 2.1's.
+  arrival stays release 2.1's. The step stops with an error where it finds no gate at a
+  macro's pin, or fewer tree levels than it needs above the leaf.
 * A lone ``ICGx1`` never drives the macro pin (314 ps of slew at SS against the macro's
   227 ps table and the 60 ps clock-pin limit at TT).
 * The gate samples its enable at its own clock input, which arrives one gate and one

@@ -9,14 +9,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, clocked well before the registers.
-# Their pins are taken off here and hung on the register tree once it is built.
-set sram_pins {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own. The tree builder would balance the gates as ordinary
+# sinks and clock the SRAMs late, so the gates are taken off the clock before the tree is built and
+# hung on the register tree afterwards.
+set sram_gates {}
 foreach inst [macros] {
   set iterm [$inst findITerm clk]
-  lappend sram_pins [list $iterm [$iterm getNet]]
-  $iterm disconnect
+  set driver [output_driver [$iterm getNet]]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "no clock gate drives the clock pin of [$inst getName]"
+  }
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
 
 # TREES
@@ -25,40 +32,59 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_size -apply_ndr none {*}[tool_args CTS_TOOL_ARGS]
 report_cts -out_file $flow_dir/reports/cts.txt
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own, fed from the register tree: from the input of the buffer that
-# stands sram_clock_levels levels above the registers, counted from the nearest ungated leaf driver
-# (1 is the leaf driver itself). Fed like the leaf, as in release 1.0, the SRAMs were clocked about
-# 50 ps after the flops that write them at FF, and their inputs took up to six hold buffers each
-# (plan, Clock tree).
+# ROOT BUFFERS AT THE PINS
+# The tree builder may place a root buffer far from its clock pin (hclk's stood 70 um away). A timing
+# model can give that unbuffered wire only as a pin capacitance, which put the read-back's hclk 2.2 to
+# 2.7 ps late, so each root buffer is moved to its pin and legalized there.
+foreach port {clk hclk} {
+  set bterm [[block] findBTerm $port]
+  set box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $root setPlacementStatus PLACED
+    puts "Clock root: [$root getName] moved to the $port pin"
+  }
+}
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# The gate is fed from the input of the tree buffer sram_gate_levels levels above the nearest ungated
+# leaf driver (1 is the leaf driver itself), one level above the tap of release 2.1, and stands at the
+# SRAM's clock pin with a strong buffer behind it, so that the gate's delay takes the place of one tree
+# buffer's and the pin is clocked as early as before (plan, Clock tree). A lone gate cannot drive the
+# macro's pin.
 set count 0
-foreach pair $sram_pins {
-  lassign $pair iterm root_net
-  set leaf [nearest_leaf_driver [pin_location $iterm] [$root_net getName]]
+foreach entry $sram_gates {
+  lassign $entry iterm gate root_net
+  set leaf [nearest_leaf_driver [pin_location $iterm] $root_net]
   if {$leaf eq ""} {
-    error "no ungated leaf of [$root_net getName] for [[$iterm getInst] getName]"
+    error "no ungated leaf of $root_net for [[$iterm getInst] getName]"
   }
   set driver [$leaf getInst]
-  for {set level 1} {$level < $sram_clock_levels} {incr level} {
+  for {set level 1} {$level < $sram_gate_levels} {incr level} {
     set above [output_driver [input_net $driver]]
     if {$above eq "" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
-      error "no buffer $sram_clock_levels levels above the registers for [[$iterm getInst] getName]"
+      error "no buffer $sram_gate_levels levels above the registers for [[$iterm getInst] getName]"
     }
     set driver [$above getInst]
   }
-  set input [input_net $driver]
-  set twin [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$count"]
-  # At the SRAM's clock pin, so that the tree buffer above drives the long wire and this buffer only
-  # the short one into the pin; legalization moves it out of the macro's halo.
+  [$gate findITerm CLK] connect [input_net $driver]
+
   lassign [pin_location $iterm] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  [input_iterm $twin] connect $input
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$count"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set gated_net [$iterm getNet]
+  $iterm disconnect
+  [input_iterm $buffer] connect $gated_net
   set net [odb::dbNet_create [block] "sram_clock_$count"]
   $net setSigType CLOCK
-  [output_iterm $twin] connect $net
+  [output_iterm $buffer] connect $net
   $iterm connect $net
-  puts "SRAM clock: [[$iterm getInst] getName] on $sram_clock_buffer fed like [$driver getName] ([[$driver getMaster] getName])"
+  puts "SRAM clock: [[$iterm getInst] getName] through [$gate getName] and $sram_clock_buffer, fed like [$driver getName] ([[$driver getMaster] getName])"
   incr count
 }
 global_connect
@@ -72,6 +98,44 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 detailed_placement
 estimate_parasitics -placement
+
+# LATE GATED BRANCHES
+# The tree builder balances a clock gate as one sink, so the registers behind a gate with a deep
+# branch arrive late: the b register file's slots up to 40 ps after the mean at SS, which sets the
+# port skew in shift, where every flop is a port register. A gate whose latest register lies more
+# than late_gate_bar after the mean is fed from one tree level higher. The SDC is read again, so that
+# the port delays count from the new mean.
+set arrivals {}
+set gate_latest [dict create]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]] || [string match fakeram* [get_property $cell ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  lappend arrivals $arrival
+  set gate [output_driver [[[[block] findInst [get_full_name $cell]] findITerm CLK] getNet]]
+  while {$gate ne "" && [string match BUF* [[[$gate getInst] getMaster] getName]]} {
+    set gate [output_driver [input_net [$gate getInst]]]
+  }
+  if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} continue
+  set name [[$gate getInst] getName]
+  if {![dict exists $gate_latest $name] || $arrival > [dict get $gate_latest $name]} {
+    dict set gate_latest $name $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+dict for {name latest} $gate_latest {
+  if {$latest - $mean <= $late_gate_bar} continue
+  set gate [[block] findInst $name]
+  set feed [output_driver [[$gate findITerm CLK] getNet]]
+  if {$feed eq "" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect [input_net [$feed getInst]]
+  puts [format "Late gate: %s, latest register %.1f ps after the mean, fed like %s" $name [expr {$latest - $mean}] \
+    [[$feed getInst] getName]]
+}
+estimate_parasitics -placement
+read_sdc $flow_sdc
 report_clock_skew > $flow_dir/reports/cts.skew.txt
 report_clock_latency >> $flow_dir/reports/cts.skew.txt
 

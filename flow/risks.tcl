@@ -6,8 +6,10 @@ source flow/common.tcl
 set stage [expr {[info exists ::env(RISKS_STAGE)] ? $::env(RISKS_STAGE) : "final"}]
 read_libraries
 read_db $flow_dir/$stage.odb
-if {$stage eq "final"} {
+if {$stage ne "place"} {
   set ::clock_tree_built 1
+}
+if {$stage eq "final"} {
   read_spef $flow_dir/views/$top.spef
 }
 foreach file [dict get $mode_constraints func] {
@@ -141,6 +143,22 @@ foreach inst [macros] {
   set read_path [lindex [find_timing_paths -from [get_pins $name/clk] -path_delay max -group_path_count 1] 0]
   set text [format "%-36s clock %6.1f ps  input setup %6.1f ps  read %6.1f ps" \
     $name $arrival [get_property $input_path slack] [get_property $read_path slack]]
+  puts $report $text
+  puts $text
+}
+
+# SRAM CLOCK GATES
+# Each gate samples its enable at its own clock input, ahead of the SRAM's pin.
+puts $report "\nSRAM clock gates at SS: clock arrival at the gate and the SRAM, enable setup"
+foreach inst [macros] {
+  set name [$inst getName]
+  set gate [get_cells [string map {u_macro u_clock_gate.u_cell} $name]]
+  set gate_name [get_full_name $gate]
+  set gate_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set enable_path [lindex [find_timing_paths -to [get_pins $gate_name/ENA] -path_delay max -group_path_count 1] 0]
+  set text [format "%-36s gate %6.1f ps  SRAM %6.1f ps  enable setup %6.1f ps" \
+    $gate_name $gate_arrival $arrival [get_property $enable_path slack]]
   puts $report $text
   puts $text
 }

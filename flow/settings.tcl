@@ -70,11 +70,14 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 # Leaves of 64 pins reached 78.5 ps of clock slew at TT against the limit of 60 ps.
 set clock_leaf_size 24
-# Each SRAM's clock buffer is fed from the tree two levels above the buffers that drive the
-# registers, so that the SRAM is clocked before the flops that write it (plan, Clock tree). It stands
-# at the SRAM's clock pin, so that the tree drives the long wire.
-set sram_clock_levels 3
+# Each SRAM's clock gate is fed from the tree three levels above the buffers that drive the
+# registers, and drives a strong buffer at the SRAM's pin, so that the SRAM is clocked before the flops
+# that write it (plan, Clock tree). Both stand at the pin, so that the tree drives the long wire.
+set sram_gate_levels 4
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
+# A gated branch whose latest register lies more than this after the register mean at SS is fed one
+# tree level higher. One level is worth about 20 ps there.
+set late_gate_bar 25
 # HOLD MARGINS
 # Hold slack that repair keeps in hand on top of the 8 ps uncertainty, by class of end: scan inputs,
 # SRAM inputs and the other ends. Each is the 99th percentile of how far the flow's slack after the
