@@ -32,9 +32,15 @@ read_sdc -read_dir /opt/signoff constraints/flow.sdc
 # PLACEMENT MARGIN
 # At 800 ps, synthesis judged the lane products and the reduction met where placement found them 64
 # to 97 ps short, having built narrow carry networks for them. The core clock is therefore built
-# against 80 ps more setup uncertainty than the constraints give (28 ps), which left every loop stage
-# 35 ps or more at placement for 0.4% more cell area.
-set_clock_uncertainty -setup [expr {28 + 80}] [get_clocks clk]
+# against the constraints' setup uncertainty plus a placement margin of 80 ps, near the middle of those
+# misses, which left every loop stage 35 ps or more at placement for 0.4% more cell area.
+set placement_margin 80
+set handle [open constraints/func.sdc]
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} [read $handle] -> setup_uncertainty]} {
+  error "no setup uncertainty in constraints/func.sdc"
+}
+close $handle
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $placement_margin}] [get_clocks clk]
 
 # CLOCK GATES
 # An instantiated gate whose enable is constant would be removed.
