@@ -99,40 +99,73 @@ read_sdc $flow_sdc
 detailed_placement
 estimate_parasitics -placement
 
-# LATE GATED BRANCHES
+# LATE BRANCHES
 # The tree builder balances a clock gate as one sink, so the registers behind a gate with a deep
 # branch arrive late: the b register file's slots up to 40 ps after the mean at SS, which sets the
-# port skew in shift, where every flop is a port register. A gate whose latest register lies more
-# than late_gate_bar after the mean is fed from one tree level higher. The SDC is read again, so that
-# the port delays count from the new mean.
-set arrivals {}
-set gate_latest [dict create]
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]] || [string match fakeram* [get_property $cell ref_name]]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  lappend arrivals $arrival
-  set gate [output_driver [[[[block] findInst [get_full_name $cell]] findITerm CLK] getNet]]
-  while {$gate ne "" && [string match BUF* [[[$gate getInst] getMaster] getName]]} {
-    set gate [output_driver [input_net [$gate getInst]]]
+# port skew in shift, where every flop is a port register. Loads added after balancing, such as the
+# SRAM gates, can make a plain leaf late too. The head of a late branch (the gate behind which its
+# registers hang, or else their leaf buffer) is fed from one tree level higher when its latest
+# register lies more than late_branch_bar after the mean. A second round catches the branches that
+# the first made late, and no head moves twice, since two levels put a branch as far before the mean
+# (the Gram ingest's leaves 36 ps at SS). The SDC is read again, so that the port delays count from
+# the new mean.
+proc branch_arrivals {} {
+  set branches [dict create]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [string match fakeram* [get_property $cell ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set leaf [output_driver [[[[block] findInst [get_full_name $cell]] findITerm CLK] getNet]]
+    if {$leaf eq ""} continue
+    set head $leaf
+    while {$head ne "" && [string match BUF* [[[$head getInst] getMaster] getName]]} {
+      set head [output_driver [input_net [$head getInst]]]
+    }
+    if {$head eq "" || ![string match ICG* [[[$head getInst] getMaster] getName]]} {
+      set head $leaf
+    }
+    dict lappend branches [[$head getInst] getName] $arrival
   }
-  if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} continue
-  set name [[$gate getInst] getName]
-  if {![dict exists $gate_latest $name] || $arrival > [dict get $gate_latest $name]} {
-    dict set gate_latest $name $arrival
-  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $branches]
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-dict for {name latest} $gate_latest {
-  if {$latest - $mean <= $late_gate_bar} continue
-  set gate [[block] findInst $name]
-  set feed [output_driver [[$gate findITerm CLK] getNet]]
-  if {$feed eq "" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
-  set clock [$gate findITerm CLK]
-  $clock disconnect
-  $clock connect [input_net [$feed getInst]]
-  puts [format "Late gate: %s, latest register %.1f ps after the mean, fed like %s" $name [expr {$latest - $mean}] \
-    [[$feed getInst] getName]]
+
+proc head_input {name} {
+  set head [[block] findInst $name]
+  if {[string match ICG* [[$head getMaster] getName]]} {
+    return [$head findITerm CLK]
+  }
+  return [input_iterm $head]
+}
+
+set fed {}
+set moved {}
+for {set round 1} {$round <= $late_branch_rounds} {incr round} {
+  lassign [branch_arrivals] mean branches
+  dict for {name times} $branches {
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest - $mean <= $late_branch_bar || $name in $moved} continue
+    set input [head_input $name]
+    set feed [output_driver [$input getNet]]
+    if {$feed eq "" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+    $input disconnect
+    $input connect [input_net [$feed getInst]]
+    puts [format "Late branch, round %d: %s, %.1f ps late, fed like %s" $round $name [expr {$latest - $mean}] \
+      [[$feed getInst] getName]]
+    lappend moved $name
+    lappend fed [$feed getInst]
+  }
+  estimate_parasitics -placement
+}
+
+# A tree buffer whose every branch moved up drives nothing now, and leaves the tree.
+foreach buffer [lsort -unique $fed] {
+  set net [[output_iterm $buffer] getNet]
+  if {[llength [$net getITerms]] > 1} continue
+  puts "Late branch: [$buffer getName] drives nothing and is removed"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 estimate_parasitics -placement
 read_sdc $flow_sdc

@@ -75,9 +75,11 @@ set clock_leaf_size 24
 # that write it (plan, Clock tree). Both stand at the pin, so that the tree drives the long wire.
 set sram_gate_levels 4
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
-# A gated branch whose latest register lies more than this after the register mean at SS is fed one
-# tree level higher. One level is worth about 20 ps there.
-set late_gate_bar 25
+# A branch whose latest register lies more than this after the register mean at SS, on the tree's
+# estimated wires, is fed one tree level higher. One level is worth about 20 to 45 ps there, and the
+# extracted wires put the gated branches about 10 ps later than the estimate.
+set late_branch_bar 20
+set late_branch_rounds 2
 # HOLD MARGINS
 # Hold slack that repair keeps in hand on top of the 8 ps uncertainty, by class of end: scan inputs,
 # SRAM inputs and the other ends. Each is the 99th percentile of how far the flow's slack after the
