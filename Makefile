@@ -336,11 +336,11 @@ function-ci: grade-check
 	    --out build/signoff/function_ci_$$name || failed="$$failed $$name"; done; \
 	  test -z "$$failed" || { echo "function-ci failed:$$failed"; exit 1; }
 
-# The mutants, judged on the specification's grade.
+# The mutants and the coverage of the benches, judged on the specification's grade.
 MUTANTS_CONFIG := signoff/$(TOP).toml
 
 mutants-ci:
-	signoff run $(MUTANTS_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants_ci
+	signoff run $(MUTANTS_CONFIG) --only coverage,mutants -j $(THREADS) --out build/signoff/mutants_ci
 
 # WRAP RUN
 # The testbench's wrap run, which reaches COUNT_WRAP by depositing the counters, at both grades: on the

@@ -68,6 +68,21 @@ from = ["u_regs.u_snapshot.snapshot"]
 to = ["u_regs.u_snapshot.held_data"]
 reason = "the counter snapshot stays still until the fabric side loads it under the synchronized acknowledge"
 
+# TARGETS OF RELEASE 3.0
+# Power at SS on the workload with every SRAM clock gated (release 2.1: 67.25 mW), hold at FF
+# kept at release 2.0's least margin, and the port skew in both modes at most 40 ps.
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
+
 # FAULTS
 # The wrap run fails when ERROR bit 5 never reads COUNT_WRAP.
 [[fault]]
@@ -75,3 +90,21 @@ name = "wrap_not_read"
 patch = "tests/faults/wrap_not_read.patch"
 command = "make wrap"
 says = "FAIL, see"
+
+# EXTRA BENCHES
+# Checks at the pins of the clock gates and SRAM macros, on the release bench's core reset run and on
+# a bench of their own (scan enable, and core resets against the diagonal reads), with a check of the
+# sequencer's refresh returns that binds on RTL runs only. They count for coverage and mutants, not
+# at a release.
+[[extra_bench]]
+top = "izumo_mdet_tb"
+files = ["tb/izumo_mdet_tb.sv", "tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv",
+         "tests/bench/izumo_mdet_tb_probe.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=core_reset +seed=3"]
+
+[[extra_bench]]
+top = "izumo_mdet_cell_tb"
+files = ["tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv", "tests/bench/izumo_mdet_cell_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=scan", "+test=reset_sweep"]
