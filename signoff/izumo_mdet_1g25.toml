@@ -67,3 +67,22 @@ scheme = "qualified"
 from = ["u_regs.u_snapshot.snapshot"]
 to = ["u_regs.u_snapshot.held_data"]
 reason = "the counter snapshot stays still until the fabric side loads it under the synchronized acknowledge"
+
+# TARGETS OF RELEASE 3.0
+# Power at SS on the workload with every SRAM clock gated (release 2.1: 78.69 mW), hold at FF
+# kept at release 2.0's least margin, and the port skew in both modes at most 40 ps.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
