@@ -92,19 +92,21 @@ command = "make wrap"
 says = "FAIL, see"
 
 # EXTRA BENCHES
-# Checks at the pins of the clock gates and SRAM macros, on the release bench's core reset run and on
-# a bench of their own (scan enable, and core resets against the diagonal reads), with a check of the
-# sequencer's refresh returns that binds on RTL runs only. They count for coverage and mutants, not
-# at a release.
+# Checks at the pins of the clock gates and SRAM macros, on the release bench's runs and on a bench of
+# their own (scan enable, core resets against the diagonal reads, IDLE, fabric resets and a rounding
+# case), with checks of the sequencer and of the single-port macros that bind on RTL runs only. They
+# count for coverage and mutants, not at a release.
 [[extra_bench]]
 top = "izumo_mdet_tb"
 files = ["tb/izumo_mdet_tb.sv", "tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv",
-         "tests/bench/izumo_mdet_tb_probe.sv"]
+         "tests/bench/mdet_port_checks.sv", "tests/bench/izumo_mdet_tb_probe.sv"]
 timescale = "1ns/1fs"
-plusargs = ["+test=core_reset +seed=3"]
+plusargs = ["+test=core_reset +seed=3", "+test=workload", "+test=jobs", "+test=nrb1", "+test=enable +seed=5",
+            "+test=malformed +seed=6"]
 
 [[extra_bench]]
 top = "izumo_mdet_cell_tb"
-files = ["tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv", "tests/bench/izumo_mdet_cell_tb.sv"]
+files = ["tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv", "tests/bench/mdet_port_checks.sv",
+         "tests/bench/izumo_mdet_cell_tb.sv"]
 timescale = "1ns/1fs"
-plusargs = ["+test=scan", "+test=reset_sweep"]
+plusargs = ["+test=scan", "+test=reset_sweep", "+test=idle", "+test=fabric_reset"]
