@@ -22,9 +22,18 @@ reset, two counters at one edge, a snapshot in flight, ``hresetn`` alone, scan s
 both grades. Its eight findings are R54 to R61. R62 and R63 were found while the checks
 were written.
 
+Release 3.0's change, a clock gate in front of each SRAM macro, was reviewed in the plan
+by one reviewer before any design work (P1 to P4). One more reviewer, who saw only the
+requirements, the plan and the interface specification, then worked the cases where the
+gates meet the rest: reads and writes in one cycle, the diagonal refresh, void sets and
+swaps, each reset alone and with a gate closed, scan shift and capture, the four-state
+reset run, the enable's timing at 800 ps and hold at the macro inputs. That review ran
+while the RTL change was written, and none of its seven findings (R64 to R70) changed the
+RTL. None was serious.
+
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
-named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group. A
+named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group.
 Results are kept in the runs table.
 
 .. list-table::
@@ -528,6 +537,89 @@ finding was worked in the layout of release 1.1.
      - The flag is set at the edge at which the counter steps to 0, and ``SOLVES`` steps
        one ``clk`` cycle after the edge that takes its symbol.
      - wrap run (first read of 1 between 3 ``hclk`` plus 4 ``clk`` cycles of the symbol)
+   * - P1
+     - A gate behind the wrapper is an ``ICGx1`` that drives the 25 fF macro pin alone:
+       314 ps of slew at SS against the macro's 227 ps table and the 60 ps clock-pin limit
+       at TT. The flow's SRAM clock step, which looked for an ungated leaf on the pin's net,
+       stops.
+     - serious
+     - The gate takes the place of the SRAM tree tap, and the ``BUFx16f`` at the pin stays
+       behind it. The flow finds each macro's gate by query and stops where it finds none.
+     - sign-off electrical and slack; ``make risks`` (gate and pin arrival of each macro)
+   * - P2
+     - A gate balanced as an ordinary sink puts the macro pin about 28 ps after the
+       register mean at FF, release 1.0's case (1,167 hold buffers on SRAM inputs).
+     - serious
+     - The gate's clock input hangs one tree level above release 2.1's tap, so the pin's
+       arrival stays release 2.1's.
+     - ``make hold-report`` (hold buffers on SRAM inputs, SRAM pin arrival at FF); hold at
+       FF in sign-off
+   * - P3
+     - The gate samples its enable at its own clock, earlier than the macro pin, and the
+       matched-filter inputs had about 99 ps of setup at SS at 800 ps.
+     - minor
+     - The enable path is measured behind the tree. Every gate's enable kept +135 ps or
+       more of setup at SS there, so no enable is registered ahead of its gate.
+     - ``make risks-cts`` and ``make risks`` (enable setup of each gate); setup in sign-off
+   * - P4
+     - The plan counted the whole 28 mW of the macros' Liberty power as idle waste, which
+       includes about 1 mW of leakage that no gate stops.
+     - minor
+     - The plan gives 26.9 mW of clock-pin power at 800 ps.
+     - the idle power run of each grade (``signoff/izumo_mdet_1g25_idle.toml``)
+   * - R64
+     - The plan said that a macro is clocked in every cycle of scan shift and capture. In a
+       capture cycle ``scan_en`` is 0, so the gate's test input is low and a macro is clocked
+       only if its shifted-in chip enable is 1.
+     - minor
+     - The plan says so. The gate's test input stays the internal scan enable.
+     - none beyond the text: capture is not simulated
+   * - R65
+     - No run sees a gate fault: a test input stuck at 0 on an SRAM gate (no chain flop
+       sits behind it) or a gate enable stuck at 1, which only clocks a macro with
+       ``ce_in`` at 0 and costs about 3.4 mW.
+     - minor
+     - Checks bound into the gate cell and the SRAM models: outside scan each macro is
+       clocked in exactly the cycles of its chip enable, every gate passes every pulse
+       while scan is enabled, and no ``clk`` gate opens from the fifth edge of a core reset.
+     - the extra benches (mutant check with them, default draw: 29 of 30)
+   * - R66
+     - The pin's arrival after the move is claimed, not budgeted: the higher tap adds load
+       after balancing, the shared clock path ends one level higher, and the plan gives no
+       rule where the tree is shallower.
+     - minor
+     - Arrival measured at each macro behind the tree and on the final layout, and loads
+       that made a branch late are answered by the late-branch step (section Release 3.0).
+       The step stops where the tree lacks the levels.
+     - ``make risks`` (SRAM clocks at SS), ``make hold-report`` (at FF), ``make check-skew``
+   * - R67
+     - The fallback of a registered enable was undefined: the write terms come from the
+       ports a cycle ahead, and a gate enable from another source than ``ce_in`` could lose
+       an access.
+     - minor
+     - Not needed: every gate's enable keeps +135 ps or more of setup at SS behind the
+       tree, so the gate's enable is the chip enable itself and no second source exists.
+     - ``make risks-cts``; the macro check of R65
+   * - R68
+     - The plan gives no spacing between a set's or buffer's last write and its first read,
+       so a read and a write could meet on one single-port macro. The gates do not cause
+       this.
+     - minor
+     - A check on RTL runs that no macro gets a read and a write request in one cycle.
+     - the extra bench's release runs (RTL only; not in mutant runs)
+   * - R69
+     - The power check could miss the gating: the net from each pin buffer to its macro is
+       made by the flow and has no RTL activity.
+     - minor
+     - The sign-off power check simulates the final netlist itself, so every pin's activity
+       is its own. The saving is measured on the routed layout by macro.
+     - sign-off power on the workload and the idle run (``runs/power-1.rst``)
+   * - R70
+     - The sections Clock tree, Clock gating and Verification contradicted release 3.0
+       (119 gates as tree sinks, no SRAM gate, a survivor covered by the scan shift run).
+     - minor
+     - The plan's sections say 127 gates, with the eight SRAM gates off the tree.
+     - the plan
 
 Not adopted
 -----------
