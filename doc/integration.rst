@@ -159,34 +159,40 @@ Power
 -----
 
 The sign-off power run takes the workload run's activity on the final netlist with its
-extracted wires, at SS and the period of each grade. Release 2.0 draws 78.69 mW at 800 ps
-(run signoff-21) and 67.25 mW at 941 ps (run signoff-22), summed by part from the run's
-report of each instance with ``scripts/power_parts.py``. Release 1.2 drew 64.45 mW at 941
-ps (run signoff-15):
+extracted wires, at SS and the period of each grade. From release 3.0 on, each SRAM macro
+is clocked only in the cycles in which it reads or writes (section Release 3.0). Release
+3.0 draws 63.01 mW at 800 ps and 53.94 mW at 941 ps (run try30b, the layout of the record
+runs signoff-27 and signoff-28), release 2.0 and 2.1 drew 78.69 and 67.25 mW (runs
+signoff-21 and signoff-22), summed by part from the run's report of each instance with
+``scripts/power_parts.py``:
 
-=======================================  ==========  ==========  =========  ==========================
-part                                     2.0,        2.0,        1.2,       source
-                                         800 ps      941 ps      941 ps
-=======================================  ==========  ==========  =========  ==========================
-eight SRAM macros, by their Liberty      27.97 mW    23.93 mW    23.93 mW   typical-only view,
-                                                                            estimate
-macro allowance of the limits            25.88 mW    22.00 mW    22.00 mW   per 128x64 and 256x32
-                                                                            macro: 3.53 and 2.35 mW
-                                                                            at 800 ps, 3 and 2 mW
-                                                                            at 941 ps
-flops                                    7.50 mW     6.43 mW     6.36 mW
-clock tree and clock gates               3.00 mW     2.57 mW     2.69 mW
-hold buffers                             0.08 mW     0.07 mW     0.16 mW
-spare cells                              0.05 mW     0.05 mW
-other logic and repair buffers           14.21 mW    12.20 mW    9.30 mW
-total                                    78.69 mW    67.25 mW    64.45 mW
-=======================================  ==========  ==========  =========  ==========================
+=======================================  ==========  ==========  ==========  ==========  ==========================
+part                                     3.0,        3.0,        2.0,        2.0,        source
+                                         800 ps      941 ps      800 ps      941 ps
+=======================================  ==========  ==========  ==========  ==========  ==========================
+eight SRAM macros, by their Liberty      13.44 mW    11.61 mW    27.97 mW    23.93 mW    typical-only view,
+                                                                                         estimate
+macro allowance of the limits            25.88 mW    22.00 mW    25.88 mW    22.00 mW    per 128x64 and 256x32
+                                                                                         macro: 3.53 and 2.35 mW
+                                                                                         at 800 ps, 3 and 2 mW
+                                                                                         at 941 ps
+flops                                    7.51 mW     6.44 mW     7.50 mW     6.43 mW
+clock tree and clock gates               2.93 mW     2.51 mW     3.00 mW     2.57 mW
+hold buffers                             0.06 mW     0.05 mW     0.08 mW     0.07 mW
+spare cells                              0.05 mW     0.05 mW     0.05 mW     0.05 mW
+other logic and repair buffers           13.13 mW    11.27 mW    14.21 mW    12.20 mW
+total                                    63.01 mW    53.94 mW    78.69 mW    67.25 mW
+=======================================  ==========  ==========  ==========  ==========  ==========================
 
-Leakage is 1.95 mW of the total in release 2.0 (1.79 mW in release 1.2), which the
-larger cells and the SLVT share of the faster grade raise. The macros' 53.85 mW at 800
-ps (68%) is an estimate, because the kit gives them a typical view only, and the
-allowance counts each macro twice on purpose.
-The activity comes from a run without cell delays, so glitch power is left out.
+With the core enabled and no traffic, release 3.0 draws 32.43 mW at 800 ps and
+27.92 mW at 941 ps (59.44 and 50.91 mW in release 2.1), from the idle configuration of
+each grade, which counts the workload run's last 400 cycles. The macros then keep only
+their leakage, about 1 mW, and most of what stays is the limits' allowance.
+
+Leakage is 1.91 mW of the total in release 3.0 (1.95 mW in release 2.0). The macros'
+39.32 mW at 800 ps is an estimate, because the kit gives them a typical view only, and
+the allowance counts each macro twice on purpose. The activity comes from a run without
+cell delays, so glitch power is left out.
 
 Port budgets
 ------------
@@ -217,22 +223,23 @@ order. The scan flops have only an inverted output, so a chain with an odd numbe
 flops inverts its pattern at ``scan_out``.
 
 =====  =========  =====  =====================================================
-chain  clock      flops  first flop (release 2.0)
+chain  clock      flops  first flop (release 3.0)
 =====  =========  =====  =====================================================
-0      ``clk``    1,369  ``u_mf_ingest.beat[253]``
-1      ``clk``    1,369  ``g_lane[1].u_lane.transport[7]``
-2      ``clk``    1,369  ``g_lane[0].u_lane.transport[8]``
-3      ``clk``    1,370  ``g_lane[0].u_lane.product_rr[11]``
-4      ``clk``    1,369  ``g_lane[4].u_lane.product_imag[15]``
-5      ``clk``    1,369  ``g_lane[4].u_lane.bank[2][5]``
-6      ``clk``    1,370  ``g_lane[6].u_lane.product_ir[23]``
-7      ``hclk``   161    ``u_regs.u_job_open_sync.first_stage``
+0      ``clk``    1,369  ``u_gram_ingest.write_data[8]``
+1      ``clk``    1,369  ``g_lane[1].u_lane.transport[10]``
+2      ``clk``    1,370  ``g_lane[1].u_lane.product_real[20]``
+3      ``clk``    1,369  ``g_lane[4].u_lane.product_rr[22]``
+4      ``clk``    1,370  ``g_lane[2].u_lane.product_imag[23]``
+5      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[80]``
+6      ``clk``    1,370  ``g_lane[0].u_lane.product_ii[5]``
+7      ``hclk``   163    ``u_regs.u_armed_sync.second_stage``
 =====  =========  =====  =====================================================
 
-Chain 7 has 161 flops from release 1.2 on (160 in release 1.1), with ``u_regs.bus_error``
-among them. The spare flops (section Spares) are on no chain. In release 2.1 the three
-spare flops that ECO 2 put to use join the chains: ``spare_31_flop0`` on chain 2 (1,370
-flops), and ``spare_30_flop0`` and ``spare_26_flop0`` on chain 7 (163 flops).
+Chain 7 has 161 flops in releases 1.2 and 2.0 (160 in release 1.1), with
+``u_regs.bus_error`` among them. In release 2.1 the three spare flops that ECO 2 put to use
+joined the chains. From release 3.0 on they are registers of the RTL
+(``u_regs.error_flags[4]`` on ``clk`` and its two synchronizer stages on ``hclk``), so
+chain 7 has 163 flops. The spare flops (section Spares) are on no chain.
 
 The chains are stitched once the clock tree is built, so that each takes whole clock
 leaves one after the other (plan, section Scan). The order therefore follows the tree of
@@ -462,34 +469,35 @@ the top's own registers at these interfaces:
 =========  ===========  ===========
 clock      SS           FF
 =========  ===========  ===========
-``clk``    276.0 ps     172.1 ps
-``hclk``   143.4 ps     83.9 ps
+``clk``    270.1 ps     164.8 ps
+``hclk``   127.1 ps     78.9 ps
 =========  ===========  ===========
 
-These are release 2.0's (runs signoff-21 and signoff-22). Release 1.2 needed 261.2 and
-160.9 ps for ``clk``, so a top balanced for release 1.2 must move its ``clk`` tap about
-15 ps earlier at SS.
+These are release 3.0's (run try30b). Release 2.0 and 2.1 needed 276.0 and 172.1 ps for
+``clk`` and 143.4 and 83.9 ps for ``hclk``, so a top balanced for them may move its
+``clk`` tap about 6 ps and its ``hclk`` tap about 16 ps later at SS. ``hclk``'s root
+buffer now stands at its pin.
 
 Measured from the edge at the block's own clock pin, the models give the following
-worst figures (``make handoff-readback`` on layout-800-5, which agrees with the flat
-timing of the final layout within 2.7 ps, on the AHB pins; 1.6 ps in release 1.2). Setup
-and hold include the 28 ps and 8 ps of clock uncertainty, and a negative setup allows
-the input to arrive after the edge. These are times at the pins and hold for both
-grades.
+worst figures (``make handoff-readback`` on release 3.0's layout, which agrees with the
+flat timing of the final layout within 0.5 ps at every interface; 2.7 ps in release 2.0
+and 2.1, from the wire between ``hclk``'s pin and its root buffer). Setup and hold include
+the 28 ps and 8 ps of clock uncertainty, and a negative setup allows the input to arrive
+after the edge. These are times at the pins and hold for both grades.
 
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
 interface              setup, SS    hold, SS    output, SS   setup, FF    hold, FF    output, FF
                                                 (latest)                              (earliest)
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
-Gram stream            5.8 ps       230.0 ps    508.5 ps     -1.2 ps      151.6 ps    262.9 ps
-matched-filter stream  74.0 ps      210.8 ps    478.1 ps     20.8 ps      152.8 ps    240.2 ps
-symbol stream          -10.2 ps     214.8 ps    515.0 ps     -4.0 ps      144.6 ps    213.6 ps
-AHB (``hclk``)         454.7 ps     84.5 ps     418.6 ps     237.4 ps     64.3 ps     155.3 ps
-scan ports in func     -0.7 ps      238.1 ps                 0.4 ps       147.4 ps
+Gram stream            8.4 ps       189.0 ps    471.5 ps     3.0 ps       139.2 ps    236.4 ps
+matched-filter stream  24.1 ps      202.9 ps    478.6 ps     7.7 ps       140.0 ps    234.5 ps
+symbol stream          9.8 ps       221.4 ps    505.4 ps     9.5 ps       137.0 ps    213.2 ps
+AHB (``hclk``)         453.7 ps     66.9 ps     380.0 ps     216.3 ps     55.9 ps     144.1 ps
+scan ports in func     25.0 ps      205.8 ps                 9.4 ps       138.1 ps
 =====================  ===========  ==========  ===========  ===========  ==========  ===========
 
-Input pins load 0.7 to 5.4 fF at SS, and the two clock pins 12.1 fF at most, most of it
-the wire from the pin to the root buffer.
+Input pins load 0.7 to 5.4 fF at SS, and the two clock pins 2.9 fF at most (12.1 fF in
+release 2.1, most of it the wire from ``hclk``'s pin to its root buffer).
 
 The models give the spread of the clock pins as their clock tree paths (189 to 344 ps
 for ``clk`` at SS in release 2.0, 166 to 336 ps in release 1.2). A tree balanced on the
@@ -510,14 +518,36 @@ following figures rest on it and are estimates:
 
 * the SRAM read and write paths inside the block, timed with the typical view and a
   derate of 10% each way, and the models' minimum periods, which include them;
-* the macros' share of the power (53.85 mW of 78.69 mW at SS and 800 ps, 45.93 mW of
-  67.25 mW at 941 ps);
+* the macros' share of the power (39.32 mW of 63.01 mW at SS and 800 ps, 33.61 mW of
+  53.94 mW at 941 ps, in release 3.0);
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
 
-Release 2.1 (ECO 2)
--------------------
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of release 2.1's function, with ECO 2 merged into the source
+and a clock gate in front of each SRAM macro. It drops into release 2.1's place: the
+outline (117.936 x 147.420 um), the pins with their shapes, sides and order, the M7
+stripes and the supply pins are the same, and ``make check-pins`` holds the LEF to
+release 1.2's pin table. Both grades are signed off as before, with the same constraints.
+For the top:
+
+* Power falls by 15.68 mW at 800 ps and 13.31 mW at 941 ps on the workload, and by about
+  27.0 mW at 800 ps and 23.0 mW at 941 ps at idle (section Power). The IR drop at SS is 2.07% (VDD) and 1.70% (VSS)
+  at 800 ps.
+* The clock arrivals that the port budgets count from are earlier by about 6 ps for
+  ``clk`` and 16 ps for ``hclk`` at SS (section Timing models).
+* The timing models agree with the flat timing within 0.5 ps.
+* Software sees no change: the registers and their timing are release 2.1's.
+
+Every view of the hand-off set is new: GDS, LEF (pins unchanged, new obstructions),
+netlist, SPEF, Liberty at SS and FF, the SDC of each mode and grade (unchanged in content
+but written again), the scan description (chains of 1,369 and 1,370 flops on ``clk`` and
+163 on ``hclk``) and the spare list: 507 new spare cells in 39 groups, none used, with
+every site within 14.4 um of a group. The manifest names release 3.0 and both grades.
+
 
 Release 2.1 is release 2.0 with ECO 2 made in metal on its routed database, for both
 grades. For the top nothing moves: the outline, the pins with their shapes and order, the

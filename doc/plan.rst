@@ -784,16 +784,31 @@ each other run above once, and ``reset_x`` runs apart in four states. On RTL 1d7
 and the workload measures 64.14 M solves/s. Coverage is 100% of lines and 99.6% of
 branches. The one branch not taken is a wait of the snapshot handshake for a late
 acknowledge. The mutant check passes (26 of 30 mutants and 20 of 20 in control logic
-caught), with four survivors that no functional run can see:
+caught), with four survivors that the release bench cannot see:
 
-* a clock gate's test enable stuck at 0, which shows only in scan mode (the scan shift
-  simulation covers it on the netlist);
+* a clock gate's test enable stuck at 0, which shows only in scan mode;
 * one Gram macro's chip enable stuck at 1, which only adds reads whose data the read
   register never takes;
-* an index of the sequencer's refresh tags, which at worst makes a diagonal read return
-  at power-up before any job, while the diagonal registers are still marked invalid;
+* an index of the sequencer's refresh tags, which at worst lets a diagonal read return
+  during a core reset, while the diagonal registers are still marked invalid;
 * a lane's stage-valid reset lost, which only opens the lane's own clock gates before
   the first row, while the update's valids ignore what they load.
+
+From release 3.0 on, extra benches in ``tests/bench/`` see three of them. Checks bound into
+the clock gate cell and the SRAM models hold that outside scan each macro is clocked in
+exactly the cycles of its chip enable, that every gate passes every pulse while scan is
+enabled, and that no ``clk`` gate opens from the fifth ``clk`` edge of a core reset. A
+bench of their own drives scan enable, core resets against the diagonal reads, ``IDLE``
+against subcarriers in flight, reads after a fabric reset and a rounding case. Checks on
+RTL runs only (the mutant check flattens the design, so they bind to nothing there) hold
+the sequencer's refresh returns and forbid a read and a write request in one cycle at any
+single-port macro. The extra benches count for coverage and mutants but not at a release,
+where the release bench alone is judged. With them the default draw catches 29 of 30 and
+seed 5 catches 27 of 30 (23 without them), on release 3.0's RTL. The refresh-tag index
+stays a survivor, since its only effect writes the diagonal registers while they are
+marked invalid and the next job rewrites them. Seed 5 leaves three: a reset value of the
+void flags that no read can load, a state compare that the next-state select overrides,
+and a tag stage whose slot is always busy.
 
 Known weaknesses of the bench: counter wrap at 0xFFFFFFFF is not reached in its twelve
 runs (release 2.1's wrap run reaches it by deposits, section Metal-only ECO), scan mode is
@@ -1068,6 +1083,15 @@ SRAM inputs need about one hold buffer instead of 1,167.
   flop beside its gate, since the terms are known a cycle ahead.
 * The known SRAM read risk stays: the read register takes the data 218 ps after the
   macro's own clock edge, and the pin's arrival does not move.
+* Late branches. The tree builder balances a clock gate as one sink, so the registers
+  behind a gate with a deep branch arrive late, and the SRAM gates, hung on the tree after
+  it is balanced, load the nets above them. Behind the tree the flow therefore feeds the
+  head of every branch whose latest register lies more than 20 ps after the mean at SS
+  (its gate, or else its leaf buffer) from one tree level higher, in two rounds, each head
+  at most once, and removes a tree buffer that is left with no load. This rebalances the
+  sign-off port skew in ``shift`` at its cause (the b register file's gated slots).
+* Root buffers. Each clock's root buffer stands at its pin, so that the port net has no
+  long unbuffered wire, which a timing model can give only as a pin capacitance.
 
 The layout
 ~~~~~~~~~~
@@ -1083,3 +1107,17 @@ Targets of release 3.0, as goals in both configurations where the sign-off comma
 measures them: power at SS on the workload at most 70.0 mW at 800 ps and 60.0 mW at
 941 ps; setup at SS at 800 ps at least +25 ps; hold at FF at least +5.0 ps; at most 2,300
 hold buffers; port skew at most 40 ps; the solve rate, IR drop and SLVT share as locked.
+
+Measured
+~~~~~~~~
+
+On the first routed layout of the new RTL the sign-off power at SS on the workload is
+63.01 mW at 800 ps and 53.94 mW at 941 ps (runs try30b, ``runs/power-1.rst``). The macros'
+Liberty power fell from 27.97 to 13.44 mW (23.93 to 11.61 mW), 14.53 mW at 800 ps, a
+little more than the estimate, because the workload's short jobs let the two Gram sets
+take turns. At idle the macros keep only their leakage, about 1 mW.
+
+The placed timing of the new RTL met 800 ps with ideal clocks (worst slack +4.9 ps at the
+flow's placement, against +11.5 ps for release 2.0's netlist), so the RTL is frozen again
+for release 3.0 at commit 89e2dc9. The tree's late-branch step (section Clock tree) and
+the root buffers at the clock pins are layout changes only.

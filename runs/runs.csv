@@ -51,3 +51,18 @@ frozen-eco2,c537330 + ECO 2 patch,sign-off,,,,,,,izumo_mdet_1g25_eco2 with --onl
 signoff-24,c537330 + ECO 2 patch,sign-off,+35.5,0.0,+5.3,0,0,10902,izumo_mdet_1g25_eco2 with --record on the eco-2 layout in a clean clone of e66076c beside the lock: SIGNOFF PASS 30 checks; frozen 0 added 0 removed 0 moved 0 resized 37 nets rerouted; goals 12/12; faults 2/2; 78.69 mW; hold +17.5 SS +11.5 TT +5.3 FF
 signoff-25,c537330 + ECO 2 patch,sign-off,+176.5,0.0,+5.3,0,0,10902,izumo_mdet_eco2 with --record on the eco-2 layout (the same clone): SIGNOFF PASS 30 checks; goals 12/12; faults 2/2; 67.25 mW; mutants 26/30 and 20/20
 signoff-26,c537330 + ECO 2 patch,sign-off,+35.5,0.0,+5.3,,0,10902,release run of release 2.1: make release from a clean clone of 17497f9 beside the lock: release 2.0 and ECO 2 rebuilt byte for byte; izumo_mdet and izumo_mdet_1g25 SIGNOFF PASS 29 checks (record 17/17); izumo_mdet_eco2 and izumo_mdet_1g25_eco2 SIGNOFF PASS 31 checks (frozen 16/16; goals 11/11 and 12/12; faults 2/2; record 17/17; setup +176.5 and +35.5 ps; hold +5.3 ps FF; 67.25 and 78.69 mW); own checks of both layouts pass; 83 min
+merge-eco2,00118e0,rtl,,,,,,,ECO 2 merged into RTL model and bench: signoff --only lock design bench PASS at both grades (64.14 and 75.45 M solves/s); tb/ equals the lock; wrap run PASS at both grades and FAIL with the fault wrap_not_read
+pe-1,89e2dc9,placement,,,,,,,sign-off power on the placed DEF behind the tree refused (extraction found no routed net); power is measured on routed layouts only
+work-21,c537330 + ECO 2 patch,sign-off,,,,,,,our --only power run on release 2.1's build: 78.69 mW at 800 ps as in signoff-26 (SRAM macros 27.97 mW by Liberty)
+idle-21,c537330 + ECO 2 patch,sign-off,,,,,,,idle power of release 2.1 (the workload run's last 400 cycles, our idle configurations on its build): 59.44 mW at 800 ps and 50.91 mW at 941 ps; SRAM macros 27.93 and 23.91 mW
+gates-1,89e2dc9,route,,,,,,,SRAM gates one level above release 2.1's tap; gates over 25 ps late fed one level higher: clk registers -27.6 to +41.6 ps from the mean at SS (own check); SRAM gate enables +135 ps or more behind the tree; whole sign-off try30a stopped when make rebuilt the layout under it (not used)
+gates-2,89e2dc9,route,,,,,,,late gates and late leaves in one round: -24.5 to +51.2 ps; three leaf buffers left driving nothing
+gates-3,89e2dc9,route,,,,,,,two rounds with no limit: -37.3 to +24.2 ps but the Gram ingest leaves moved twice and stood 36.5 ps early (func port registers)
+gates-4,89e2dc9,route,,,,,,,two rounds with moves that end over 20 ps early taken back: -27.7 to +47.4 ps (b register file slots 0 and 6 stayed late)
+gates-5,89e2dc9,route,+27.5,0,+8.3,0,0,10968,two rounds and each head once (kept): -26.1 to +23.0 ps at SS; sign-off port skew 21.9 ps func and 25.5 ps shift; 1759 hold buffers (225 with an SRAM load)
+try30b,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,whole sign-off of gates-5 (commit dacde58) at both grades: every check PASS but record (new layout); 63.01 and 53.94 mW; setup +168.5 ps at 941 ps; IR 2.07% and 1.77%; goals 8 of 8 and 6 of 6
+mutants-30,89e2dc9,rtl,,,,,,,mutant check on release 3.0's RTL: default draw 26 of 30 with the release bench and 29 of 30 with the extra benches; seed 5 23 of 30 and 27 of 30 with the extra benches (bar 26); 20 of 20 in control logic throughout
+readback-30,89e2dc9,sign-off,,,,,,,make handoff-readback on gates-5: the models within 0.5 ps of flat timing at every interface (2.7 ps in release 2.1 from hclk's unbuffered port wire); clock pins 2.9 fF
+idle-30,89e2dc9,sign-off,,,,,,,idle power of gates-5 with the idle configurations: 32.43 mW at 800 ps and 27.92 mW at 941 ps (release 2.1: 59.44 and 50.91 mW); SRAM macros 1.03 mW (27.93 mW)
+signoff-27,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,izumo_mdet_1g25 with --record on gates-5 (tree at 617b105): SIGNOFF PASS 28 checks; goals 8 of 8 (63.01 mW; setup +27.5 ps; hold +8.3 ps; port skew 25.5 ps); 15 figures written to runs/signoff.csv
+signoff-28,89e2dc9,sign-off,+168.5,0.0,+8.3,,0,10968,izumo_mdet with --record on gates-5 (the same tree): SIGNOFF PASS 29 checks; goals 6 of 6 (53.94 mW); faults 1 of 1 (wrap_not_read); mutants 29 of 30 with the extra benches
