@@ -1023,8 +1023,8 @@ together (24.7 mW), and 26.9 mW (22.9 mW) of that is the macros' clock pins: the
 and every macro is clocked in every cycle. The rest is the macros' leakage, about 1 mW
 in all, which no gate stops. The fixed macro allowance of the limits, which the IR check
 counts, is not touched. This is the first change of the RTL since its freeze for release
-2.0 (commit c537330), and its reason is that power by part; the function is release
-2.1's.
+2.0 (commit c537330), and its reason is that power by part, first seen in release 2.0's
+release run (signoff-23) and the same in release 2.1's; the function is release 2.1's.
 
 The gates
 ~~~~~~~~~
