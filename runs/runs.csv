@@ -66,3 +66,4 @@ readback-30,89e2dc9,sign-off,,,,,,,make handoff-readback on gates-5: the models 
 idle-30,89e2dc9,sign-off,,,,,,,idle power of gates-5 with the idle configurations: 32.43 mW at 800 ps and 27.92 mW at 941 ps (release 2.1: 59.44 and 50.91 mW); SRAM macros 1.03 mW (27.93 mW)
 signoff-27,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,izumo_mdet_1g25 with --record on gates-5 (tree at 617b105): SIGNOFF PASS 28 checks; goals 8 of 8 (63.01 mW; setup +27.5 ps; hold +8.3 ps; port skew 25.5 ps); 15 figures written to runs/signoff.csv
 signoff-28,89e2dc9,sign-off,+168.5,0.0,+8.3,,0,10968,izumo_mdet with --record on gates-5 (the same tree): SIGNOFF PASS 29 checks; goals 6 of 6 (53.94 mW); faults 1 of 1 (wrap_not_read); mutants 29 of 30 with the extra benches
+signoff-29,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,release run of release 3.0: make release from a clean clone of 914ae01 beside the lock (39 min): final DEF as in signoff-27 byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 checks (goals 6 of 6; faults 1 of 1; record 17 of 17); own checks passed; 63.01 and 53.94 mW
