@@ -1,5 +1,19 @@
 TOP      := izumo_mdet
-FLOW_DIR := build/flow
+
+# PARTS
+# With no part named, the flow builds release 3.0's layout in build/flow. A derivative is built by
+# naming its settings file, as in 'make PART=compact': flow/part_compact.tcl gives its outline, grade,
+# cell name and floorplan, and overrides the flow's settings after they are read; its results go to
+# build/compact/. Every shared flow and constraint file keeps release 3.0's values by default.
+PART ?=
+PART_SETTINGS := $(if $(PART),flow/part_$(PART).tcl)
+$(if $(PART),$(if $(wildcard $(PART_SETTINGS)),,$(error no settings file $(PART_SETTINGS) for PART=$(PART))))
+# A value of the part's settings file: $(call part_setting,NAME) reads 'set NAME VALUE'.
+part_setting = $(if $(PART_SETTINGS),$(shell sed -n 's/^set $(1) \([^ ]*\).*/\1/p' $(PART_SETTINGS)))
+BUILD_DIR := build$(if $(PART),/$(PART))
+FLOW_DIR  := $(BUILD_DIR)/flow
+# The name that the hand-off views give the block (LEF macro, GDS top cell, Liberty cell, netlist module).
+CELL_NAME := $(or $(call part_setting,cell_name),$(TOP))
 
 include flow/settings.mk
 
@@ -8,7 +22,10 @@ include flow/settings.mk
 # grade's core period is set once, in constraints/grade_GRADE.sdc; the simulator's period and the
 # design description of the grade are derived from it.
 GRADES      := 1g0625 1g25
-FLOW_GRADE  := 1g25
+FLOW_GRADE  := $(or $(call part_setting,flow_grade),1g25)
+# The grades, other than its own, at which the layout signs off and whose constraints it hands off:
+# release 3.0's layout signs off at the specification's grade too, a derivative at its own alone.
+OTHER_GRADES := $(if $(PART),,1g0625)
 grade_period_ps = $(shell sed -n 's/^set ::core_period \([0-9.]*\).*/\1/p' constraints/grade_$(1).sdc)
 CORE_PERIOD_PS := $(call grade_period_ps,$(FLOW_GRADE))
 override TB_PERIOD := $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
@@ -17,7 +34,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 FLOW_SDC ?= constraints/flow.sdc
 
-export TOP FLOW_DIR FLOW_SDC THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS SLOW_LIBS DONT_USE \
+export TOP FLOW_DIR FLOW_SDC FLOW_GRADE PART_SETTINGS CELL_NAME THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS SLOW_LIBS DONT_USE \
        TYPICAL_LIBS FAST_LIBS CELL_GDS KLAYOUT_TECH
 
 .PHONY: all synth floorplan pdn scan global_place stitch spares place netlist ci-flow ci-checks equivalence early \
@@ -48,9 +65,9 @@ define layout_run
 	  cat $(FLOW_DIR)/logs/$(2).time
 endef
 
-FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/grade_1g25.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc \
+FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/grade_$(FLOW_GRADE).sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc \
                     constraints/derates.sdc
-FLOW_TCL := flow/common.tcl flow/settings.tcl flow/settings.mk $(FLOW_CONSTRAINTS)
+FLOW_TCL := flow/common.tcl flow/settings.tcl flow/settings.mk $(PART_SETTINGS) $(FLOW_CONSTRAINTS)
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 comma := ,
@@ -173,7 +190,8 @@ gds: $(FLOW_DIR)/final.gds
 # Liberty at SS and FF, each corner in a session of its own.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).func.sdc \
-              $(VIEWS_DIR)/$(TOP).shift.sdc $(VIEWS_DIR)/$(TOP)_1g0625.func.sdc $(VIEWS_DIR)/$(TOP)_1g0625.shift.sdc \
+              $(VIEWS_DIR)/$(TOP).shift.sdc \
+              $(foreach grade,$(OTHER_GRADES),$(VIEWS_DIR)/$(TOP)_$(grade).func.sdc $(VIEWS_DIR)/$(TOP)_$(grade).shift.sdc) \
               $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
 
 define view_run
@@ -187,7 +205,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views.tcl
 	$(call view_run,lef,VIEW=lef)
 $(VIEWS_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb flow/views.tcl
 	$(call view_run,spef,VIEW=spef)
-# The SDC of each mode at the 1.25 GHz grade, the layout's own, and at the specification's grade.
+# The SDC of each mode at the layout's own grade, and for release 3.0's layout at the specification's grade.
 $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func_scan_off.sdc constraints/shift.sdc
 	$(call view_run,sdc_$*,VIEW=sdc MODE=$*)
 $(VIEWS_DIR)/$(TOP)_1g0625.%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func_scan_off.sdc \
@@ -227,9 +245,12 @@ ci-checks: $(FLOW_DIR)/place.odb flow/ci_checks.tcl
 
 equivalence: $(PROOF_DIR)/pass
 
-# A sign-off configuration for each grade: the specification's limits at 941 ps and the grade's at 800.
-SIGNOFF_CONFIG  ?= signoff/$(TOP)_1g25.toml
-SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_1g25.toml
+# Release 3.0's layout has a sign-off configuration for each grade: the specification's limits at 941 ps
+# and the grade's at 800. A derivative has one of its own, named after the part.
+SIGNOFF_CONFIG  ?= signoff/$(TOP)_$(or $(PART),1g25).toml
+SIGNOFF_CONFIGS := $(if $(PART),signoff/$(TOP)_$(PART).toml,signoff/$(TOP).toml signoff/$(TOP)_1g25.toml)
+# Every configuration of every layout, for the checks that read no layout.
+ALL_CONFIGS     := signoff/$(TOP).toml signoff/$(TOP)_1g25.toml signoff/$(TOP)_compact.toml
 
 early: $(FLOW_DIR)/place.odb
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
@@ -320,17 +341,17 @@ model:
 grade-check:
 	python3 scripts/grade_design.py 1g25 --check
 
-# The testbench on the RTL, its mutants and coverage, judged by the sign-off command for each grade.
+# The testbench on the RTL, its mutants and coverage, judged by the sign-off command for each configuration.
 function: grade-check
-	@failed=; for config in $(SIGNOFF_CONFIGS); do \
+	@failed=; for config in $(ALL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff/function_$$name || failed="$$failed $$name"; done; \
 	  test -z "$$failed" || { echo "function failed:$$failed"; exit 1; }
 
-# The lock, the design description and the testbench for each grade, the grade's bench at its period.
+# The lock, the design description and the testbench for each configuration, at its grade's period.
 function-ci: grade-check
-	@failed=; for config in $(SIGNOFF_CONFIGS); do \
+	@failed=; for config in $(ALL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/function_ci_$$name || failed="$$failed $$name"; done; \
@@ -350,7 +371,7 @@ wrap:
 	@$(MAKE) --no-print-directory wrap-sim WRAP_DIR=build/wrap/rtl
 
 wrap-netlist: $(FLOW_DIR)/final.v
-	@$(MAKE) --no-print-directory wrap-sim WRAP_DIR=build/wrap/netlist WRAP_NETLIST=$(FLOW_DIR)/final.v
+	@$(MAKE) --no-print-directory wrap-sim WRAP_DIR=$(BUILD_DIR)/wrap/netlist WRAP_NETLIST=$(FLOW_DIR)/final.v
 
 # WHOLE SIGN-OFF
 # The layout rebuilt from nothing to GDS with its views, the project's own checks, and every check
@@ -383,8 +404,8 @@ check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py
 check-floorplan-final: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# The two grades' configurations run side by side, each on half the cores.
-SIGNOFF_THREADS ?= 7
+# Release 3.0's two configurations run side by side, each on half the cores; a derivative's one on all.
+SIGNOFF_THREADS ?= $(if $(PART),14,7)
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -403,9 +424,15 @@ signoff:
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
 # RELEASE
-# The whole sign-off from a clean tree with the release bars, in one run, for both grades.
+# The whole sign-off from a clean tree with the release bars, for release 3.0's layout at both grades
+# and then the compact derivative. Both run, and either failing fails the release.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
+	@failed=; \
+	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
+	    || failed="release 3.0's layout"; \
+	  $(MAKE) --no-print-directory signoff PART=compact SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
+	    || failed="$$failed, the compact derivative"; \
+	  if [ -n "$$failed" ]; then echo "release failed: $$failed"; exit 1; fi; echo "release passed"
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.

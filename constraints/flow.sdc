@@ -1,5 +1,6 @@
-# The layout is implemented at the 1.25 GHz grade and signs off at both.
-source constraints/grade_1g25.sdc
+# Release 3.0's layout is implemented at the 1.25 GHz grade and signs off at both. A derivative's
+# settings may name another grade, which make passes on as FLOW_GRADE.
+source constraints/grade_[expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : "1g25"}].sdc
 source constraints/func.sdc
 
 # TEST PORTS

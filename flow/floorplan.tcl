@@ -157,20 +157,24 @@ if {$placed != $ports} {
 }
 
 # M7 RESERVATION
-# Evenly spaced vertical stripes, each a whole number of M7 tracks, hold a third of the tracks.
+# Evenly spaced full-height stripes of equal whole numbers of M7 tracks hold the SoC's tracks.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [microns [$m7 getPitchX]]
 set m7_offset [microns [$m7 getOffsetX]]
 set period [expr {$width / $m7_reserved_stripes}]
-set stripe_tracks [expr {round($period * $m7_reserved_share / $m7_pitch)}]
+if {$m7_reserved_tracks % $m7_reserved_stripes} {
+  error "M7 reservation: $m7_reserved_tracks tracks do not divide into $m7_reserved_stripes stripes"
+}
+set stripe_tracks [expr {$m7_reserved_tracks / $m7_reserved_stripes}]
 for {set stripe 0} {$stripe < $m7_reserved_stripes} {incr stripe} {
   set first [expr {int(ceil(($stripe * $period - $m7_offset) / $m7_pitch))}]
   set left [expr {$m7_offset + ($first - 0.5) * $m7_pitch}]
   set right [expr {$left + $stripe_tracks * $m7_pitch}]
   odb::dbObstruction_create [block] $m7 [dbu [expr {max($left, 0.0)}]] 0 [dbu $right] [dbu $height]
 }
-puts [format "M7 reservation: %d stripes of %d tracks, %.3f um each, period %.3f um" \
-  $m7_reserved_stripes $stripe_tracks [expr {$stripe_tracks * $m7_pitch}] $period]
+puts [format "M7 reservation: %d stripes of %d tracks, %.3f um each, period %.3f um, %.1f%% of the width" \
+  $m7_reserved_stripes $stripe_tracks [expr {$stripe_tracks * $m7_pitch}] $period \
+  [expr {100.0 * $stripe_tracks * $m7_pitch / $period}]]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -211,8 +215,9 @@ proc cell_area {pattern} {
   return $area
 }
 
-# The symbol FIFO keeps to a strip against the east edge, twice as wide as its registers need.
-set strip [snap_up [expr {max(2.0 * [cell_area $symbol_fifo_pattern] / ($core_top - $core_bottom), 5.0)}] 0.054]
+# The symbol FIFO keeps to a strip against the east edge, symbol_fifo_spread times as wide as its
+# registers need.
+set strip [snap_up [expr {max($symbol_fifo_spread * [cell_area $symbol_fifo_pattern] / ($core_top - $core_bottom), 5.0)}] 0.054]
 guide symbol_fifo $symbol_fifo_pattern [list [expr {$width - $strip}] $core_bottom $width $core_top]
 
 # The update stage sits in the middle of the field east of the macro columns, so that the lanes gather

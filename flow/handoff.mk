@@ -1,5 +1,5 @@
-HANDOFF_DIR := build/handoff
-READBACK_DIR := build/readback
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+READBACK_DIR := $(BUILD_DIR)/readback
 HANDOFF_NOTES ?= flow/handoff-notes.txt
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc \

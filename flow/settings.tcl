@@ -25,9 +25,10 @@ set pin_edge_margin 0.1
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
-# The SoC takes one third of the M7 tracks over the whole outline for its own bus.
+# The SoC takes one third of the M7 tracks over the whole outline for its own bus: 616 tracks, eight
+# full-height stripes of 77 on the specification's outline.
 set m7_reserved_stripes 8
-set m7_reserved_share [expr {1.0 / 3.0}]
+set m7_reserved_tracks 616
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -45,7 +46,11 @@ set m9_strap {-width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0}
 
 # PLACEMENT
 set place_density 0.62
+# The placed share of the core (fill left out) that the floorplan check allows.
+set placed_utilization_max 0.70
 set symbol_fifo_pattern {u_output*}
+# The symbol FIFO's strip against the east edge, as a multiple of the width its registers need.
+set symbol_fifo_spread 2.0
 set update_pattern {u_update*}
 # Room for the update stage's logic beside its registers, as a multiple of their area.
 set update_spread 3.0
@@ -109,9 +114,18 @@ foreach vt {L R SL} {
 set eco_setup_margin 3
 set eco_hold_margin 9
 
-# MODES
-# The layout is timed at the 1.25 GHz grade, whose period file comes first.
-set mode_constraints {
-  func {constraints/grade_1g25.sdc constraints/func_scan_off.sdc constraints/func.sdc}
-  shift {constraints/grade_1g25.sdc constraints/shift.sdc}
+# GRADE
+# Release 3.0's layout is implemented at the 1.25 GHz grade.
+set flow_grade 1g25
+
+# PART
+# A derivative's settings file, named by the make variable PART, overrides the values above.
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
 }
+
+# MODES
+# The layout is timed at its grade, whose period file comes first.
+set mode_constraints [list \
+  func [list constraints/grade_$flow_grade.sdc constraints/func_scan_off.sdc constraints/func.sdc] \
+  shift [list constraints/grade_$flow_grade.sdc constraints/shift.sdc]]

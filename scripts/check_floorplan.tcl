@@ -80,9 +80,9 @@ foreach inst [$block getInsts] {
 }
 set synth_share [expr {($synth_area + $macro_area) / $core_area}]
 set placed_share [expr {$placed_area / $core_area}]
-verdict utilization [expr {$placed_share <= 0.70}] \
-  [format "%.1f%% at synthesis (52 at release 1.0's freeze, which sized the outline), %.1f%% placed (at most 70)" \
-    [expr {100 * $synth_share}] [expr {100 * $placed_share}]]
+verdict utilization [expr {$placed_share <= $placed_utilization_max}] \
+  [format "%.1f%% at synthesis (52 at release 1.0's freeze, which sized the specification's outline), %.1f%% placed (at most %.0f)" \
+    [expr {100 * $synth_share}] [expr {100 * $placed_share}] [expr {100 * $placed_utilization_max}]]
 
 # MACROS
 # West column: Gram set 0 top to bottom, then matched-filter buffer 0, mirrored and flush with the west
@@ -255,7 +255,8 @@ foreach net [$block getNets] {
 verdict routing_layers [expr {![llength $high]}] [expr {[llength $high] ? "above M7: [lrange $high 0 5]" : "signals $signal_layers, clocks $clock_layers"}]
 
 # M7 RESERVATION
-# Evenly spaced full-height stripes on M7 hold a third of the width, and no supply shape lies in them.
+# Evenly spaced full-height stripes on M7 hold the SoC's tracks, equal whole numbers of tracks each,
+# and no supply shape lies in them.
 set stripes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -274,8 +275,20 @@ foreach stripe $stripes {
   }
 }
 set share [expr {double($covered) / [$die dx]}]
-if {[llength $stripes] < 2 || abs($share - 1.0 / 3.0) > 0.01} {
-  lappend problems [format "%d stripes cover %.1f%% of the width" [llength $stripes] [expr {100 * $share}]]
+set m7_pitch [[$tech findLayer M7] getPitchX]
+set tracks {}
+foreach stripe $stripes {
+  lappend tracks [expr {double([lindex $stripe 1] - [lindex $stripe 0]) / $m7_pitch}]
+}
+set track_total [expr {[llength $tracks] ? round([tcl::mathop::+ {*}$tracks]) : 0}]
+if {[llength $stripes] != $m7_reserved_stripes || $track_total != $m7_reserved_tracks} {
+  lappend problems [format "%d stripes of %d tracks in all, not %d of %d" [llength $stripes] $track_total \
+    $m7_reserved_stripes $m7_reserved_tracks]
+}
+foreach count $tracks {
+  if {abs($count - round($count)) > 1e-6 || round($count) != $m7_reserved_tracks / $m7_reserved_stripes} {
+    lappend problems [format "a stripe holds %.2f tracks" $count]
+  }
 }
 set gaps {}
 for {set i 1} {$i < [llength $stripes]} {incr i} {
@@ -312,7 +325,7 @@ foreach net [$block getNets] {
 }
 set problems [lsort -unique $problems]
 verdict m7_reservation [expr {![llength $problems]}] \
-  [expr {[llength $problems] ? [join $problems "; "] : [format "%d stripes, %.1f%% of the width" [llength $stripes] [expr {100 * $share}]]}]
+  [expr {[llength $problems] ? [join $problems "; "] : [format "%d stripes, %d tracks, %.1f%% of the width" [llength $stripes] $track_total [expr {100 * $share}]]}]
 
 # THRESHOLD MIX
 set logic 0

@@ -35,12 +35,13 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($unit * $unit)}]
 set utilization [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {$utilization <= 70.0}] [format "%.1f%% of %.0f um2 (at most 70)" $utilization $core_area]
+verdict utilization [expr {$utilization <= 100.0 * $placed_utilization_max}] \
+  [format "%.1f%% of %.0f um2 (at most %.0f)" $utilization $core_area [expr {100.0 * $placed_utilization_max}]]
 
 # TIMING
 set ::clock_tree_built 1
-# The grade that the layout is implemented at, whose shorter period gives the tighter bar.
-read_sdc constraints/grade_1g25.sdc
+# The grade that the layout is implemented at, whose period is the tighter bar.
+read_sdc constraints/grade_$flow_grade.sdc
 read_sdc constraints/func_scan_off.sdc
 read_sdc constraints/func.sdc
 if {$spef ne ""} {

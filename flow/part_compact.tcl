@@ -1,0 +1,19 @@
+# THE COMPACT DERIVATIVE
+# Settings of the derivative izumo_mdet_compact, read after flow/settings.tcl when make is given
+# PART=compact. The RTL and function are release 3.0's; the layout is implemented at the
+# specification's grade in an outline at least 12% under the specification's (plan, section
+# "Release 3.1: the compact derivative at the specification's grade"). Make reads the first three
+# values with sed: keep each on one line as 'set NAME VALUE'.
+set cell_name izumo_mdet_compact
+set flow_grade 1g0625
+
+# OUTLINE
+# The plan's grid rule with the largest k under the 15,300 um2 goal: k = 512, 110.592 x 138.240 um,
+# 15,288 um2, 12.1% under the specification's 17,386 um2.
+set outline_k 512
+
+# M7 RESERVATION
+# The carrier-aggregation bus does not shrink with the block: release 3.0's 616 tracks stay, eight
+# stripes of 77 (35.6% of the new width), not a third of it (568).
+set m7_reserved_stripes 8
+set m7_reserved_tracks 616
