@@ -624,9 +624,33 @@ finding was worked in the layout of release 1.1.
 Not adopted
 -----------
 
-* Choosing LANES = 8 to come nearer 50,000 cells would be logic added to reach a size.
-  Eight lanes double the solve rate, so the choice changes function, and the
-  requirements name the lane count as a range that the architects accept.
-* ``cells = 100000`` in the limits is a wrong planned size. It is a ceiling at twice the
-  estimate, because synthesis settings alone move the count by half. The outline added at
-  RTL freeze bounds the area.
+Two findings of the first review were judged not to be faults and changed nothing.
+LANES = 8 was adopted (R27), and N1 is the finding against it that was not adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - #
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - N1
+     - Choosing LANES = 8 to come nearer 50,000 cells would be logic added to reach a
+       size.
+     - not a fault
+     - The lanes are function. Eight lanes take a row in one pass and double the solve
+       rate, to 64.14 M solves/s on the workload against the 33 M target, where four lanes
+       left a margin of 0.6% (R11). The requirements accept 4 to 8 lanes, and the plan
+       (section Lane count) chose eight on the synthesis of the lanes and the update at
+       both counts, because eight lanes also come nearer the planned size (about 40,000
+       cells against about 30,000). Nothing beyond the lanes is added to reach the size.
+       The whole RTL gave 37,773 cells and the frozen RTL 39,179.
+     - lane-count run record, run signoff-7 (cells), ``+test=workload`` (rate)
+   * - N2
+     - ``cells = 100000`` in the limits is a wrong planned size.
+     - not a fault
+     - It is a ceiling at twice the estimate, because synthesis settings alone move the
+       count by half. The outline fixed at RTL freeze bounds the area.
+     - floorplan check in CI, die area goal in sign-off
