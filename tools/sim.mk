@@ -28,3 +28,33 @@ reset-x: $(POPPY_LIST)
 	  if $(call tb_verdict,$(POPPY_DIR)/reset_x.log); then echo "reset-x PASS"; \
 	  else grep -E '^ERROR|BENCH|error' $(POPPY_DIR)/reset_x.log | head -n 20; \
 	    echo "reset-x FAIL, see $(POPPY_DIR)/reset_x.log"; exit 1; fi
+
+# SRAM DUTY
+# Poppy runs the workload test under tests/duty/duty_top.sv, which counts the cycles in which each SRAM
+# macro's clock gate is enabled over a window of output symbols: the workload case over the rate
+# window, and the long-job case over its second and third jobs.
+DUTY_DIR    = build/duty
+DUTY_LIST   = $(DUTY_DIR)/files.f
+DUTY_PERIOD = 0.941
+DUTY_FLAGS  = --top duty_top --seed 1 --timescale 1ns/1fs --threads 2 --build-threads 2 \
+	      +test=workload +period_ns=$(DUTY_PERIOD)
+
+# One run: $(1) its name, $(2) the case, $(3) the case folder, $(4) and $(5) the window's symbols.
+define duty_run
+	@poppy sim -f $(DUTY_LIST) $(DUTY_FLAGS) +case=$(2) +cases=$(3) +duty_first=$(4) +duty_last=$(5) \
+	  > $(DUTY_DIR)/$(1).log 2>&1; \
+	  if [ $$? -eq 0 ] && $(call tb_verdict,$(DUTY_DIR)/$(1).log); then \
+	    echo "$(1) PASS"; grep '^FIGURE duty' $(DUTY_DIR)/$(1).log; \
+	  else grep -E '^ERROR|BENCH|^duty' $(DUTY_DIR)/$(1).log | head -n 20; \
+	    echo "$(1) FAIL, see $(DUTY_DIR)/$(1).log"; exit 1; fi
+endef
+
+.PHONY: sram-duty
+
+sram-duty:
+	@mkdir -p $(DUTY_DIR)
+	python3 tests/duty/longjob_case.py $(DUTY_DIR)/cases
+	@printf '%s\n' $(RTL_FILES) $(TB_MODELS) $(TB_FILES) tests/duty/duty_top.sv > $(DUTY_LIST)
+	$(call duty_run,workload,workload,tests/cases/,64,416)
+	$(call duty_run,longjob_2,longjob,$(DUTY_DIR)/cases/,192,384)
+	$(call duty_run,longjob_3,longjob,$(DUTY_DIR)/cases/,384,576)
