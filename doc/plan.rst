@@ -1046,7 +1046,7 @@ The gates
   ``ce_in`` at 0 does; the read registers load only in the cycle after a read, so no
   output can tell the two apart.
 
-Duty on the sustained workload, from the schedule: the Gram set that serves the solver is
+Duty inside a long job, from the schedule: the Gram set that serves the solver is
 read in about 97% of cycles (a row per issue turn and the diagonal refresh), the loading
 set is written in about 4% (eight rows an RB at the input rate), and each matched-filter
 buffer is active in about half the cycles (eight writes a beat, eight reads a solve).
@@ -1054,7 +1054,9 @@ That is about four macros' worth of clocking, so about 13.4 mW goes at 800 ps an
 11.4 mW at 941 ps (about 65.3 and 55.8 mW left). At idle (core enabled, no traffic) every
 macro clock stops, so the 26.9 mW of clock-pin power at 800 ps goes; the leakage stays.
 The estimate is checked against the sign-off power at the first placement, which counts
-the gated clocks from the workload's activity.
+the gated clocks from the workload's activity. The workload's jobs are short, so its two
+Gram sets take turns at about half each. Their sum is about that of a long job's two sets
+(105.6% against 104.0%, run longjob-1), and so is the eight macros' clocking.
 
 Clock tree
 ~~~~~~~~~~
@@ -1114,8 +1116,9 @@ Measured
 On the first routed layout of the new RTL the sign-off power at SS on the workload is
 63.01 mW at 800 ps and 53.94 mW at 941 ps (runs try30b, ``runs/power-1.rst``). The macros'
 Liberty power fell from 27.97 to 13.44 mW (23.93 to 11.61 mW), 14.53 mW at 800 ps, a
-little more than the estimate, because the workload's short jobs let the two Gram sets
-take turns. At idle the macros keep only their leakage, about 1 mW.
+little more than the estimate. The Gram sets' turns on the workload do not explain the
+difference, since a long job clocks the macros about as often (run longjob-1). The
+difference was not traced. At idle the macros keep only their leakage, about 1 mW.
 
 The placed timing of the new RTL met 800 ps with ideal clocks (worst slack +4.9 ps at the
 flow's placement, against +11.5 ps for release 2.0's netlist), so the RTL is frozen again

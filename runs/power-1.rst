@@ -41,9 +41,11 @@ The macros give 14.53 mW at 800 ps (12.32 mW at 941 ps), a little more than the 
 and synthesis of the new RTL gave 1.08 mW less of other logic. Each Gram macro now takes
 1.70 to 1.74 mW and each matched-filter macro 1.51 to 1.62 mW, against 3.50 mW each
 before. The workload's jobs are short, so the two Gram sets take turns and each is
-clocked in about half the cycles, not in 97% and 4% as the plan assumed for a long job.
-The limits' fixed allowance of 25.88 mW (22.00 mW) for the macros stays, as the plan
-says.
+clocked in about half the cycles (53.36% and 52.26% in the rate window). A long job
+clocks the solving set in 98.41% and the loading set in 5.59% (run longjob-1). The sums
+are about the same (105.62% and 104.00%), so the Gram macros' gated clocking, and with it
+their saving, is about the same in a long job. The limits' fixed allowance of 25.88 mW
+(22.00 mW) for the macros stays, as the plan says.
 
 Idle power (core enabled, no traffic) comes from runs of their own: the idle configuration
 of each grade counts the workload run's last 400 cycles, in which the core is enabled and
@@ -178,9 +180,9 @@ What failed or was left
 * The first whole sign-off run of the new layout (try30a) was stopped, because a make
   target of the own checks rebuilt the layout under it after a flow script had changed.
   Its results are not used.
-* The two Gram sets share the work in the bench's workload, so the measured duties differ
-  from the plan's long-job case. A long job would clock one set in about 97% of cycles and
-  save less at the Gram macros than the workload shows.
+* The saving was measured on the workload's activity alone. Inside a long job the eight
+  macros' gates are enabled about as often (4.08 against 4.09 macros' worth, run
+  longjob-1), but no power run used a long job's activity.
 * The lanes spread more: lanes 1 and 2 reach 53.2 and 52.1 um between their register
   groups (41.7 um at most in release 2.1), each lane's figures in ``runs/risks-4.txt``.
   Setup at SS is +27.5 ps at 800 ps (release 2.1 +35.5 ps), on a path from ``sym_ready``

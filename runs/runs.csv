@@ -67,3 +67,4 @@ idle-30,89e2dc9,sign-off,,,,,,,idle power of gates-5 with the idle configuration
 signoff-27,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,izumo_mdet_1g25 with --record on gates-5 (tree at 617b105): SIGNOFF PASS 28 checks; goals 8 of 8 (63.01 mW; setup +27.5 ps; hold +8.3 ps; port skew 25.5 ps); 15 figures written to runs/signoff.csv
 signoff-28,89e2dc9,sign-off,+168.5,0.0,+8.3,,0,10968,izumo_mdet with --record on gates-5 (the same tree): SIGNOFF PASS 29 checks; goals 6 of 6 (53.94 mW); faults 1 of 1 (wrap_not_read); mutants 29 of 30 with the extra benches
 signoff-29,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,release run of release 3.0: make release from a clean clone of 914ae01 beside the lock (39 min): final DEF as in signoff-27 byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 checks (goals 6 of 6; faults 1 of 1; record 17 of 17); own checks passed; 63.01 and 53.94 mW
+longjob-1,89e2dc9,rtl,,,,,,,make sram-duty on the RTL at 941 ps (SRAM gate enables over a window of symbols): long-job case (16 RBs and 192 subcarriers a job) solving Gram set 98.41% and 98.06%; loading set 5.59%; matched-filter buffers 48.00%; workload rate window Gram sets 53.36% and 52.26%; buffers 47.05% and 44.70%; 4.08 against 4.09 macros clocked on average
