@@ -224,10 +224,12 @@ guide symbol_fifo $symbol_fifo_pattern [list [expr {$width - $strip}] $core_bott
 # round it and the bypass back into them stays short.
 set field_left [expr {$east_x + $west_width + $macro_halo}]
 set field_right [expr {$width - $strip}]
-set side [expr {sqrt($update_spread * [cell_area $update_pattern])}]
+set update_area [expr {$update_spread * [cell_area $update_pattern]}]
+set update_width [expr {$update_full_width ? $field_right - $field_left : sqrt($update_area)}]
+set update_height [expr {$update_area / $update_width}]
 set centre_x [expr {($field_left + $field_right) / 2}]
 set centre_y [expr {$height / 2}]
-guide update $update_pattern [list [expr {$centre_x - $side / 2}] [expr {$centre_y - $side / 2}] \
-  [expr {$centre_x + $side / 2}] [expr {$centre_y + $side / 2}]]
+guide update $update_pattern [list [expr {$centre_x - $update_width / 2}] [expr {$centre_y - $update_height / 2}] \
+  [expr {$centre_x + $update_width / 2}] [expr {$centre_y + $update_height / 2}]]
 
 save_stage floorplan

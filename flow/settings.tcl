@@ -54,6 +54,8 @@ set symbol_fifo_spread 2.0
 set update_pattern {u_update*}
 # Room for the update stage's logic beside its registers, as a multiple of their area.
 set update_spread 3.0
+# The update's region is a square in the middle of the field, or a band across the field's width.
+set update_full_width 0
 # The registers of lane k, and whether global placement gathers each lane into a column.
 set lanes 8
 set gather_lanes 1

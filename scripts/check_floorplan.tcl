@@ -275,20 +275,23 @@ foreach stripe $stripes {
   }
 }
 set share [expr {double($covered) / [$die dx]}]
-set m7_pitch [[$tech findLayer M7] getPitchX]
-set tracks {}
+# A track counts where its centre line lies inside a stripe.
+set grid [$block findTrackGrid [$tech findLayer M7]]
+lassign [$grid getGridPatternX 0] m7_origin m7_count m7_step
+set track_total 0
 foreach stripe $stripes {
-  lappend tracks [expr {double([lindex $stripe 1] - [lindex $stripe 0]) / $m7_pitch}]
+  lassign $stripe left right
+  set first [expr {max(0, int(ceil(double($left - $m7_origin) / $m7_step)))}]
+  set last [expr {min($m7_count - 1, int(floor(double($right - $m7_origin) / $m7_step)))}]
+  set count [expr {$last - $first + 1}]
+  incr track_total $count
+  if {$count != $m7_reserved_tracks / $m7_reserved_stripes} {
+    lappend problems "a stripe holds $count tracks"
+  }
 }
-set track_total [expr {[llength $tracks] ? round([tcl::mathop::+ {*}$tracks]) : 0}]
 if {[llength $stripes] != $m7_reserved_stripes || $track_total != $m7_reserved_tracks} {
   lappend problems [format "%d stripes of %d tracks in all, not %d of %d" [llength $stripes] $track_total \
     $m7_reserved_stripes $m7_reserved_tracks]
-}
-foreach count $tracks {
-  if {abs($count - round($count)) > 1e-6 || round($count) != $m7_reserved_tracks / $m7_reserved_stripes} {
-    lappend problems [format "a stripe holds %.2f tracks" $count]
-  }
 }
 set gaps {}
 for {set i 1} {$i < [llength $stripes]} {incr i} {
