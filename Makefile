@@ -37,7 +37,7 @@ FLOW_SDC ?= constraints/flow.sdc
 export TOP FLOW_DIR FLOW_SDC FLOW_GRADE PART_SETTINGS CELL_NAME THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SYNTH_LIBS SLOW_LIBS DONT_USE \
        TYPICAL_LIBS FAST_LIBS CELL_GDS KLAYOUT_TECH
 
-.PHONY: all synth floorplan pdn scan global_place stitch spares place netlist ci-flow ci-checks equivalence early \
+.PHONY: all synth floorplan pdn scan global_place stitch spares place netlist ci-flow ci-flows ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
         check-skew-cts final-image runs-image risks risks-place risks-cts check-spares signoff release signoff-checks check-floorplan-final \
         hold-report hold-report-cts
@@ -260,6 +260,11 @@ check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 
 ci-flow: ci-checks equivalence early check-floorplan
 
+# The same for every layout: release 3.0's and the compact derivative's.
+ci-flows:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-flow PART=compact
+
 # SKEW, INSERTION AND UTILIZATION
 # At each corner in a session of its own: behind the tree on estimated wires, on the final layout
 # with its extracted wires.
@@ -436,7 +441,7 @@ release:
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci wrap ci-flow
+ci: model function-ci mutants-ci wrap ci-flows
 
 test: ci
 

@@ -1,0 +1,100 @@
+include = "signoff/izumo_mdet_compact.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/compact/flow/synth/izumo_mdet.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
+
+# MODES
+# The specification's grade, at which the compact derivative is implemented.
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1g0625.sdc", "constraints/func_scan_off.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1g0625.sdc", "constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, between scan_in and the gates that drive scan_out"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
+  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+  "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+  "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+  "hwdata[30]", "hwdata[31]"
+]
+reason = "every writable field of the register block lies in bits 2 to 0 of the write data, and a transfer is taken on htrans[1] alone (NONSEQ or SEQ)"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "both edges of the core reset pass through the two-flop reset synchronizer on clk, then a register"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the first stage of the core reset synchronizer is a scan flop that takes its chain input, not rst_n"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.armed", "u_regs.ctrl_clear", "u_regs.ctrl_enable", "u_regs.error_flags", "u_regs.idle_registered", "u_regs.u_snapshot.acknowledge", "u_regs.u_snapshot.request_level", "u_reset_sync.reset_n_out", "u_gram_ingest.set_open", "u_mf_ingest.job_open"]
+reason = "levels that cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_snapshot.snapshot"]
+to = ["u_regs.u_snapshot.held_data"]
+reason = "the counter snapshot stays still until the fabric side loads it under the synchronized acknowledge"
+
+# TARGETS OF THE DERIVATIVE
+# Die area and power are the limits'. Hold at FF and the port skew in both modes are held to release
+# 3.0's goals.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
+
+# EXTRA BENCHES
+# Checks at the pins of the clock gates and SRAM macros, on the release bench's runs and on a bench of
+# their own (scan enable, core resets against the diagonal reads, IDLE, fabric resets and a rounding
+# case), with checks of the sequencer and of the single-port macros that bind on RTL runs only. They
+# count for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "izumo_mdet_tb"
+files = ["tb/izumo_mdet_tb.sv", "tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv",
+         "tests/bench/mdet_port_checks.sv", "tests/bench/izumo_mdet_tb_probe.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=core_reset +seed=3", "+test=workload", "+test=jobs", "+test=nrb1", "+test=enable +seed=5",
+            "+test=malformed +seed=6"]
+
+[[extra_bench]]
+top = "izumo_mdet_cell_tb"
+files = ["tests/bench/mdet_cell_checks.sv", "tests/bench/mdet_sequencer_checks.sv", "tests/bench/mdet_port_checks.sv",
+         "tests/bench/izumo_mdet_cell_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=scan", "+test=reset_sweep", "+test=idle", "+test=fabric_reset"]
