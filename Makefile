@@ -441,7 +441,7 @@ release:
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci wrap ci-flows
+ci: model function-ci mutants-ci wrap check-pins-test ci-flows
 
 test: ci
 

@@ -7,10 +7,19 @@ PINS_TABLE   := flow/pins-release-$(PINS_RELEASE).csv
 
 $(if $(VIEWS_DIR),,$(error flow/pins.mk must be included after VIEWS_DIR is set))
 
-.PHONY: check-pins pins-table
+# A derivative's pins keep the table's sides, order along each edge and layers, but not its positions,
+# because the derivative spreads them over an outline of its own.
+PINS_CHECK := $(if $(PART),sides --macro $(CELL_NAME),check)
+
+.PHONY: check-pins check-pins-test pins-table
 
 check-pins: $(VIEWS_DIR)/$(TOP).lef $(PINS_TABLE) scripts/lef_pins.py
-	python3 scripts/lef_pins.py check $< $(PINS_TABLE)
+	python3 scripts/lef_pins.py $(PINS_CHECK) $< $(PINS_TABLE)
+
+# The derivative's check on LEFs written from the table: one spread over a smaller outline, which
+# must pass, and copies of it with one fault each, which must fail.
+check-pins-test: $(PINS_TABLE) scripts/lef_pins.py tests/pins/pin_cases.py
+	python3 tests/pins/pin_cases.py $(PINS_TABLE) -o build/pins-test
 
 pins-table:
 	@test -n "$(PINS_SOURCE_LEF)" || { echo "pins-table: set PINS_SOURCE_LEF to release $(PINS_RELEASE)'s hand-off LEF"; exit 1; }

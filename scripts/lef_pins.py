@@ -393,8 +393,12 @@ def compare(table, macro):
                                   [pin["name"] for pin in macro["pins"]])
     if difference:
         differences.append(difference)
-    old_edges = edges(table)
-    new_edges = edges(macro)
+    differences += edge_differences(edges(table), edges(macro), found)
+    return differences
+
+
+def edge_differences(old_edges, new_edges, found):
+    differences = []
     old_side = {name: edge for edge, names in old_edges.items() for name in names}
     new_side = {name: edge for edge, names in new_edges.items() for name in names}
     moves = {}
@@ -414,15 +418,64 @@ def compare(table, macro):
     return differences
 
 
-def check(lef, table_path):
+def layers_of(pin):
+    return sorted({layer for port in pin["ports"] for _, layer, _ in port})
+
+
+# A derivative places the table's pins on the same sides and in the same order along each edge, but
+# spreads them over an outline of its own. Positions are not compared. A west pin may take either
+# layer of the table's west edge, because the floorplan puts it on the upper one where a macro lies
+# behind it.
+def compare_sides(table, macro):
+    differences = []
+
+    # PINS
+    found = {pin["name"]: pin for pin in macro["pins"]}
+    expected = {pin["name"]: pin for pin in table["pins"]}
+    for name in expected:
+        if name not in found:
+            differences.append(f"pin {name} is missing")
+    for name in found:
+        if name not in expected:
+            differences.append(f"pin {name} is not in the table")
+    for name, old in expected.items():
+        new = found.get(name)
+        if new is None:
+            continue
+        for field in ("direction", "use"):
+            if old[field] != new[field]:
+                differences.append(f"pin {name} {field.upper()} {new[field] or 'none'}, the table has {old[field]}")
+
+    # SIDES AND ORDER
+    old_edges = edges(table)
+    differences += edge_differences(old_edges, edges(macro), found)
+
+    # LAYERS
+    west = set(old_edges.get("west", []))
+    west_layers = sorted({layer for name in west for layer in layers_of(expected[name])})
+    for name, old in expected.items():
+        new = found.get(name)
+        if new is None:
+            continue
+        layers = layers_of(new)
+        if name in west:
+            if not layers or not set(layers) <= set(west_layers):
+                differences.append(f"pin {name} layer {' '.join(layers) or 'none'}, the table's west edge has "
+                                   f"{' or '.join(west_layers)}")
+        elif layers != layers_of(old):
+            differences.append(f"pin {name} layer {' '.join(layers) or 'none'}, the table has {' '.join(layers_of(old))}")
+    return differences
+
+
+def check(lef, table_path, macro_name=None, comparison=compare):
     table = read_table(table_path)
-    macro = pick_macro(read_lef(lef), lef, table["name"])
+    macro = pick_macro(read_lef(lef), lef, macro_name or table["name"])
     counts = {edge: len(names) for edge, names in edges(macro).items()}
     supplies = sum(pin["use"] in SUPPLY_USES for pin in macro["pins"])
     sides = ", ".join(f"{edge} {counts.get(edge, 0)}" for edge in ("west", "north", "east", "south"))
     print(f"{lef}: MACRO {macro['name']} {' x '.join(macro['size'])} um, {len(macro['pins'])} pins "
           f"({sides}, {supplies} supply)")
-    return macro, compare(table, macro)
+    return macro, comparison(table, macro)
 
 
 def main():
@@ -436,6 +489,10 @@ def main():
     check_command = commands.add_parser("check")
     check_command.add_argument("lef")
     check_command.add_argument("table")
+    sides_command = commands.add_parser("sides")
+    sides_command.add_argument("lef")
+    sides_command.add_argument("table")
+    sides_command.add_argument("--macro")
     arguments = parser.parse_args()
 
     if arguments.command == "table":
@@ -449,7 +506,10 @@ def main():
 
     # A file that cannot be read counts as one difference, so that the check never passes on it.
     try:
-        macro, differences = check(arguments.lef, arguments.table)
+        if arguments.command == "sides":
+            macro, differences = check(arguments.lef, arguments.table, arguments.macro, compare_sides)
+        else:
+            macro, differences = check(arguments.lef, arguments.table)
     except (LefError, OSError, UnicodeDecodeError, csv.Error) as error:
         macro, differences = None, [str(error)]
     for difference in differences:
@@ -458,6 +518,10 @@ def main():
         count = len(differences)
         print(f"pins FAIL: {count} difference{'' if count == 1 else 's'}")
         return 1
+    if arguments.command == "sides":
+        print(f"pins PASS: {len(macro['pins'])} pins on the table's sides, edge order and layers, "
+              f"outline {' x '.join(macro['size'])} um")
+        return 0
     print(f"pins PASS: outline {' x '.join(macro['size'])} um, {len(macro['pins'])} pins, order kept")
     return 0
 
