@@ -286,15 +286,23 @@ check-skew: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef scripts/check_skew.tc
 
 # KNOWN RISKS
 # The loop, the bypass and the Gram read paths of the requirements' known risks, read on the final
-# database at SS, and the M7 tracks that the block uses beside the reserved stripes.
-risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef flow/risks.tcl scripts/m7_usage.py
-	$(call layout_run,risks,risks,THREADS=4)
+# database at SS, the synchronizers, and the M7 tracks that the block uses beside the reserved stripes.
+RISKS_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+
+# The levels that the layout's sign-off configuration lists as crossing through two-flop synchronizers.
+SYNC_CONFIG ?= $(firstword $(SIGNOFF_CONFIGS))
+$(FLOW_DIR)/sync_levels.txt: $(SYNC_CONFIG) scripts/crossing_levels.py
+	@mkdir -p $(@D)
+	python3 scripts/crossing_levels.py $(SYNC_CONFIG) > $@
+
+risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef $(FLOW_DIR)/sync_levels.txt flow/risks.tcl scripts/m7_usage.py
+	$(call layout_run,risks,risks,THREADS=$(RISKS_THREADS))
 	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def >> $(FLOW_DIR)/reports/risks.txt
 	@cat $(FLOW_DIR)/reports/risks.txt
 
 # The same paths at placement, on estimated wires with ideal clocks, and behind the tree.
-risks-place risks-cts: risks-%: $(FLOW_DIR)/%.odb flow/risks.tcl
-	$(call layout_run,risks,risks_$*,THREADS=4 RISKS_STAGE=$*)
+risks-place risks-cts: risks-%: $(FLOW_DIR)/%.odb $(FLOW_DIR)/sync_levels.txt flow/risks.tcl
+	$(call layout_run,risks,risks_$*,THREADS=$(RISKS_THREADS) RISKS_STAGE=$*)
 	@cat $(FLOW_DIR)/reports/risks_$*.txt
 
 # HOLD BY CLASS
