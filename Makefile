@@ -10,6 +10,8 @@ PART_SETTINGS := $(if $(PART),flow/part_$(PART).tcl)
 $(if $(PART),$(if $(wildcard $(PART_SETTINGS)),,$(error no settings file $(PART_SETTINGS) for PART=$(PART))))
 # A value of the part's settings file: $(call part_setting,NAME) reads 'set NAME VALUE'.
 part_setting = $(if $(PART_SETTINGS),$(shell sed -n 's/^set $(1) \([^ ]*\).*/\1/p' $(PART_SETTINGS)))
+# A value of the flow's settings, or the part's own where it sets one.
+flow_setting = $(or $(call part_setting,$(1)),$(shell sed -n 's/^set $(1) \([^ ]*\).*/\1/p' flow/settings.tcl))
 BUILD_DIR := build$(if $(PART),/$(PART))
 FLOW_DIR  := $(BUILD_DIR)/flow
 # The name that the hand-off views give the block (LEF macro, GDS top cell, Liberty cell, netlist module).
@@ -297,7 +299,8 @@ $(FLOW_DIR)/sync_levels.txt: $(SYNC_CONFIG) scripts/crossing_levels.py
 
 risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef $(FLOW_DIR)/sync_levels.txt flow/risks.tcl scripts/m7_usage.py
 	$(call layout_run,risks,risks,THREADS=$(RISKS_THREADS))
-	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def >> $(FLOW_DIR)/reports/risks.txt
+	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def --stripes $(call flow_setting,m7_reserved_stripes) \
+	  --tracks $(call flow_setting,m7_reserved_tracks) >> $(FLOW_DIR)/reports/risks.txt
 	@cat $(FLOW_DIR)/reports/risks.txt
 
 # The same paths at placement, on estimated wires with ideal clocks, and behind the tree.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """M7 use of the routed block beside the tracks reserved for the SoC, from the final DEF."""
+import argparse
 import re
 import sys
 
@@ -34,7 +35,13 @@ def segments(statement, layer):
 
 
 def main():
-    text = open(sys.argv[1]).read()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--stripes", type=int, required=True)
+    parser.add_argument("--tracks", type=int, required=True)
+    arguments = parser.parse_args()
+
+    text = open(arguments.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     height = die[3] - die[1]
@@ -47,13 +54,15 @@ def main():
 
     blockages = [tuple(int(value) for value in match)
                  for match in re.findall(r"- LAYER M7\s.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)]
-    if len(blockages) != 8:
-        sys.exit(f"m7_usage: expected 8 reserved stripes, found {len(blockages)}")
+    if len(blockages) != arguments.stripes:
+        sys.exit(f"m7_usage: expected {arguments.stripes} reserved stripes, found {len(blockages)}")
 
     def reserved(x):
         return any(left <= x <= right for left, _, right, _ in blockages)
 
     free_tracks = [x for x in xs if not reserved(x)]
+    if count - len(free_tracks) != arguments.tracks:
+        sys.exit(f"m7_usage: expected {arguments.tracks} reserved tracks, found {count - len(free_tracks)}")
 
     signal_length = 0
     inside = 0
