@@ -22,7 +22,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
 
 $(HANDOFF_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def scripts/check_abstract.py
 	@mkdir -p $(@D)
-	python3 scripts/check_abstract.py --lef $< --def $(FLOW_DIR)/final.def
+	python3 scripts/check_abstract.py --lef $< --def $(FLOW_DIR)/final.def --macro $(TOP)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.lib

@@ -18,7 +18,7 @@ OBSTRUCTION_LAYERS = {f"M{index}" for index in range(1, 9)}
 RESERVED_LAYER = "M7"
 
 # Statements of the abstract that carry nothing this check needs.
-PASSED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE",
+PASSED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "CLASS", "ORIGIN", "SYMMETRY", "SITE",
           "SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA"}
 
 
@@ -28,7 +28,7 @@ class AbstractError(Exception):
 
 # LEF
 def read_lef(path):
-    macro = {"size": None, "pins": {}, "obstructions": []}
+    macro = {"names": [], "foreign": [], "ends": [], "size": None, "pins": {}, "obstructions": []}
     units = None
     pin = None
     section = None
@@ -41,9 +41,14 @@ def read_lef(path):
             words = line.rstrip(";").split()
             keyword = words[0]
             where = f"{path}:{number}"
-            if keyword in PASSED or keyword in ("UNITS", "MACRO"):
+            if keyword in PASSED or keyword == "UNITS":
                 continue
-            if keyword == "DATABASE":
+            if keyword == "MACRO":
+                macro["names"].append(words[1])
+                section = "macro"
+            elif keyword == "FOREIGN":
+                macro["foreign"].append(words[1])
+            elif keyword == "DATABASE":
                 units = float(words[2])
             elif keyword == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
@@ -71,6 +76,9 @@ def read_lef(path):
                 if section == "port":
                     section = "pin"
                 elif section in ("pin", "obs"):
+                    section = "macro"
+                elif section == "macro":
+                    macro["ends"].append(words[1] if len(words) > 1 else "")
                     section = None
                 layer = None
             else:
@@ -130,9 +138,15 @@ def outside(box, width, height, tolerance=1e-6):
     return box[0] < -tolerance or box[1] < -tolerance or box[2] > width + tolerance or box[3] > height + tolerance
 
 
-def check(macro, stripes):
+def check(macro, stripes, cell_name):
     problems = []
     width, height = macro["size"]
+
+    # CELL NAME
+    # The top finds the block by its macro, and the GDS cell by FOREIGN.
+    if not macro["names"] == macro["foreign"] == macro["ends"] == [cell_name]:
+        problems.append(f"macros {macro['names']}, FOREIGN {macro['foreign']} and END {macro['ends']}, "
+                        f"expected {cell_name} alone")
 
     # SIGNAL PINS
     counts = {side: 0 for side, _ in SIDES}
@@ -194,9 +208,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--macro", required=True, help="the cell name that the abstract must give its one macro")
     arguments = parser.parse_args()
 
-    problems = check(read_lef(arguments.lef), read_stripes(arguments.def_file))
+    problems = check(read_lef(arguments.lef), read_stripes(arguments.def_file), arguments.macro)
     for problem in problems[:40]:
         print("ABSTRACT:", problem)
     if problems:

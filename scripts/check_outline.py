@@ -4,8 +4,9 @@
 check_outline.py --gds FILE --def FILE [--top NAME]
 
 The outline is the DIEAREA of the final DEF. The GDS is read flat, every layer and datatype, and
-each layer's bounding box must stay inside the outline. Exit 1 on any shape outside, 2 on a file
-that cannot be read.
+each layer's bounding box must stay inside the outline. The GDS must have one top cell, named NAME
+where --top is given. Exit 1 on any shape outside or another top cell, 2 on a file that cannot be
+read.
 """
 import argparse
 import re
@@ -43,10 +44,14 @@ def main():
     left, bottom, right, top = die_area(args.def_file)
     layout = kdb.Layout()
     layout.read(args.gds)
-    cell = layout.cell(args.top) if args.top else layout.top_cell()
-    if cell is None:
+    tops = [cell.name for cell in layout.top_cells()]
+    if not tops:
         print(f"check_outline: no top cell in {args.gds}", file=sys.stderr)
         sys.exit(2)
+    if len(tops) > 1 or (args.top and tops[0] != args.top):
+        print(f"FAIL the top cells of {args.gds} are {', '.join(tops)}, not {args.top or 'one cell'} alone")
+        sys.exit(1)
+    cell = layout.cell(tops[0])
     dbu = layout.dbu
     problems = []
     layers = 0
