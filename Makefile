@@ -194,7 +194,7 @@ VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).func.sdc \
               $(VIEWS_DIR)/$(TOP).shift.sdc \
               $(foreach grade,$(OTHER_GRADES),$(VIEWS_DIR)/$(TOP)_$(grade).func.sdc $(VIEWS_DIR)/$(TOP)_$(grade).shift.sdc) \
-              $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
+              $(VIEWS_DIR)/$(CELL_NAME)_ss.lib $(VIEWS_DIR)/$(CELL_NAME)_ff.lib
 
 define view_run
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
@@ -213,7 +213,9 @@ $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func
 $(VIEWS_DIR)/$(TOP)_1g0625.%.sdc: $(VIEWS_DIR)/$(TOP).spef $(FLOW_TCL) constraints/func_scan_off.sdc \
                                  constraints/shift.sdc constraints/grade_1g0625.sdc
 	$(call view_run,sdc_$*_1g0625,VIEW=sdc MODE=$* GRADE=1g0625)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).spef
+# The timing models are written under the cell name of the hand-off set. The other views keep the
+# design's name, and are renamed as they are copied into the set.
+$(VIEWS_DIR)/$(CELL_NAME)_%.lib: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).spef
 	$(call view_run,lib_$*,VIEW=lib CORNER=$*)
 
 views: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v

@@ -2,8 +2,11 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 READBACK_DIR := $(BUILD_DIR)/readback
 HANDOFF_NOTES ?= flow/handoff-notes.txt
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib .spef .func.sdc .shift.sdc \
-                                                  _1g0625.func.sdc _1g0625.shift.sdc _scan.txt _spares.txt)
+# Every file of the set is named after the cell, and so is the design inside it.
+HANDOFF_SDC := $(foreach mode,func shift,.$(mode) $(foreach grade,$(OTHER_GRADES),_$(grade).$(mode)))
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(CELL_NAME),.gds .lef .v _ss.lib _ff.lib .spef $(HANDOFF_SDC:%=%.sdc) \
+                                                        _scan.txt _spares.txt)
+RENAME := python3 scripts/rename_cell.py
 
 .PHONY: handoff handoff-readback
 
@@ -11,39 +14,43 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 
 # SET
 # Every shape of the GDS inside the outline, so that the top needs no halo round the block.
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def scripts/check_outline.py
+$(HANDOFF_DIR)/$(CELL_NAME).gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def scripts/rename_cell.py scripts/check_outline.py
 	@mkdir -p $(@D)
-	python3 scripts/check_outline.py --gds $< --def $(FLOW_DIR)/final.def --top $(TOP)
+	$(RENAME) gds $(TOP) $(CELL_NAME) $< $@
+	python3 scripts/check_outline.py --gds $@ --def $(FLOW_DIR)/final.def --top $(CELL_NAME)
+
+$(HANDOFF_DIR)/$(CELL_NAME).v: $(FLOW_DIR)/final.v scripts/rename_cell.py
+	@mkdir -p $(@D)
+	$(RENAME) verilog $(TOP) $(CELL_NAME) $< $@
+
+$(HANDOFF_DIR)/$(CELL_NAME).lef: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def scripts/rename_cell.py scripts/check_abstract.py
+	@mkdir -p $(@D)
+	$(RENAME) lef $(TOP) $(CELL_NAME) $< $@
+	python3 scripts/check_abstract.py --lef $@ --def $(FLOW_DIR)/final.def --macro $(CELL_NAME)
+
+$(HANDOFF_DIR)/$(CELL_NAME)_%.lib: $(VIEWS_DIR)/$(CELL_NAME)_%.lib
+	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/$(CELL_NAME).spef: $(VIEWS_DIR)/$(TOP).spef scripts/rename_cell.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(RENAME) spef $(TOP) $(CELL_NAME) $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def scripts/check_abstract.py
+$(HANDOFF_SDC:%=$(HANDOFF_DIR)/$(CELL_NAME)%.sdc): $(HANDOFF_DIR)/$(CELL_NAME)%.sdc: $(VIEWS_DIR)/$(TOP)%.sdc \
+                                                  scripts/rename_cell.py
 	@mkdir -p $(@D)
-	python3 scripts/check_abstract.py --lef $< --def $(FLOW_DIR)/final.def --macro $(TOP)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).shift.sdc \
-  $(HANDOFF_DIR)/$(TOP)_1g0625.func.sdc $(HANDOFF_DIR)/$(TOP)_1g0625.shift.sdc: $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
+	$(RENAME) sdc $(TOP) $(CELL_NAME) $< $@
 
 # The chains are traced on the final database and held to the stitch made behind the clock tree.
-$(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains_cts.txt flow/handoff_scan.tcl \
-                                flow/scan_common.tcl
+$(HANDOFF_DIR)/$(CELL_NAME)_scan.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains_cts.txt flow/handoff_scan.tcl \
+                                      flow/scan_common.tcl
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	@STITCH_REPORT=$(FLOW_DIR)/reports/scan_chains_cts.txt SCAN_DESCRIPTION=$@ $(PNR_RUN) flow/handoff_scan.tcl \
 	  > $(FLOW_DIR)/logs/handoff_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_scan.log; rm -f $@; exit 1; }
 	@grep '^Chain' $(FLOW_DIR)/logs/handoff_scan.log
 
 # The spare cells with their groups and places, read from the final DEF.
-$(HANDOFF_DIR)/$(TOP)_spares.txt: $(FLOW_DIR)/final.def scripts/check_spares.py
+$(HANDOFF_DIR)/$(CELL_NAME)_spares.txt: $(FLOW_DIR)/final.def scripts/check_spares.py
 	@mkdir -p $(@D)
 	python3 scripts/check_spares.py $(FLOW_DIR)/final.def --list $@
 
@@ -67,10 +74,10 @@ define readback_run
 	  echo "read-back $(1) $(2) $$(( $$(date +%s) - start )) s"
 endef
 
-$(READBACK_DIR)/top_%.tsv: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_%.lib flow/readback.tcl $(FLOW_TCL)
+$(READBACK_DIR)/top_%.tsv: $(HANDOFF_DIR)/$(CELL_NAME).lef $(HANDOFF_DIR)/$(CELL_NAME)_%.lib flow/readback.tcl $(FLOW_TCL)
 	$(call readback_run,top,$*)
 
-$(READBACK_DIR)/flat_%.tsv: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).spef flow/readback.tcl $(FLOW_TCL)
+$(READBACK_DIR)/flat_%.tsv: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(CELL_NAME).spef flow/readback.tcl $(FLOW_TCL)
 	$(call readback_run,flat,$*)
 
 handoff-readback: handoff $(foreach corner,ss ff,$(READBACK_DIR)/top_$(corner).tsv $(READBACK_DIR)/flat_$(corner).tsv) \

@@ -3,6 +3,7 @@ source flow/common.tcl
 set side $::env(READBACK_SIDE)
 set corner $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+set cell_name $::env(CELL_NAME)
 set result $::env(READBACK_RESULT)
 
 switch $side {
@@ -14,15 +15,18 @@ switch $side {
     foreach lef $::env(CELL_LEFS) {
       read_lef $lef
     }
-    read_lef $handoff_dir/$top.lef
+    read_lef $handoff_dir/$cell_name.lef
     foreach lib $::env(READBACK_CELL_LIBS) {
       read_liberty $lib
     }
-    read_liberty $handoff_dir/${top}_$corner.lib
+    read_liberty $handoff_dir/${cell_name}_$corner.lib
 
-    set master [[ord::get_db] findMaster $top]
+    set master [[ord::get_db] findMaster $cell_name]
     if {$master eq "NULL"} {
-      error "the abstract has no macro $top"
+      error "the abstract has no macro $cell_name"
+    }
+    if {![llength [get_lib_cells -quiet */$cell_name]]} {
+      error "the timing model has no cell $cell_name"
     }
     set buses {}
     foreach mterm [$master getMTerms] {
@@ -47,7 +51,7 @@ switch $side {
     set target [open $verilog w]
     puts $target "module readback_top ([join [lmap key [dict keys $buses] { lindex $key 0 }] {, }]);"
     puts $target [join $declarations "\n"]
-    puts $target "  $top u_block ([join $connections {, }]);"
+    puts $target "  $cell_name u_block ([join $connections {, }]);"
     puts $target "endmodule"
     close $target
 
@@ -57,8 +61,8 @@ switch $side {
       read_sdc $file
     }
     # The model carries the block's own OCV, so the top's derates stay off it.
-    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$top]
-    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$top]
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$cell_name]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$cell_name]
   }
   flat {
     # FLAT BLOCK
@@ -66,7 +70,10 @@ switch $side {
       read_liberty $lib
     }
     read_db $flow_dir/final.odb
-    read_spef $handoff_dir/$top.spef
+
+    # The set's SPEF gives the cell name as its design, where the database keeps the flow's. Only the
+    # header differs, so the timer's warning about it is expected.
+    read_spef $handoff_dir/$cell_name.spef
     foreach file [dict get $mode_constraints func] {
       read_sdc $file
     }

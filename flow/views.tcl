@@ -138,8 +138,11 @@ switch $view {
       error "lib: the func constraints give no early and late derate"
     }
     read_sdc $views_dir/$top.func_no_drivers_$corner.sdc
-    set model $views_dir/${top}_$corner.lib
-    write_timing_model -library_name ${top}_$corner -cell_name $top $model
+
+    # The model carries the cell name of the hand-off set, not the flow's design name.
+    set cell_name $::env(CELL_NAME)
+    set model $views_dir/${cell_name}_$corner.lib
+    write_timing_model -library_name ${cell_name}_$corner -cell_name $cell_name $model
 
     # OCV OF THE DELAY ARCS
     # The model writer derates the setup, hold and pulse checks but not the clock-to-output arcs or
