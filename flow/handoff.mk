@@ -1,6 +1,6 @@
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 READBACK_DIR := $(BUILD_DIR)/readback
-HANDOFF_NOTES ?= flow/handoff-notes.txt
+HANDOFF_NOTES ?= flow/handoff-notes$(if $(PART),-$(PART)).txt
 
 # Every file of the set is named after the cell, and so is the design inside it.
 HANDOFF_SDC := $(foreach mode,func shift,.$(mode) $(foreach grade,$(OTHER_GRADES),_$(grade).$(mode)))
@@ -55,8 +55,8 @@ $(HANDOFF_DIR)/$(CELL_NAME)_spares.txt: $(FLOW_DIR)/final.def scripts/check_spar
 	python3 scripts/check_spares.py $(FLOW_DIR)/final.def --list $@
 
 # The manifest is written last, and again on every call, since it names the commit.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --output $@ $(if $(HANDOFF_NOTES),--notes $(HANDOFF_NOTES)) \
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py $(HANDOFF_NOTES) FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --output $@ --cell $(CELL_NAME) --notes $(HANDOFF_NOTES) \
 	  $(HANDOFF_FILES)
 
 # READ-BACK

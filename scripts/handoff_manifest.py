@@ -22,7 +22,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--notes", help="lines of KEY<tab>VALUE that name the release, its base and its ECO")
+    parser.add_argument("--cell", required=True, help="the cell name that every file of the set carries")
+    parser.add_argument("--notes", help="lines of KEY<tab>VALUE that name the release and the layout, "
+                                        "with {cell} for the cell name")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
 
@@ -35,6 +37,10 @@ def main():
     extra = sorted(set(present) - set(named))
     if missing or extra:
         print(f"manifest: missing {missing}, not in the hand-off set {extra}")
+        return 1
+    misnamed = [name for name in named if not name.startswith((arguments.cell + "_", arguments.cell + "."))]
+    if misnamed:
+        print(f"manifest: files not named after the cell {arguments.cell}: {misnamed}")
         return 1
 
     commit = git("rev-parse", "HEAD").strip()
@@ -52,9 +58,11 @@ def main():
                          + ", ".join(line[3:] for line in changes) + "\n")
         else:
             handle.write("tree\tclean\n")
+        handle.write(f"cell\t{arguments.cell}\n")
         if arguments.notes:
             for line in open(arguments.notes):
                 if line.strip() and not line.startswith("#"):
+                    line = line.replace("{cell}", arguments.cell)
                     handle.write(line if line.endswith("\n") else line + "\n")
         handle.write("\nfile\tbytes\tsha256\n")
         for name, size, digest in rows:
