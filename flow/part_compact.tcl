@@ -17,3 +17,14 @@ set outline_k 512
 # stripes of 77 (35.6% of the new width), not a third of it (568).
 set m7_reserved_stripes 8
 set m7_reserved_tracks 616
+
+# PLACEMENT
+# The square update region (49.2 um, its registers' area three times over) and the symbol FIFO's strip
+# are kept. A region of twice its registers' area with a strip of 1.5 times (trial compact-t2) more than
+# doubled the global route's congested edges round the update and left a lane's product 35 ps short at
+# placement, and a band across the field (compact-t3) put 2,062 edges over capacity.
+#
+# The placed share that the floorplan check allows: the layout of trial compact-t1 ends at 70.1% with
+# free tracks on every global-route edge and no routing violation, and two points more are left for
+# repair in a later ECO.
+set placed_utilization_max 0.72

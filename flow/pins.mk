@@ -5,15 +5,17 @@
 PINS_RELEASE := 1.2
 PINS_TABLE   := flow/pins-release-$(PINS_RELEASE).csv
 
-$(if $(VIEWS_DIR),,$(error flow/pins.mk must be included after VIEWS_DIR is set))
+$(if $(and $(VIEWS_DIR),$(HANDOFF_DIR)),,$(error flow/pins.mk must be included after VIEWS_DIR and HANDOFF_DIR are set))
 
 # A derivative's pins keep the table's sides, order along each edge and layers, but not its positions,
 # because the derivative spreads them over an outline of its own.
+# Its hand-off LEF carries the derivative's cell name.
 PINS_CHECK := $(if $(PART),sides --macro $(CELL_NAME),check)
+PINS_LEF   := $(if $(PART),$(HANDOFF_DIR)/$(CELL_NAME).lef,$(VIEWS_DIR)/$(TOP).lef)
 
 .PHONY: check-pins check-pins-test pins-table
 
-check-pins: $(VIEWS_DIR)/$(TOP).lef $(PINS_TABLE) scripts/lef_pins.py
+check-pins: $(PINS_LEF) $(PINS_TABLE) scripts/lef_pins.py
 	python3 scripts/lef_pins.py $(PINS_CHECK) $< $(PINS_TABLE)
 
 # The derivative's check on LEFs written from the table: one spread over a smaller outline, which
