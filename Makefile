@@ -335,7 +335,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/image.tcl
 	  > $(FLOW_DIR)/logs/final_image.log 2>&1
 # The README's small copy of the routed picture.
 runs-image: $(FLOW_DIR)/final.png
-	convert $< -resize 400x -colors 64 runs/final.png
+	convert $< -resize 400x -colors 64 runs/final$(if $(PART),_$(PART)).png
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_init -threads $(THREADS) flow/image.tcl \

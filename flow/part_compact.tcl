@@ -20,9 +20,9 @@ set m7_reserved_tracks 616
 
 # PLACEMENT
 # The square update region (49.2 um, its registers' area three times over) and the symbol FIFO's strip
-# are kept. A region of twice its registers' area with a strip of 1.5 times (trial compact-t2) more than
-# doubled the global route's congested edges round the update and left a lane's product 35 ps short at
-# placement, and a band across the field (compact-t3) put 2,062 edges over capacity.
+# are kept. A region of twice its registers' area (trial compact-t2) more than doubled the global
+# route's congested edges round the update and left a lane's product 35 ps short at placement, and a
+# band across the field (compact-t3) put 2,062 edges over capacity. The strip stays at its 5 um floor.
 #
 # The placed share that the floorplan check allows: the layout of trial compact-t1 ends at 70.1% with
 # free tracks on every global-route edge and no routing violation, and two points more are left for
