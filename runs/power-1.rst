@@ -134,15 +134,15 @@ differed on release 2.1's build, with each worst path reported on both sides. Th
 the top's driver saw the whole load on the model side and a shielded one on the flat side,
 2.3 ps more delay early and 2.7 ps late. That is every AHB and ``scan_in[7]`` difference:
 
-==========================  ===========  ==============  =======
-group at SS                 difference   from ``hclk``'s  rest
+==========================  ===========  ================  =======
+group at SS                 difference   from ``hclk``'s   rest
                                          driver
-==========================  ===========  ==============  =======
-AHB input setup             -1.77 ps     -2.27 ps        +0.50
-AHB input hold              +2.61 ps     +2.73 ps        -0.12
-AHB clock to output         +2.69 ps     +2.73 ps        -0.04
-``scan_in[7]`` setup        -2.10 ps     -2.27 ps        +0.17
-==========================  ===========  ==============  =======
+==========================  ===========  ================  =======
+AHB input setup             -1.77 ps     -2.27 ps          +0.50
+AHB input hold              +2.61 ps     +2.73 ps          -0.12
+AHB clock to output         +2.69 ps     +2.73 ps          -0.04
+``scan_in[7]`` setup        -2.10 ps     -2.27 ps          +0.17
+==========================  ===========  ================  =======
 
 The models' generation was not at fault: with no driver on the clock pins the clock tree
 paths agreed within 0.01 ps, the derate scaling in ``flow/views.tcl`` was exact, and both

@@ -68,3 +68,10 @@ signoff-27,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,izumo_mdet_1g25 with --recor
 signoff-28,89e2dc9,sign-off,+168.5,0.0,+8.3,,0,10968,izumo_mdet with --record on gates-5 (the same tree): SIGNOFF PASS 29 checks; goals 6 of 6 (53.94 mW); faults 1 of 1 (wrap_not_read); mutants 29 of 30 with the extra benches
 signoff-29,89e2dc9,sign-off,+27.5,0.0,+8.3,,0,10968,release run of release 3.0: make release from a clean clone of 914ae01 beside the lock (39 min): final DEF as in signoff-27 byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 checks (goals 6 of 6; faults 1 of 1; record 17 of 17); own checks passed; 63.01 and 53.94 mW
 longjob-1,89e2dc9,rtl,,,,,,,make sram-duty on the RTL at 941 ps (SRAM gate enables over a window of symbols): long-job case (16 RBs and 192 subcarriers a job) solving Gram set 98.41% and 98.06%; loading set 5.59%; matched-filter buffers 48.00%; workload rate window Gram sets 53.36% and 52.26%; buffers 47.05% and 44.70%; 4.08 against 4.09 macros clocked on average
+rebuild-31,89e2dc9,layout,,,,,,,release 3.0's layout rebuilt with no part named after the flow took part settings (commit 9cfb33a; THREADS 8): final DEF 5d2f3fca...d9b3 as in signoff-29
+compact-t1,89e2dc9,global route,+22.6,0.0,+4.3,0,0,10664,compact derivative k = 512 at 941 ps with release 3.0's floorplan rules (update square 49.2 um at 3x its registers; FIFO strip 5 um): placement +32.5 ps at 68.0%; 229 global-route edges over the adjusted capacity all with free tracks (release 3.0: 99); rows outside the regions 78.0% placed; routed with 0 violations at 70.1% after the ECO; final DEF 15099b93...8745
+compact-t2,89e2dc9,global route,+22.9,0.0,,0,,10713,update region at 2x its registers (40.2 um): placement -35.3 ps (lane 2 product_imag to u_update.sum_imag); 534 edges over the adjusted capacity; not routed
+compact-t3,89e2dc9,global route,+3.8,0.0,,0,,10726,update region a band across the field at 3x its registers: placement -5.7 ps; 2062 edges over the adjusted capacity; not routed
+signoff-30,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,izumo_mdet_compact on compact-t1: every check passed but record (no row yet); goals 5 of 5 (15288 um2; 52.56 mW; hold +8.7 ps; port skew 38.6 ps); IR 1.65% and 1.44%; mutants 29 of 30
+idle-31,89e2dc9,sign-off,,,,,,,idle power of compact-t1 with signoff/izumo_mdet_compact_idle.toml: 27.31 mW (release 3.0's layout at 941 ps: 27.92 mW)
+signoff-31,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,izumo_mdet_compact with --record on compact-t1 (final DEF 15099b93...8745; tree at d689b5d): SIGNOFF PASS 28 checks; goals 5 of 5 (15288 um2; 52.56 mW; hold +8.7 ps; port skew 38.6 ps); 15 figures written to runs/signoff.csv; own checks passed on the same layout (hold buffers 2255; models within 0.7 ps)
