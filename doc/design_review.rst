@@ -31,6 +31,10 @@ reset run, the enable's timing at 800 ps and hold at the macro inputs. That revi
 while the RTL change was written, and none of its seven findings (R64 to R70) changed the
 RTL. None was serious.
 
+The plan's section on the compact derivative of release 3.1 was reviewed by one reviewer
+before its layout, at a goal of 15% (k = 503). Its five findings are D1 to D5, and the
+goal became 12%.
+
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
 named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group.
@@ -620,6 +624,54 @@ finding was worked in the layout of release 1.1.
      - minor
      - The plan's sections say 127 gates, with the eight SRAM gates off the tree.
      - the plan
+   * - D1
+     - At 15% under the specification's outline (k = 503, core 14,697 um2) release 3.0's
+       placed 11,052 um2 would be 75.2%, and release 1.1's routed 10,705 um2 at 941 ps
+       72.8%, both over the 70% placed bar. The 6,255 um2 start figure had been
+       synthesized without the 80 ps placement margin.
+     - serious
+     - The goal is 12% (k = 512, core 15,229 um2). The cell area at 941 ps was measured at
+       the first synthesis (6,299.6 um2, 60.2% of the core with the macros), and a
+       placement trial at k = 512 came before the rest of the layout. The derivative's
+       placed bar is 72%, from the trial's routed 70.1% with free tracks on every global
+       route edge.
+     - trials compact-t1 to compact-t3 (``runs/compact-1.rst``); the floorplan check with
+       the derivative's bar
+   * - D2
+     - The update's guide square (49.2 um, closed to other cells) and the symbol FIFO strip
+       keep their size in a narrower field, so the cells outside the regions fill more of
+       the rows left to them, as in run lanes-1's failed attempt.
+     - serious
+     - Sized from their register area and the field and judged at global route: a smaller
+       update region (compact-t2) and a band across the field (compact-t3) congested the
+       global route more than the square at three times its registers' area (compact-t1),
+       which is kept. The strip stays at its 5 um floor.
+     - global route congestion map and worst paths of each trial; ``make risks`` lanes
+       table
+   * - D3
+     - A separate build folder moves only outputs. The outline, the grade and the
+       constraint files that the flow sources are shared, so building the derivative would
+       edit inputs of release 3.0's stages and change release 3.0's DEF.
+     - serious
+     - The derivative's outline, grade, cell name and floorplan come from its own settings
+       file (``flow/part_compact.tcl``), selected by ``make PART=compact``, with its own
+       build folder. Shared files keep release 3.0's values by default.
+     - release 3.0's final DEF rebuilt after the change (SHA-256 5d2f3fca...d9b3, as in
+       signoff-29) and in the release run
+   * - D4
+     - The derivative's views would carry the cell name ``izumo_mdet`` beside release
+       3.0's cell of the same name and another size, so a library or GDS merge holding
+       both takes whichever comes first.
+     - minor
+     - The hand-off views of a part are named after its cell, ``izumo_mdet_compact``, when
+       they are written (LEF macro, GDS top cell, Liberty cell, netlist module, SPEF).
+     - ``make handoff-readback PART=compact`` on the renamed views
+   * - D5
+     - A third of the new width is 568 M7 tracks against release 3.0's 616, so the
+       carrier-aggregation bus, which does not shrink with the block, would lose 48 tracks.
+     - minor
+     - The derivative keeps 616 reserved tracks, eight stripes of 77 (35.6% of its width).
+     - the floorplan check (reserved tracks counted by their centre lines)
 
 Not adopted
 -----------

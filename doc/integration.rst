@@ -524,6 +524,56 @@ following figures rest on it and are estimates:
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
 
+Release 3.1: the compact derivative
+-----------------------------------
+
+Release 3.1 adds ``izumo_mdet_compact`` beside release 3.0's ``izumo_mdet``, which is
+unchanged. The derivative has release 3.0's RTL, function, registers, ports and clocks,
+and is implemented at the specification's grade (941 ps) only, in a smaller outline. It
+is not a drop-in for release 3.0: its outline, pin positions, LEF, timing models and
+every other view are its own, and a top built for ``izumo_mdet`` must be placed and timed
+again for it. Both cells may sit in one library, since every view of the derivative
+carries its own cell name.
+
+=============================  ============================  ============================
+item                           ``izumo_mdet`` (3.0)          ``izumo_mdet_compact``
+=============================  ============================  ============================
+outline                        117.936 x 147.420 um          110.592 x 138.240 um
+area                           17,386 um2                    15,288 um2 (12.1% less)
+grades signed off              800 ps and 941 ps             941 ps
+power at SS, workload, 941 ps  53.94 mW                      52.56 mW
+power at SS, idle, 941 ps      27.92 mW                      27.31 mW
+static IR drop at SS           VDD 1.77%, VSS 1.45%          VDD 1.65%, VSS 1.44%
+spare cells                    507 in 39 groups, 14.4 um     416 in 32 groups, 17.4 um
+=============================  ============================  ============================
+
+The power figures come from the sign-off runs signoff-28 and signoff-30 and the idle runs
+idle-30 and idle-31, and the macros' part of them rests on the SRAMs' typical views.
+
+For the top:
+
+* Pins keep release 3.0's sides, layers and the order along each edge, spread evenly over
+  the shorter edges: 454 stream pins on the west edge (about 0.30 um a pin, M4, or M6 in
+  front of a macro), 195 symbol pins on the east edge (M4), and 108 pins on the north edge
+  (M5). The LEF gives every position.
+* The SoC's M7 bus keeps its 616 tracks in eight full-height stripes of 77, now 35.6% of
+  the width, on a 13.824 um period.
+* The supply pins are M9 straps every 10 um as before, VDD from 8.2 to 108.2 um and VSS
+  from 5.0 to 105.0 um, running the height of the core.
+* The port budgets and the SDC of each mode are those of the 1.0625 GHz grade. The clock
+  latency to the registers at SS is 166.8 to 330.6 ps on ``clk`` (mean 266.8 ps) and
+  109.2 to 134.3 ps on ``hclk`` (flat timing of the final layout, read-back table).
+* The timing models agree with the flat timing within 0.7 ps at every interface.
+
+Its hand-off set is the same list of files as release 3.0's under the name
+``izumo_mdet_compact`` (``make handoff PART=compact``, in ``build/compact/handoff``),
+with the SDC of the one grade only: ``izumo_mdet_compact.func.sdc`` and
+``izumo_mdet_compact.shift.sdc`` at 941 ps. The LEF macro, the GDS top cell, the Liberty
+library and cell, the netlist module and the SPEF design are all named
+``izumo_mdet_compact``. The scan chains hold 1,369 and 1,370 flops on ``clk`` and 163 on
+``hclk``, as in release 3.0, and the spare list gives the derivative's own 416 cells. The
+manifest names the commit, release 3.1, the layout and the three sign-off configurations.
+
 Release 3.0
 -----------
 

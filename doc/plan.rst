@@ -1124,3 +1124,85 @@ The placed timing of the new RTL met 800 ps with ideal clocks (worst slack +4.9 
 flow's placement, against +11.5 ps for release 2.0's netlist), so the RTL is frozen again
 for release 3.0 at commit 89e2dc9. The tree's late-branch step (section Clock tree) and
 the root buffers at the clock pins are layout changes only.
+
+Release 3.1: the compact derivative at the specification's grade
+----------------------------------------------------------------
+
+Release 3.0's one layout is implemented at 800 ps and serves both grades in the
+specification's outline, so at 941 ps it carries +168.5 ps of setup slack that an SoC
+running the detector at 1.0625 GHz pays for in area in all eight instances. Release 3.1
+adds a derivative for such an SoC, ``izumo_mdet_compact``: release 3.0's RTL and function
+(frozen at 89e2dc9, unchanged), implemented at 941 ps in an outline at least 12% smaller
+and signed off as a configuration of its own. Release 3.0's two configurations and its
+layout stay as they are.
+
+Build
+~~~~~
+
+The derivative's outline, grade, cell name and floorplan come from its own settings file,
+``flow/part_compact.tcl``, which ``make PART=compact`` reads after the shared settings and
+which builds in ``build/compact``. With no part named, every shared flow, constraint and
+check file keeps release 3.0's values, and release 3.0's final DEF is rebuilt byte for byte
+(SHA-256 5d2f3fca...d9b3). The hand-off views carry the part's cell name, renamed as they
+are written (LEF macro, GDS top cell, Liberty library and cell, netlist module, SPEF).
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+* Outline by the grid rule (0.216k x 0.27k um) with the largest k under the 15,300 um2
+  goal: k = 512, 110.592 x 138.240 um, 15,288 um2, 12.1% under 17,386 um2. The core is
+  15,229 um2.
+* The first synthesis at 941 ps gave 6,299.6 um2 of standard cells (release 3.0 at 800 ps:
+  6,692.7 um2), so the core starts at 60.2% with the macros.
+* Pins: release 3.0's sides and order on each edge, spread over the shorter edges. The
+  derivative's pin positions and its LEF are its own, so it is not a drop-in for release
+  3.0.
+* M7: the carrier-aggregation bus does not shrink with the block, so the derivative keeps
+  release 3.0's 616 reserved tracks, eight stripes of 77 (35.6% of its width), not a third
+  of the new width (568).
+* SRAM columns, channel, lanes' columns and matched-filter buffers as in release 3.0. The
+  update's guide region stays a square at three times its registers' area and the symbol
+  FIFO strip at its 5 um floor: a smaller region and a band across the field both
+  congested the global route more (trials compact-t1 to compact-t3,
+  ``runs/compact-1.rst``).
+* Power grid as release 3.0's on the new outline: M5 and M6 straps at 5.4 um, M7 pairs in
+  the free tracks of each stripe period, M8 and M9 at 10 um with the supply pins on M9,
+  both rails within 9 um of every edge.
+* Spares as in release 2.0, lanes held together, hold buffers reported by kind.
+
+Utilization bar
+~~~~~~~~~~~~~~~
+
+The 70% placed bar was set for the specification's outline. The derivative's is 72%, from
+its routability: its layout ends at 70.1% after the ECO, with free tracks on every global
+route edge and no routing violation, and two points stay for repair in a later ECO.
+
+======================  ===============  ================
+stage                   release 3.0      derivative
+======================  ===============  ================
+synthesis               55.2%            60.2%
+placement               61.9%            68.0%
+behind the tree         63.8%            70.1%
+global route            63.7%            70.0%
+routed, after the ECO   63.8%            70.1%
+======================  ===============  ================
+
+Targets
+~~~~~~~
+
+SIGNOFF PASS with the release bars; die area at most 15,300 um2 and power at SS on the
+workload at most 53.9 mW (locked); solve rate at least 33.0 M/s (locked); setup met at every
+corner in both modes; hold at FF at least +5.0 ps; at most 2,300 hold buffers; port skew at
+most 40 ps in both modes; IR at most 3% per rail; SLVT at most 25% of cells; the timing
+models within 1 ps of flat timing. Idle power is recorded as for release 3.0.
+
+Measured
+~~~~~~~~
+
+The derivative's layout signs off at 941 ps with +44.4 ps of setup at SS and +8.7 ps of
+hold at FF, 52.56 mW at SS on the workload (53.94 mW for release 3.0's layout at 941 ps)
+and 27.31 mW at idle, a port skew of 38.4 ps in ``func`` and 38.6 ps in ``shift``, IR drop
+of 1.65% and 1.44%, 10.3% SLVT cells and 2,255 hold buffers (runs signoff-30 and idle-31,
+``runs/compact-1.rst``). The saving is in the logic, which synthesis builds smaller for the
+longer period, and the macros and flops draw as before. The timing models agree with the
+flat timing within 0.7 ps.
