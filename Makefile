@@ -42,7 +42,7 @@ export TOP FLOW_DIR FLOW_SDC FLOW_GRADE PART_SETTINGS CELL_NAME THREADS PLATFORM
 .PHONY: all synth floorplan pdn scan global_place stitch spares place netlist ci-flow ci-flows ci-checks equivalence early \
         image check-floorplan test clean-flow FORCE cts groute route eco final gds views check-skew \
         check-skew-cts final-image runs-image risks risks-place risks-cts check-spares signoff release signoff-checks check-floorplan-final \
-        hold-report hold-report-cts
+        hold-report hold-report-cts check-sync-test
 .DELETE_ON_ERROR:
 
 all: place
@@ -136,8 +136,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place
 # Behind the tree every stage times setup at SS and hold at SS and FF.
 CLOCKED_TCL := flow/clock_common.tcl flow/report_timing.tcl
 
-$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/place.odb flow/cts.tcl flow/restitch.tcl flow/scan_common.tcl $(CLOCKED_TCL) \
-                       $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/place.odb flow/cts.tcl flow/restitch.tcl flow/scan_common.tcl flow/sync_pairs.tcl \
+                       $(FLOW_DIR)/sync_levels.txt $(CLOCKED_TCL) $(FLOW_TCL) FORCE
 	$(call stamp)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts
 	$(call layout_run,cts,cts)
@@ -293,20 +293,33 @@ check-skew: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef scripts/check_skew.tc
 # database at SS, the synchronizers, and the M7 tracks that the block uses beside the reserved stripes.
 RISKS_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
-# The levels that the layout's sign-off configuration lists as crossing through two-flop synchronizers.
+# The levels that the layout's sign-off configuration lists as crossing through two-flop synchronizers,
+# and the number of synchronizers that they lead to, the core reset's included.
+SYNC_PAIRS := 15
 SYNC_CONFIG ?= $(firstword $(SIGNOFF_CONFIGS))
 $(FLOW_DIR)/sync_levels.txt: $(SYNC_CONFIG) scripts/crossing_levels.py
 	@mkdir -p $(@D)
 	python3 scripts/crossing_levels.py $(SYNC_CONFIG) > $@
 
-risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef $(FLOW_DIR)/sync_levels.txt flow/risks.tcl scripts/m7_usage.py
+risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef $(FLOW_DIR)/sync_levels.txt flow/risks.tcl flow/sync_pairs.tcl \
+       scripts/m7_usage.py scripts/check_sync.py
 	$(call layout_run,risks,risks,THREADS=$(RISKS_THREADS))
 	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def --stripes $(call flow_setting,m7_reserved_stripes) \
 	  --tracks $(call flow_setting,m7_reserved_tracks) >> $(FLOW_DIR)/reports/risks.txt
 	@cat $(FLOW_DIR)/reports/risks.txt
+	python3 scripts/check_sync.py $(FLOW_DIR)/reports/risks.txt --distance $(call flow_setting,sync_pair_distance) \
+	  --pairs $(SYNC_PAIRS) --synth $(SYNTH_NETLIST)
+
+# The placement rule on a good table, which must pass, and on tables with one fault each, which must fail.
+check-sync-test: scripts/check_sync.py
+	@python3 scripts/check_sync.py tests/sync/good.txt --distance 3.0 --pairs 2 --synth tests/sync/synth.v
+	@for case in tests/sync/bad_*.txt; do \
+	  if python3 scripts/check_sync.py $$case --distance 3.0 --pairs 2 --synth tests/sync/synth.v > build/check_sync.log 2>&1; then \
+	    echo "check-sync-test: $$case passed, but must fail"; exit 1; fi; \
+	  echo "$$case fails as it must: $$(tail -n 1 build/check_sync.log)"; done
 
 # The same paths at placement, on estimated wires with ideal clocks, and behind the tree.
-risks-place risks-cts: risks-%: $(FLOW_DIR)/%.odb $(FLOW_DIR)/sync_levels.txt flow/risks.tcl
+risks-place risks-cts: risks-%: $(FLOW_DIR)/%.odb $(FLOW_DIR)/sync_levels.txt flow/risks.tcl flow/sync_pairs.tcl
 	$(call layout_run,risks,risks_$*,THREADS=$(RISKS_THREADS) RISKS_STAGE=$*)
 	@cat $(FLOW_DIR)/reports/risks_$*.txt
 
@@ -454,7 +467,7 @@ release:
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci wrap check-pins-test ci-flows
+ci: model function-ci mutants-ci wrap check-pins-test check-sync-test ci-flows
 
 test: ci
 

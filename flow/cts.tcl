@@ -2,12 +2,38 @@ source flow/common.tcl
 source flow/report_timing.tcl
 source flow/clock_common.tcl
 source flow/restitch.tcl
+source flow/sync_pairs.tcl
 
 open_stage place $timing_corners
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# SYNCHRONIZERS
+# The second stage of each two-flop synchronizer, with the cells between the stages (the gate of its
+# synchronous reset), goes beside the first stage, and then onto the first stage's leaf, so that both
+# stages share a leaf and a short net. The spot is the nearest one, in the first stage's row or the rows
+# above and below, that overlaps no fixed cell, blockage or other pair. The pairs are held during
+# legalization, because a legalizer left free moved one of them 3.1 um apart. The move follows the tree
+# builder: made before it, the register tree came out one level shallower and 46 ps later on average at
+# SS, and the symbol stream's ready path to the output gate missed by 28 ps at global route.
+proc boxes_overlap {a b} {
+  lassign $a xl yl xh yh
+  lassign $b oxl oyl oxh oyh
+  return [expr {$xl < $oxh && $oxl < $xh && $yl < $oyh && $oyl < $yh}]
+}
+
+# Rows stop at the macros, so a row is found by both coordinates.
+proc row_at {x y} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}
 
 # SRAM CLOCK GATES
 # Each SRAM is clocked through a gate of its own. The tree builder would balance the gates as ordinary
@@ -31,6 +57,131 @@ foreach inst [macros] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_size -apply_ndr none {*}[tool_args CTS_TOOL_ARGS]
 report_cts -out_file $flow_dir/reports/cts.txt
+
+set sync_pairs {}
+if {$sync_pairs_together} {
+  set sync_pairs [sync_pairs [read_sync_levels $flow_dir/sync_levels.txt]]
+  set obstacles {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach pair $sync_pairs {
+    set box [[[block] findInst [lindex $pair 0]] getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set held {}
+  foreach pair $sync_pairs {
+    lassign $pair first second clock level end
+    set anchor [[block] findInst $first]
+    lappend held $anchor
+    lassign [$anchor getLocation] x y
+    set height [[$anchor getMaster] getHeight]
+    set names [concat [lindex [sync_path_cells $first $end] 1] [list $second]]
+    set width 0
+    foreach name $names {
+      incr width [[[[block] findInst $name] getMaster] getWidth]
+    }
+    # Spots in this row and the rows above and below, nearest first, each one site apart.
+    set site [[row_at $x $y] getSpacing]
+    set reach [dbu $sync_pair_distance]
+    set near {}
+    foreach obstacle $obstacles {
+      lassign $obstacle xl yl xh yh
+      if {$xh > $x - 2 * $reach && $xl < $x + 2 * $reach && $yh > $y - 2 * $height && $yl < $y + 3 * $height} {
+        lappend near $obstacle
+      }
+    }
+    set spots {}
+    foreach row_y [list $y [expr {$y + $height}] [expr {$y - $height}]] {
+      for {set step [expr {-$reach / $site}]} {$step <= $reach / $site} {incr step} {
+        set spot_x [expr {$x + $step * $site}]
+        set centre_x [expr {$spot_x + $width - [[[[block] findInst $second] getMaster] getWidth] / 2.0}]
+        set apart [expr {abs($centre_x - $x - [[$anchor getMaster] getWidth] / 2.0) + abs($row_y - $y)}]
+        if {$apart <= $reach} {
+          lappend spots [list $apart $spot_x $row_y]
+        }
+      }
+    }
+    set chosen ""
+    foreach spot [lsort -real -index 0 $spots] {
+      lassign $spot apart spot_x spot_y
+      set row [row_at $spot_x $spot_y]
+      if {$row eq ""} continue
+      set row_box [$row getBBox]
+      set span [list $spot_x $spot_y [expr {$spot_x + $width}] [expr {$spot_y + $height}]]
+      if {$spot_x < [$row_box xMin] || $spot_x + $width > [$row_box xMax]} continue
+      set free 1
+      foreach obstacle $near {
+        if {[boxes_overlap $span $obstacle]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set chosen [list $spot_x $spot_y [$row getOrient] $span]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "synchronizers: no free spot beside $first"
+    }
+    lassign $chosen spot_x spot_y orient span
+    lappend obstacles $span
+    foreach name $names {
+      set inst [[block] findInst $name]
+      $inst setLocation $spot_x $spot_y
+      $inst setOrient $orient
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      incr spot_x [[$inst getMaster] getWidth]
+    }
+  }
+
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach pair $sync_pairs {
+    lassign $pair first second
+    set distance [centre_distance $first $second]
+    puts [format "Synchronizer: %s beside %s, %.2f um" $second $first $distance]
+    if {$distance > $sync_pair_distance} {
+      error "synchronizers: $second stands $distance um from $first after legalization"
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# ONE LEAF A SYNCHRONIZER
+# The tree builder clusters sinks by place and may still split a pair. The second stage then moves to
+# the first stage's leaf, and a leaf buffer left with no load goes.
+foreach pair $sync_pairs {
+  lassign $pair first second
+  set net [[[[block] findInst $first] findITerm CLK] getNet]
+  set iterm [[[block] findInst $second] findITerm CLK]
+  set old [$iterm getNet]
+  if {$old eq $net} continue
+  $iterm disconnect
+  $iterm connect $net
+  puts "Synchronizer: $second moved from leaf [$old getName] to [$net getName]"
+  if {[llength [$old getITerms]] == 1} {
+    set buffer [[lindex [$old getITerms] 0] getInst]
+    puts "Synchronizer: [$buffer getName] drives nothing and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+  }
+}
 
 # ROOT BUFFERS AT THE PINS
 # The tree builder may place a root buffer far from its clock pin (hclk's stood 70 um away). A timing

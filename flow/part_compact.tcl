@@ -28,3 +28,8 @@ set m7_reserved_tracks 616
 # free tracks on every global-route edge and no routing violation, and two points more are left for
 # repair in a later ECO.
 set placed_utilization_max 0.72
+
+# SYNCHRONIZERS
+# The derivative's 15 pairs stood 0.5 to 2.8 um apart without the step, so its signed-off layout is
+# kept and the step is left out.
+set sync_pairs_together 0

@@ -218,107 +218,40 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # SYNCHRONIZERS
-# Each level that the sign-off configuration lists as crossing through a two-flop synchronizer is
-# followed to the registers that it reaches on another clock, or on any clock from a port. These are
-# first stages, and each must feed exactly one register on its own clock, the second stage. Scan
-# inputs are left out, because the chains join registers that merely lie side by side.
+source flow/sync_pairs.tcl
 puts $report "\nSynchronizers at SS: first and second stage, capture clock, centres apart (x + y) and settling slack"
-set levels {}
-set file [open $flow_dir/sync_levels.txt]
-foreach line [split [read $file] "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend levels [string trim $line]
-  }
-}
-close $file
-if {![llength $levels]} {
-  error "synchronizers: no level in $flow_dir/sync_levels.txt"
-}
-
-set clock_of [dict create]
-foreach clock [all_clocks] {
-  foreach cell [all_registers -clock $clock -cells] {
-    dict set clock_of [get_full_name $cell] [get_full_name $clock]
-  }
-}
-
-# Registers and other ends that the given pins reach through logic, scan inputs left out.
-proc data_loads {pins} {
-  set registers {}
-  set others {}
-  foreach end [get_fanout -from $pins -endpoints_only -flat] {
-    set cells [get_cells -quiet -of_objects $end]
-    if {![llength $cells]} {
-      lappend others [get_full_name $end]
-      continue
-    }
-    if {[get_property $end lib_pin_name] eq "SI"} continue
-    set name [get_full_name $cells]
-    if {[dict exists $::clock_of $name]} {
-      lappend registers [list $name $end]
-    } else {
-      lappend others [get_full_name $end]
-    }
-  }
-  return [list $registers $others]
-}
-
-proc centre {name} {
-  set box [[[block] findInst $name] getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-set first_stages [dict create]
-foreach level $levels {
-  set port [get_ports -quiet $level]
-  if {[llength $port]} {
-    set sources [list [list $port ""]]
-  } else {
-    # A register keeps its RTL name, followed by its bit and the kind of flop ($_DFF_P_).
-    set sources {}
-    dict for {name clock} $clock_of {
-      if {[regsub {(\[[0-9]+\])*(\$.*)?$} $name ""] eq $level} {
-        lappend sources [list [get_pins -of_objects [get_cells $name] -filter "direction == output"] $clock]
-      }
-    }
-  }
-  if {![llength $sources]} {
-    error "synchronizers: no register or port holds $level"
-  }
-  foreach source $sources {
-    lassign $source pins source_clock
-    set found 0
-    foreach load [lindex [data_loads $pins] 0] {
-      lassign $load name end
-      if {[dict get $clock_of $name] eq $source_clock} continue
-      dict set first_stages $name $level
-      incr found
-    }
-    if {!$found} {
-      error "synchronizers: [get_full_name [lindex $pins 0]] of $level reaches no register on another clock"
-    }
-  }
-}
-
-dict for {first level} $first_stages {
-  set clock [dict get $clock_of $first]
-  lassign [data_loads [get_pins -of_objects [get_cells $first] -filter "direction == output"]] registers others
-  if {[llength $registers] != 1 || [llength $others]
-      || [dict get $clock_of [lindex $registers 0 0]] ne $clock} {
-    error "synchronizers: first stage $first of $level feeds [llength $registers] registers\
-      and [llength $others] other ends, not one register on $clock"
-  }
-  lassign [lindex $registers 0] second end
-  set path [lindex [find_timing_paths -from [get_cells $first] -to $end -path_delay max] 0]
-  if {$path eq ""} {
-    error "synchronizers: no timed path from $first to [get_full_name $end]"
-  }
-  lassign [centre $first] x1 y1
-  lassign [centre $second] x2 y2
-  set text [format "%-60s %-60s %-4s %6.1f um  slack %6.1f ps" $first $second $clock \
-    [expr {abs($x1 - $x2) + abs($y1 - $y2)}] [get_property $path slack]]
+set sync_pairs [sync_pairs [read_sync_levels $flow_dir/sync_levels.txt]]
+set rule_lines {}
+foreach pair $sync_pairs {
+  lassign $pair first second clock level end
+  lassign [sync_path_cells $first $end] path between
+  set distance [centre_distance $first $second]
+  set text [format "%-60s %-60s %-4s %6.1f um  slack %6.1f ps" $first $second $clock $distance \
+    [get_property $path slack]]
   puts $report $text
   puts $text
+
+  set leaves {}
+  foreach stage [list $first $second] {
+    set net [[[[block] findInst $stage] findITerm CLK] getNet]
+    lappend leaves [expr {$net eq "NULL" ? "none" : [$net getName]}]
+  }
+  set cells {}
+  foreach name $between {
+    lappend cells "$name:[[[[block] findInst $name] getMaster] getName]"
+  }
+  lappend rule_lines [format "pair %-60s %6.2f um  leaves %s %s  between %d %s" $first $distance {*}$leaves \
+    [llength $cells] [join $cells " "]]
 }
+
+# PLACEMENT RULE
+# Read by scripts/check_sync.py: both stages on one leaf, their centres close, and between them no
+# cell that the layout added.
+puts $report "\nSynchronizer placement: centres apart, clock nets of both stages, cells between the stages"
+foreach line $rule_lines {
+  puts $report $line
+  puts $line
+}
+puts $report "pairs [llength $rule_lines]"
 
 close $report

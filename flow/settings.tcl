@@ -68,6 +68,12 @@ set leaf_band 5.4
 set fabric_chain 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# SYNCHRONIZERS
+# Before the tree, each synchronizer's second stage is placed beside its first, and the stages' centres
+# must then lie within this distance (x + y, um).
+set sync_pairs_together 1
+set sync_pair_distance 3.0
+
 # CLOCK TREE
 # Setup is repaired at SS, hold at SS and FF.
 set timing_corners {ss ff}
