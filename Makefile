@@ -356,6 +356,27 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 
 include flow/picture.mk
 
+# CONGESTION MAP TEST
+# The map must draw an excerpt of trial compact-t1's report and stop on a copy in which one line is
+# written differently, rather than drop that entry.
+.PHONY: congestion-map-test
+CONGESTION_TEST_DIR := build/tests/congestion
+
+congestion-map-test: flow/congestion_map.py tests/congestion/outline.def tests/congestion/good.rpt tests/congestion/bad.rpt
+	@mkdir -p $(CONGESTION_TEST_DIR)
+	MACRO_LEFS= python3 flow/congestion_map.py tests/congestion/outline.def tests/congestion/good.rpt \
+	  $(CONGESTION_TEST_DIR)/good.png > $(CONGESTION_TEST_DIR)/good.log
+	@cat $(CONGESTION_TEST_DIR)/good.log
+	@grep -q ': 5 edges, 13 tracks over,' $(CONGESTION_TEST_DIR)/good.log \
+	  || { echo "congestion-map-test: the good report did not give 5 edges and 13 tracks"; exit 1; }
+	@if MACRO_LEFS= python3 flow/congestion_map.py tests/congestion/outline.def tests/congestion/bad.rpt \
+	  $(CONGESTION_TEST_DIR)/bad.png 2> $(CONGESTION_TEST_DIR)/bad.log; then \
+	  echo "congestion-map-test: the bad report was drawn"; exit 1; fi
+	@cat $(CONGESTION_TEST_DIR)/bad.log
+	@grep -q 'bad.rpt:11: expected capacity, usage and congestion' $(CONGESTION_TEST_DIR)/bad.log \
+	  || { echo "congestion-map-test: the bad report failed for another reason"; exit 1; }
+	@echo "congestion-map-test passed"
+
 # SIMULATION, MODEL AND SIGN-OFF
 include tb/tb.mk
 include tools/sim.mk

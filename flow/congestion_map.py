@@ -19,6 +19,8 @@ def read_outline(path):
     regions = []
     macros = []
     stripes = []
+    if not os.path.isfile(path):
+        fail(f"no DEF {path}")
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -43,6 +45,8 @@ def read_outline(path):
 def macro_sizes(lefs):
     sizes = {}
     for path in lefs:
+        if not os.path.isfile(path):
+            fail(f"no LEF {path}")
         with open(path) as handle:
             text = handle.read()
         for name, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
@@ -51,18 +55,43 @@ def macro_sizes(lefs):
 
 
 # CONGESTION REPORT
+# The report holds one entry per gcell edge with its layers summed: capacity and usage are the
+# totals, and congestion is the tracks over capacity on the layers that overflow. The router's own
+# count goes by layer, so it counts an edge once for each layer over capacity and comes out higher,
+# while the tracks over agree.
+ENTRY_LINES = [
+    ("a violation type", re.compile(r"violation type: (Horizontal|Vertical) congestion$")),
+    ("the sources", re.compile(r"srcs:(\s+\S+)*$")),
+    ("capacity, usage and congestion", re.compile(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$")),
+    ("a box", re.compile(r"bbox = \((-?\d+\.\d+), (-?\d+\.\d+)\) - \((-?\d+\.\d+), (-?\d+\.\d+)\) on Layer -$")),
+]
+
+
 def read_congestion(path):
+    if not os.path.isfile(path):
+        fail(f"no congestion report {path}")
     edges = []
+    fields = []
     with open(path) as handle:
-        text = handle.read()
-    for capacity, usage, box in re.findall(
-            r"capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = (\([^\n]*\))", text):
-        numbers = [float(value) for value in re.findall(r"-?\d+\.\d+", box)]
-        if len(numbers) != 4:
-            fail(f"cannot read the box {box}")
-        edges.append((int(usage) - int(capacity), numbers))
-    if "violation type" in text and not edges:
-        fail(f"{path}: no edge could be read")
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line:
+                continue
+            expected, pattern = ENTRY_LINES[len(fields)]
+            match = pattern.match(line)
+            if not match:
+                fail(f"{path}:{number}: expected {expected}, cannot read: {line[:100]}")
+            fields.append(match.groups())
+            if len(fields) < len(ENTRY_LINES):
+                continue
+
+            tracks = int(fields[2][2])
+            if tracks == 0:
+                fail(f"{path}:{number}: an entry with no track over capacity")
+            edges.append((tracks, [float(value) for value in fields[3]]))
+            fields = []
+    if fields:
+        fail(f"{path}: the last entry ends after {ENTRY_LINES[len(fields) - 1][0]}")
     return edges
 
 
@@ -96,15 +125,20 @@ def main():
         draw.append(f"stroke '#2060c0' stroke-width 3 fill none rectangle {x_of(box[0])},{y_of(box[3])} "
                     f"{x_of(box[2])},{y_of(box[1])}")
         draw.append(f"stroke none fill '#2060c0' font-size 22 text {x_of(box[0]) + 6},{y_of(box[3]) + 26} '{name}'")
-    for excess, box in edges:
-        shade = "#ff8c00" if excess < 3 else "#d00000"
+    for tracks, box in edges:
+        shade = "#ff8c00" if tracks < 3 else "#d00000"
         draw.append(f"stroke none fill '{shade}' rectangle {x_of(box[0])},{y_of(box[3])} "
                     f"{max(x_of(box[2]), x_of(box[0]) + 3)},{min(y_of(box[1]), y_of(box[3]) - 3)}")
-    draw.append(f"stroke none fill black font-size 16 text {MARGIN + 6},{height - 2} "
-                f"'{len(edges)} gcell edges over the adjusted capacity (orange 1-2 tracks, red 3 or more)'")
-    subprocess.run(["convert", "-size", f"{width}x{height + 10}", "xc:white", "-draw", "\n".join(draw), png],
-                   check=True)
-    print(f"{png}: {len(edges)} edges, {len(regions)} regions, {len(macros)} macros")
+
+    # LEGEND
+    total = sum(tracks for tracks, _ in edges)
+    legend = [f"{len(edges)} gcell edges over the adjusted capacity (layers summed), {total} tracks over",
+              "orange 1 or 2 tracks over, red 3 or more"]
+    for row, line in enumerate(legend):
+        draw.append(f"stroke none fill black font-size 16 text {MARGIN + 6},{height + 4 + 20 * row} '{line}'")
+    subprocess.run(["convert", "-size", f"{width}x{height + 10 + 20 * len(legend)}", "xc:white", "-draw",
+                    "\n".join(draw), png], check=True)
+    print(f"{png}: {len(edges)} edges, {total} tracks over, {len(regions)} regions, {len(macros)} macros")
 
 
 if __name__ == "__main__":
