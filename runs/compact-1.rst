@@ -43,30 +43,47 @@ the top edge, the update's square guide region at three times its registers' are
 side, now with 3.5 um slivers to the field's edges), the symbol FIFO strip at its 5 um floor,
 the lanes gathered north and south of the update. Two others changed the update's region.
 The congestion map (``make congestion-image``) shows the global route's edges over the adjusted
-capacity. Every such edge still had free tracks in all three trials (the router's GRT-9010),
-and release 3.0's own layout has 99 of them.
+capacity. The router reported free tracks on every such edge in all three trials.
+
+Two counts of these edges are in use, and they differ because of the layers. The router's own
+count takes each layer of a gcell edge separately, so an edge with two layers over capacity
+counts twice. Its congestion report, which the map reads, has one entry for each gcell edge with
+the layers summed. Capacity and usage in an entry are totals over the layers, and its congestion
+is the number of tracks over capacity on the layers that overflow. The tracks over come out the
+same in both, which is how the two counts were matched. On a few entries (19 of compact-t1's
+181) the summed usage is even at or under the summed capacity, because another layer of that
+edge has room. The table gives both counts, and the map's legend gives the report's entries and
+tracks over.
 
 .. image:: compact_trials.png
    :width: 700
 
-===========  ================================  ===========  ===========  =================
-trial        update region                     placement    edges over   rows outside the
-                                               worst slack  capacity     regions, placed
-===========  ================================  ===========  ===========  =================
-compact-t1   square, 3x registers (49.2 um)    +32.5 ps     229          78.0%
-compact-t2   square, 2x registers (40.2 um)    -35.3 ps     534          75.0%
-compact-t3   band across the field, 3x         -5.7 ps      2,062        82.7%
-===========  ================================  ===========  ===========  =================
+The picture holds the maps of compact-t1, compact-t2 and compact-t3 from left to right, each
+drawn by ``flow/congestion_map.py`` from the trial's final global route and put side by side at
+half size. The maps were drawn again when the map's reader became strict and its legend named
+both figures. No edge changed its colour, since every entry whose summed usage is at or under
+capacity is one or two tracks over.
 
-The rows outside the regions are filled more than in release 3.0 (65.6% placed), as the review
-expected (D2). Shrinking the update's region did not help: the update's own logic, packed at
-63% in its region, congested all four of its edges, and the loop's reduction from lane 2 into
-the update's sum missed by 35 ps because the lanes' columns were pushed further out
-(``g_lane[2].u_lane.product_imag[0]`` to ``u_update.sum_imag[13]``, 13 levels). The band put
-the lanes' buses across the whole width of both of its edges. The square at three times its
+===========  ================================  ===========  =============  ===========  =======  =================
+trial        update region                     placement    edge layers    map entries  tracks   rows outside the
+                                               worst slack  over capacity  (gcell       over     regions, placed
+                                                            (router)       edges)
+===========  ================================  ===========  =============  ===========  =======  =================
+compact-t1   square, 3x registers (49.2 um)    +32.5 ps     229            181          231      78.0%
+compact-t2   square, 2x registers (40.2 um)    -35.3 ps     534            340          547      75.0%
+compact-t3   band across the field, 3x         -5.7 ps      2,062          1,322        2,368    82.7%
+release 3.0  square, 3x registers                           99             79           100      65.6%
+===========  ================================  ===========  =============  ===========  =======  =================
+
+The rows outside the regions are filled more than in release 3.0, as the review expected (D2).
+Shrinking the update's region did not help: the update's own logic, packed at 63% in its region,
+congested all four of its edges, and the loop's reduction from lane 2 into the update's sum
+missed by 35 ps because the lanes' columns were pushed further out
+(``g_lane[2].u_lane.product_imag[0]`` to ``u_update.sum_imag[13]``, 13 levels). The band put the
+lanes' buses across the whole width of both of its edges. The square at three times its
 registers' area is kept. The congestion of compact-t1 lies along the update's south edge, where
-the four southern lanes' products enter it, and in two columns at the north-east and south
-edges beside the M7 stripes, the places where release 3.0's map shows its own.
+the four southern lanes' products enter it, and in two columns at the north-east and south edges
+beside the M7 stripes, the places where release 3.0's map shows its own.
 
 Worst setup slack of compact-t1 at SS at 941 ps through the flow, and hold behind the tree:
 
@@ -155,3 +172,6 @@ What failed or was left
 * compact-t2 and compact-t3 were taken to global route only.
 * The derivative's rows outside the guide regions stay about 12 points fuller than release
   3.0's. This was judged by routability (the map above) and not changed.
+* The map cannot give the router's count of edge layers over capacity, because the report sums
+  the layers of each edge. That count comes from the router's log, and the two are matched by
+  their tracks over.
