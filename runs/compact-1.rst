@@ -45,15 +45,16 @@ the lanes gathered north and south of the update. Two others changed the update'
 The congestion map (``make congestion-image``) shows the global route's edges over the adjusted
 capacity. The router reported free tracks on every such edge in all three trials.
 
-Two counts of these edges are in use, and they differ because of the layers. The router's own
-count takes each layer of a gcell edge separately, so an edge with two layers over capacity
-counts twice. Its congestion report, which the map reads, has one entry for each gcell edge with
-the layers summed. Capacity and usage in an entry are totals over the layers, and its congestion
-is the number of tracks over capacity on the layers that overflow. The tracks over come out the
-same in both, which is how the two counts were matched. On a few entries (19 of compact-t1's
-181) the summed usage is even at or under the summed capacity, because another layer of that
-edge has room. The table gives both counts, and the map's legend gives the report's entries and
-tracks over.
+Two counts of these edges are in use, and they differ because of the layers. The router's
+congestion report, which the map reads, has one entry for each gcell edge with the layers
+summed. Capacity and usage in an entry are totals over the layers, and its congestion is the
+number of tracks over capacity on the layers that overflow. The router's own count is larger in
+every report we have (the three trials and release 3.0), while its tracks over equal the sum of
+the entries' congestion exactly. We read it, therefore, as a count of edge layers, in which an
+edge with two layers over capacity counts twice. The router's help does not say so. On a few
+entries (19 of compact-t1's 181) the summed usage is even at or under the summed capacity,
+because another layer of that edge has room. The table gives both counts, and the map's legend
+gives the report's entries and tracks over.
 
 .. image:: compact_trials.png
    :width: 700
