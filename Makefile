@@ -356,6 +356,17 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 
 include flow/picture.mk
 
+# LAYOUT PICTURE
+# The README's picture: the unit pictures of release 3.0's layout and of the compact derivative, side
+# by side at one scale.
+.PHONY: layout-image
+
+layout-image:
+	$(MAKE) --no-print-directory unit-image
+	$(MAKE) --no-print-directory PART=compact unit-image
+	python3 scripts/layout_image.py build/flow/units.png "izumo_mdet, release 3.0's layout" \
+	  build/compact/flow/units.png izumo_mdet_compact runs/layouts.png
+
 # CONGESTION MAP TEST
 # The map must draw an excerpt of trial compact-t1's report and stop on a copy in which one line is
 # written differently, rather than drop that entry.
