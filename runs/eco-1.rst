@@ -18,15 +18,15 @@ stand in the layout with the same function and input nets, so the ECO takes thos
 adds 60 gates and the flop. The gates that fed only the old next-state logic, 25 cells,
 were left without load and removed.
 
-=========  ==========================================================================
-cells      by kind
-=========  ==========================================================================
-added 61   INV 12, AO32 10, OR2 6, OR3 6, AO21 4, AND3 3, AND2 2, AND4 1, NAND2 2,
-           NOR2 1, AOI22 1, OA22 1, OA33 2, OA332 2, OAI21 1, OAI22 2, OR4 2, OR5 2, and
-           the scan flop SDFHx1 of ``u_regs.bus_error``
-removed 25 AO32 10, INV 5 (one of them a repair buffer of the router), OAI22 2, OAI21 2,
-           AO21 2, OA331 1, OA22 1, AND4 1, AND3 1
-=========  ==========================================================================
+==========  ==========================================================================
+cells       by kind
+==========  ==========================================================================
+added 61    INV 12, AO32 10, OR2 6, OR3 6, AO21 4, AND3 3, AND2 2, AND4 1, NAND2 2,
+            NOR2 1, AOI22 1, OA22 1, OA33 2, OA332 2, OAI21 1, OAI22 2, OR4 2, OR5 2, and
+            the scan flop SDFHx1 of ``u_regs.bus_error``
+removed 25  AO32 10, INV 5 (one of them a repair buffer of the router), OAI22 2, OAI21 2,
+            AO21 2, OA331 1, OA22 1, AND4 1, AND3 1
+==========  ==========================================================================
 
 Places
 ------

@@ -12,7 +12,7 @@ and the whole sign-off of both configurations side by side with the release bars
 run         what ran                                   verdict
 ==========  =========================================  ====================================
 signoff-27  ``signoff run --record`` of                SIGNOFF PASS, 28 passed (record
-            ``izumo_mdet_1g25`` on layout gates-5       written, not compared); figures in
+            ``izumo_mdet_1g25`` on layout gates-5      written, not compared); figures in
             (tree at 617b105)                          ``runs/signoff.csv``
 signoff-28  the same for ``izumo_mdet``                SIGNOFF PASS, 29 passed (record
                                                        written, not compared)
