@@ -31,7 +31,69 @@ implemented at 941 ps in 110.592 x 138.240 um (15,288 um2), beside release 3.0's
 whose layout is rebuilt byte for byte and signed off again at both grades. Setup +27.5 ps at 800 ps
 and +168.5 ps at 941 ps on release 3.0's layout and +44.4 ps on the derivative, hold +8.3 ps and
 +8.7 ps at FF, 63.01, 53.94 and 52.56 mW (``izumo_mdet_1g25``, ``izumo_mdet``,
-``izumo_mdet_compact``). The README gives its whole targets table.
+``izumo_mdet_compact``). Its targets against the figures of signoff-32 are below, with idle power
+from runs idle-30 and idle-31 and the hold buffers from ``make hold-report`` on the same layouts.
+Figures that rest on the SRAM timing and power models are estimates.
+
+==========================  ========================  ==========================  ====================  ==========================
+target                      limit or goal             ``izumo_mdet_1g25`` (800    ``izumo_mdet`` (941   ``izumo_mdet_compact``
+                                                      ps)                         ps)                   (941 ps)
+==========================  ========================  ==========================  ====================  ==========================
+sign-off                    SIGNOFF PASS with the     SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30      SIGNOFF PASS, 29 checks
+                            release bars              (goals 8 of 8, record 17    checks (goals 6 of    (goals 5 of 5, record 17
+                                                      of 17)                      6, faults 1 of 1,     of 17)
+                                                                                  record 17 of 17)
+die area                    17,386 um2; the           117.936 x 147.420 um,       the same layout       110.592 x 138.240 um,
+                            derivative at most        17,386 um2                                        15,288 um2
+                            15,300 um2
+power at SS, workload       at most 70.0 mW at 800    63.01 mW, of which the      53.94 mW, of which    52.56 mW, of which the
+                            ps, 60.0 mW at 941 ps;    SRAM macros 13.44 mW by     the SRAM macros       SRAM macros 11.62 mW
+                            the derivative at most    Liberty and the limits'     11.61 mW
+                            53.9 mW                   allowance 25.88 mW
+idle power at SS            recorded (core enabled,   32.43 mW                    27.92 mW              27.31 mW
+                            no traffic)
+setup at SS                 800 ps with at least +25  +27.5 ps, TNS 0             +168.5 ps             +44.4 ps
+                            ps; 941 ps (5% OCV, 28
+                            ps uncertainty)
+setup at TT and FF          met in both modes         +101.6 and +142.4 ps        +242.6 and +283.4 ps  +157.9 and +214.9 ps
+hold at SS, TT and FF       both modes, 8 ps          +14.8, +13.4 and +8.3 ps    the same layout       +17.2, +12.1 and +8.7 ps
+                            uncertainty; at least
+                            +5.0 ps at FF
+hold buffers                at most 2,300             1,759, of which 268 on      the same layout       2,255, of which 367 on
+                                                      scan inputs and 225 with                          scan inputs and 182 with
+                                                      an SRAM load                                      an SRAM load
+port skew, sign-off figure  at most 40 ps in both     21.9 ps in ``func``, 25.5   the same layout       38.4 ps in ``func``, 38.6
+                            modes                     ps in ``shift``                                   ps in ``shift``
+solve rate                  sustained workload, at    75.45 M solves/s            64.14 M solves/s      64.14 M solves/s
+                            least 75.0 M/s at 800
+                            ps; 33.0 M/s at 941 ps
+static IR drop at SS        3% per rail (18.9 mV),    VDD 2.07%, VSS 1.70%        VDD 1.77%, VSS 1.45%  VDD 1.65%, VSS 1.44%
+                            with the macro powers
+                            added
+SLVT share                  at most 25% of cells      18.4% (own floorplan        the same layout       10.3%
+                                                      check)
+outline and pins            release 2.1's; the        759 pins, order kept        the same layout       759 pins on release 3.0's
+                            derivative keeps their    (``make check-pins``)                             sides, edge order and
+                            sides, order and layers                                                     layers (``make check-pins
+                                                                                                        PART=compact``)
+placed utilization          at most 70%, fill left    63.8%                       the same layout       70.1%
+                            out; the derivative at
+                            most 72%
+spare cells                 about 1% of the placed    507 cells, 1.00%, every     the same layout       416 cells, 0.88%, every
+                            cells, every site within  site within 14.4 um                               site within 17.4 um
+                            20 um of a group
+models against flat timing  within 1 ps               within 0.5 ps at every      the same layout       within 0.7 ps at every
+                                                      interface                                         interface
+scan                        every chain shifts        chains of 1,369 and 1,370   the same layout       the same chains, 0 wrong
+                                                      flops and 163 on ``hclk``,
+                                                      0 wrong
+``COUNT_WRAP``              set by each counter's     the wrap run passes on the  the same              the wrap run passes on the
+                            wrap, cleared by          RTL and on the final                              derivative's final netlist
+                            ``CLEAR`` and core reset  netlist at both grades and
+                                                      fails on its planted fault
+DRC and LVS                 no rule beyond a stock    none beyond stock; 0 LVS    the same layout       none beyond stock; 0 LVS
+                            block's                   faults                                            faults
+==========================  ========================  ==========================  ====================  ==========================
 
 Closed:
 
