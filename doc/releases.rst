@@ -98,14 +98,14 @@ DRC and LVS                 no rule beyond a stock    none beyond stock; 0 LVS  
 Closed:
 
 - release 3.1's compact derivative: a settings file for each part, chosen by ``make PART=NAME``,
-  with its own build folder, while every shared file keeps release 3.0's values (release 3.0's DEF
-  rebuilt byte for byte); the first synthesis at 941 ps (39,511 cells, 60.2% of the new core) and
-  placement trials at k = 512 judged at global route by congestion map and worst paths
-  (``runs/compact-1.rst``); the derivative's placed bar of 72% derived from its routability; 616
-  reserved M7 tracks held by the floorplan check; the pin check of sides, order and layers against
-  release 3.0's table, seen failing on a swapped pair, a moved side and a wrong layer (``make
-  check-pins-test``); hand-off views named ``izumo_mdet_compact`` with the read-back on them; the
-  review's D1 to D5 in the review table
+  with its own build folder, while every file common to the parts keeps release 3.0's values
+  (release 3.0's DEF rebuilt byte for byte); the first synthesis at 941 ps (39,511 cells, 60.2% of
+  the new core) and placement trials at k = 512 judged at global route by congestion map and worst
+  paths (``runs/compact-1.rst``); the derivative's placed bar of 72% derived from its routability;
+  616 reserved M7 tracks held by the floorplan check; the pin check of sides, order and layers
+  against release 3.0's table, seen failing on a swapped pair, a moved side and a wrong layer
+  (``make check-pins-test``); hand-off views named ``izumo_mdet_compact`` with the read-back on
+  them; the review's D1 to D5 in the review table
 - the risks report's table of the two-flop synchronizers (stages, their distance and the settling
   slack at SS) on both layouts
 - the gates' duty inside a long job measured (run longjob-1): the Gram macros are clocked about as
