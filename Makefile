@@ -499,7 +499,7 @@ release:
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci wrap check-pins-test check-sync-test ci-flows
+ci: model function-ci mutants-ci wrap check-pins-test check-sync-test congestion-map-test ci-flows
 
 test: ci
 
