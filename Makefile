@@ -392,6 +392,7 @@ congestion-map-test: flow/congestion_map.py tests/congestion/outline.def tests/c
 include tb/tb.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/capture.mk
 include tools/wrap.mk
 
 .PHONY: model function ci function-ci mutants-ci grade-check
@@ -456,6 +457,8 @@ signoff-checks: final views
 	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed hand-off"; \
 	  $(MAKE) --no-print-directory risks || failed="$$failed risks"; \
 	  $(MAKE) --no-print-directory wrap-netlist || failed="$$failed wrap-netlist"; \
+	  $(MAKE) --no-print-directory capture || failed="$$failed capture"; \
+	  $(MAKE) --no-print-directory capture-faults || failed="$$failed capture-faults"; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # About 1% of the placed cells as spares, every row site within 20 um of a group.
