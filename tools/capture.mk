@@ -24,7 +24,7 @@ capture-setup: $(SCAN_CELLS)
 	@test -f "$(CAPTURE_NETLIST)" || { echo "capture: no netlist '$(CAPTURE_NETLIST)'"; exit 1; }
 	@test -f "$(CAPTURE_REPORT)" || { echo "capture: no scan chain report '$(CAPTURE_REPORT)'"; exit 1; }
 	@mkdir -p $(CAPTURE_DIR)
-	@rm -f $(CAPTURE_DIR)/capture_flops.svh $(CAPTURE_DIR)/*.log
+	@rm -f $(CAPTURE_DIR)/capture_flops.svh $(CAPTURE_DIR)/device*.v
 	@# Setup and simulation read one copy, because a flow run may rewrite the netlist in between.
 	@cp $(CAPTURE_NETLIST) $(CAPTURE_DIR)/netlist.v
 	python3 scripts/capture/capture_setup.py --netlist $(CAPTURE_DIR)/netlist.v --models $(SCAN_CELLS) \
