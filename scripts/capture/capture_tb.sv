@@ -106,9 +106,9 @@ module capture_tb;
     haddr = 12'($urandom);
     htrans = 2'($urandom);
     hwrite = 1'($urandom);
-    hsize = 3'($urandom & 2);
+    hsize = 3'($urandom);
     hwdata = $urandom;
-    hready = 1'b1;
+    hready = 1'($urandom);
   endtask
 
   // One shift period of the device, inputs set and outputs read while both clocks are low.
