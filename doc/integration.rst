@@ -261,6 +261,94 @@ The core reset synchronizer's stages are scan flops, so test controls the core r
 through the chains. Each ``scan_out`` is 0 unless ``scan_en`` and ``test_mode`` are both 1.
 These two modes are the signed-off ones.
 
+Capture
+~~~~~~~
+
+In a capture cycle ``test_mode`` stays 1 and ``scan_en`` is 0, so every clock gate opens
+on its functional enable alone. An SRAM macro is then clocked only if the chip enable
+shifted into its wrapper is 1. Each clock gets one capture pulse, ``hclk`` first:
+
+=================  ===========  ====================================================
+step               ``scan_en``  clocks
+=================  ===========  ====================================================
+load               1            both at 10 ns, 1,370 cycles
+settle             0            no pulse for 10 ns
+capture ``hclk``   0            one ``hclk`` pulse
+capture ``clk``    0            one ``clk`` pulse, 10 ns after the ``hclk`` pulse
+unload             1            both at 10 ns, with the next load
+=================  ===========  ====================================================
+
+The order follows the clock tree. At FF the ``hclk`` leaves arrive at about 74 to 79 ps
+and the ``clk`` leaves at 141 to 192 ps, so with one pulse on both clocks a ``clk``
+register that samples an ``hclk`` register (the first stage of ``u_regs.u_enable_sync``,
+for example) may take either the old or the new value. The crossings are false paths, so
+no timing check bounds this. With the pulses a shift period apart, the ``hclk`` registers
+capture from the ``clk`` registers as loaded, and the ``clk`` registers then take the new
+``hclk`` values. A pattern set written for this order is only valid with the pulses kept
+apart in it.
+
+A tester must mask these flops at unload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - reason
+   * - ``u_gram_store.read_row_0``, ``u_gram_store.read_row_1``,
+       ``u_mf_store.read_word``
+     - 416
+     - They capture the macros' read data, which hold the last read of the load, made at
+       addresses that the shifting flops set. Mask them unless the pattern generator
+       follows the macros through the load.
+   * - first stages of ``u_clear_sync``, ``u_enable_sync`` and
+       ``u_snapshot.u_request_sync`` (``clk``), of ``u_armed_sync``, ``u_idle_sync``,
+       ``u_job_open_sync``, ``u_running_sync``, ``u_set_open_sync``, the five
+       ``g_error_sync`` and ``u_snapshot.u_acknowledge_sync`` (``hclk``), and
+       ``u_regs.u_snapshot.held_data``
+     - 110
+     - They capture from the other clock. Mask them if the two pulses coincide or come in
+       the other order.
+
+The spare flops (``spare_*``, 39 in release 3.0's layout and 32 in the derivative) are on
+no chain and are neither loaded nor observed. A macro's own access at the ``clk`` pulse
+reaches no scan flop, because read data is registered at the next ``clk`` edge and the
+unload shifts instead. A one-pulse capture therefore does not show whether an SRAM gate
+opens on its chip enable, nor a macro write.
+
+We simulate capture on the final netlist of each layout with ``make capture`` (``make
+capture PART=compact`` for the derivative). The chains are traced from the netlist and
+held to the stitch report, as in the shift test. The testbench holds four copies of the
+netlist:
+
+- the device, which is loaded and unloaded serially through the eight chains;
+- the reference, whose scan flops are set directly to the pattern once the device is
+  loaded, whose macros take the device's contents and read data just before capture, and
+  which gets the same two pulses, after which its flops are read directly;
+- a copy set the same way, but with unknown macro contents;
+- a copy set the same way, given ``clk`` first and ``hclk`` a shift period later.
+
+Every flop unloaded from the device is compared with the reference. A flop that is
+unknown in the reference is not compared, and an unknown in the device fails where the
+reference is known. The contents and read data of the device's macros are compared with
+the reference's after each capture, which is where a gate that does not open is seen. The
+other two copies name the flops that follow the macros or the order, and the test fails if
+one of them lies outside the cone that the netlist gives it. Before the first pattern the
+device is loaded once with random bits, and then every macro word and read register is
+written, so that read data is known from the first capture on. A run loads 32 random
+patterns, drives random values on the functional inputs, which every copy sees, and
+reports the flops compared in each pattern. The spare flops are left out by name.
+
+``make capture-faults`` ties one fault at a time into the device's copy of the netlist
+and passes only if each run fails at the fault's site:
+
+- the D input of ``g_lane[0].u_lane.product_real[3]`` tied low;
+- the SE input of every flop of chain 3 tied high;
+- the ENA input of the clock gate of ``u_gram_store.u_set0_sram0`` tied low.
+
+``make signoff`` and ``make release`` run both targets for each layout among the own
+checks. The figures are in run capture-1.
+
 Spares
 ------
 

@@ -76,3 +76,5 @@ signoff-30,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,izumo_mdet_compact on compac
 idle-31,89e2dc9,sign-off,,,,,,,idle power of compact-t1 with signoff/izumo_mdet_compact_idle.toml: 27.31 mW (release 3.0's layout at 941 ps: 27.92 mW)
 signoff-31,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,izumo_mdet_compact with --record on compact-t1 (final DEF 15099b93...8745; tree at d689b5d): SIGNOFF PASS 28 checks; goals 5 of 5 (15288 um2; 52.56 mW; hold +8.7 ps; port skew 38.6 ps); 15 figures written to runs/signoff.csv; own checks passed on the same layout (hold buffers 2255; models within 0.7 ps)
 signoff-32,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,release run of release 3.1: make release from a clean clone of 5cac7bc beside the lock (76 min): final DEFs as in signoff-29 and signoff-31 byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 checks (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 checks (goals 5 of 5; record 17 of 17); own checks of both layouts passed; 63.01 / 53.94 / 52.56 mW
+capture-1,89e2dc9,final netlist,,,,,,,make capture at c2e97fd on release 3.0's final netlist (DEF 5d2f3fca...d9b3): CAPTURE PASS with 32 patterns at seeds 1 and 2; hclk then clk 10 ns later; 9749 of 9749 chained flops compared in every pattern and 0 wrong; 65984 macro bits compared each pattern; 39 spares left out; 416 flops follow the macro contents and 110 capture from the other clock; make capture-faults caught 3 of 3 (D tied; chain 3 SE tied high; Gram set 0 macro 0 gate ENA tied low); 30 s at 4 threads
+capture-2,89e2dc9,final netlist,,,,,,,make capture PART=compact at c2e97fd on the derivative's final netlist (DEF 15099b93...8745): CAPTURE PASS with 32 patterns at seeds 1 and 2; 9749 of 9749 chained flops compared in every pattern and 0 wrong; 32 spares left out; the same 416 and 110 flops to mask; make capture-faults PART=compact caught 3 of 3; 19 s at 4 threads
