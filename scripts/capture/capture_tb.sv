@@ -3,7 +3,7 @@ module capture_tb;
   localparam real PERIOD_NS    = 10.0;
   localparam int  REPORT_LIMIT = 8;
 
-  // SHARED INPUTS
+  // INPUTS OF EVERY COPY
   logic         rst_n;
   logic         hresetn;
   logic         test_mode;
@@ -147,7 +147,8 @@ module capture_tb;
     foreach (loaded[index]) begin
       if (loaded[index] !== pattern[index]) begin
         if (++wrong <= REPORT_LIMIT)
-          $display("ERROR pattern %0d load: %s = %b, loaded %b", number, FLOP_NAME[index], loaded[index], pattern[index]);
+          $display("ERROR pattern %0d load: %s holds %b, expected %b", number, FLOP_NAME[index], loaded[index],
+                   pattern[index]);
       end
     end
     if (wrong > 0)
@@ -159,7 +160,7 @@ module capture_tb;
   // The hclk pulse comes first and the clk pulse one shift period later, so the core's crossing
   // stages see the fabric registers' captured values, as they would behind hclk's earlier leaves.
   task automatic capture(int number);
-    int macro_words = 0;
+    int macro_bits = 0;
     int macro_wrong = 0;
     new_inputs();
     #(PERIOD_NS / 2);
@@ -190,8 +191,8 @@ module capture_tb;
     read_reference(expected);
     read_blind(expected_blind);
     read_swapped(expected_swapped);
-    compare_macros(macro_words, macro_wrong);
-    $display("pattern %0d macros: %0d bits compared, %0d words wrong", number, macro_words, macro_wrong);
+    compare_macros(macro_bits, macro_wrong);
+    $display("pattern %0d macros: %0d bits compared, %0d words wrong", number, macro_bits, macro_wrong);
     errors += macro_wrong;
     scan_en = 1'b1;
     #(PERIOD_NS / 2);
