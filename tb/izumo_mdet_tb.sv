@@ -236,6 +236,14 @@ module izumo_mdet_tb;
   int gram_last_edge;               // reset edge count at the last transferred gram_last
   int offered_after_release;        // resets with a beat offered in the first cycle after rst_n rose
 
+  // SCAN EPISODE
+  // Scan is enabled only inside both resets. On a netlist every flop shifts then, the reset
+  // synchronizer and the handshake registers included, so the outputs are judged again only once
+  // the core reset has acted anew after scan ends (edge 4 counted from the end of scan).
+  bit scan_on;                      // scan_en and test_mode both 1
+  bit scan_settling;                // from scan_en rising to edge 4 after it falls
+  int unsigned scan_random;
+
   // OUTPUT TIMING
   realtime clk_rise;
   bit timing_known;
@@ -494,6 +502,11 @@ module izumo_mdet_tb;
   // CORE RESET, SCOREBOARD AND STREAM PROTOCOL
   // One process, so that the edge counts are settled before the checks at the same edge use them.
   function automatic void count_reset_edges();
+    if (scan_on) begin
+      fall_edges = 0;
+      rise_edges = 0;
+      return;
+    end
     if (rst_n === 1'b0) begin
       if (fall_edges == 0 || rise_edges > 0) begin
         fall_edges = 1;
@@ -506,8 +519,10 @@ module izumo_mdet_tb;
       fall_edges++;
       rise_edges++;
     end
-    if (fall_edges == 4)
+    if (fall_edges == 4) begin
       core_entry_time = $realtime;
+      scan_settling = 1'b0;
+    end
     if (rise_edges == 3)
       core_exit_time = $realtime;
   endfunction
@@ -515,7 +530,7 @@ module izumo_mdet_tb;
   // Symbols are checked up to edge 3 of a core reset; the core and its counters are reset after it.
   // Outputs are judged only once the power-up reset has acted, since the handshakes fall at its edge 3.
   function automatic void score_symbol();
-    if (checking && sym_valid === 1'b1 && sym_ready) begin
+    if (checking && !scan_on && !scan_settling && sym_valid === 1'b1 && sym_ready) begin
       sym_total++;
       last_sym_time = $realtime;
       if (sym_blocked) begin
@@ -558,7 +573,11 @@ module izumo_mdet_tb;
       if ((gram_valid && gram_ready === 1'b1) || (mf_valid && mf_ready === 1'b1))
         fail("a beat was accepted in the first cycle after rst_n rose");
     end
-    if (checking) begin
+    if (checking && scan_on) begin
+      if ($isunknown({gram_ready, mf_ready, sym_valid, sym_last}))
+        fail($sformatf("unknown control output in scan: gram_ready %b mf_ready %b sym_valid %b sym_last %b",
+                       gram_ready, mf_ready, sym_valid, sym_last));
+    end else if (checking && !scan_settling) begin
       if ($isunknown({gram_ready, mf_ready, sym_valid, sym_last}))
         fail($sformatf("unknown control output: gram_ready %b mf_ready %b sym_valid %b sym_last %b",
                        gram_ready, mf_ready, sym_valid, sym_last));
@@ -632,7 +651,9 @@ module izumo_mdet_tb;
   // AHB PROTOCOL
   always @(posedge hclk) begin
     hclk_rise = $realtime;
-    if (hresetn === 1'b0) begin
+    if (scan_on) begin
+      hreset_low_edges = 0;
+    end else if (hresetn === 1'b0) begin
       hreset_seen = 1'b1;
       hreset_low_edges++;
     end else begin
@@ -642,7 +663,8 @@ module izumo_mdet_tb;
       if ($isunknown({hreadyout, hresp}) || $isunknown(hrdata))
         fail($sformatf("unknown AHB output: hreadyout %b hresp %b hrdata %h",
                        hreadyout, hresp, hrdata));
-      if (hreset_low_edges > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
+      if (hreset_low_edges > 1 && !scan_settling
+          && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
         fail($sformatf("AHB outputs not idle while hresetn is low: %b %b %h",
                        hreadyout, hresp, hrdata));
     end
@@ -1371,6 +1393,30 @@ module izumo_mdet_tb;
   endtask
 
   // RESETS
+  // Scan shift inside both resets, with the chain inputs random. On a netlist the chains carry
+  // their data to scan_out, so scan_out is not judged until the episode has settled.
+  task automatic scan_episode(int cycles);
+    if (rst_n !== 1'b0 || hresetn !== 1'b0) begin
+      fail("scan episode outside the core and fabric resets");
+      return;
+    end
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_settling = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    scan_on = 1'b1;
+    repeat (cycles) begin
+      scan_in = 8'(next_random(scan_random));
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    scan_on = 1'b0;
+    scan_in = 8'h00;
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic start_run();
     gram_valid = 1'b0;
     gram_data = '0;
@@ -1392,9 +1438,15 @@ module izumo_mdet_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
 
-    // resets from power-up
+    // resets from power-up, with a scan episode in them that ends 8 clk edges and 4 hclk edges
+    // ahead of the first release
     wait_clk(8);
     wait_hclk(4);
+    scan_episode(24);
+    wait_clk(8);
+    wait_hclk(4);
+    if (scan_settling)
+      fail("the core reset did not act again after the scan episode");
     @(negedge hclk);
     hresetn = 1'b1;
 
@@ -3612,6 +3664,8 @@ module izumo_mdet_tb;
     offered_after_release = 0;
     timing_known = 1'b0;
     netlist_delays = 1'b0;
+    scan_on = 1'b0;
+    scan_settling = 1'b0;
     ctrl_value = 32'h0;
     may_arm = 1'b0;
     core_in_reset = 1'b1;
@@ -3665,6 +3719,7 @@ module izumo_mdet_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_streams(seed);
+    scan_random = mix_seed(seed, 5);
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period);
 
     // the wrap run sends the first job of the arithmetic case again and again
