@@ -61,8 +61,8 @@ module fakeram7_128x64 (
       for (int other = 0; other < 3; other++) begin
         if (other != macro_number && edge_time[set_number][other] == edge_time[set_number][macro_number]
             && pins[set_number][other] !== pins[set_number][macro_number])
-          $error("%m: ce_in, we_in, addr_in %b at the clock edge, macro %0d of the set %b", pins[set_number][macro_number],
-                 other, pins[set_number][other]);
+          $error("ce_in, we_in, addr_in %b at the clock edge, macro %0d of the set %b",
+                 pins[set_number][macro_number], other, pins[set_number][other]);
       end
     end
   end

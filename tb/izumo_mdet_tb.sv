@@ -499,6 +499,20 @@ module izumo_mdet_tb;
     end
   endfunction
 
+  // The status and flag synchronizers are cleared by hresetn, so reads taken at the first two
+  // hclk edges after it rises return CORE_RESET at 1 and the rest of the core's status and flags
+  // at 0, whatever the core holds.
+  function automatic void check_early_read(logic [11:0] address, logic [31:0] value);
+    logic [31:0] core_status;
+    logic [31:0] core_flags;
+    core_status = ARMED | CORE_RESET | IDLE | SET_OPEN | JOB_OPEN;
+    core_flags = ERROR_BITS & ~BUS_ERROR;
+    if (address == STATUS && (value & core_status) !== CORE_RESET)
+      fail($sformatf("STATUS %h read at hclk edge 1 or 2 after hresetn", value));
+    if (address == ERROR && (value & core_flags) !== 32'h0)
+      fail($sformatf("ERROR %h read at hclk edge 1 or 2 after hresetn", value));
+  endfunction
+
   // CORE RESET, SCOREBOARD AND STREAM PROTOCOL
   // One process, so that the edge counts are settled before the checks at the same edge use them.
   function automatic void count_reset_edges();
@@ -745,6 +759,9 @@ module izumo_mdet_tb;
       end else if (bus_phase == 1 && bus_write && bus_address == CTRL && ready) begin
         clear_next = hwdata[1];
       end
+      if (checking && bus_phase == 1 && !bus_write && read_fabric_edges <= 2
+          && cycle_hreadyout === 1'b1 && cycle_hresp === 1'b0)
+        check_early_read(bus_address, cycle_hrdata);
       if (bus_phase == 2)
         bus_phase = 3;
       else if (ready)
@@ -917,7 +934,8 @@ module izumo_mdet_tb;
 
   // Back-to-back reads with one address phase a cycle; every one must finish at once.
   task automatic run_reads();
-    @(negedge hclk);
+    if (!request_aligned)
+      @(negedge hclk);
     for (int n = 0; n <= request_count; n++) begin
       if (n > 0) begin
         if (hreadyout !== 1'b1 || hresp !== 1'b0)
@@ -1115,8 +1133,10 @@ module izumo_mdet_tb;
   endtask
 
   task automatic ahb_read_three(input logic [11:0] first, input logic [11:0] second,
-                                input logic [11:0] third, output logic [31:0] values [3]);
+                                input logic [11:0] third, output logic [31:0] values [3],
+                                input bit aligned = 1'b0);
     ahb_mode = 1;
+    request_aligned = aligned;
     request_count = 3;
     request_address[0] = first;
     request_address[1] = second;
@@ -1152,6 +1172,7 @@ module izumo_mdet_tb;
   // Reads STATUS in every cycle, READS times.
   task automatic poll_status();
     ahb_mode = 1;
+    request_aligned = 1'b0;
     request_count = READS;
     for (int n = 0; n < READS; n++)
       request_address[n] = STATUS;
@@ -1612,8 +1633,9 @@ module izumo_mdet_tb;
 
   // END OF RUN
   task automatic finish_run();
-    if (sym_pos != cp_mf[checkpoints - 1])
-      fail($sformatf("%0d symbols matched, the case has %0d", sym_pos, cp_mf[checkpoints - 1]));
+    if (sym_pos != cp_mf[checkpoints - 1] + added_subcarriers)
+      fail($sformatf("%0d symbols matched, the case has %0d", sym_pos,
+                     cp_mf[checkpoints - 1] + added_subcarriers));
     if (last_sym_time > release_time)
       $display("FIGURE cycles %0d", int'((last_sym_time - release_time) / clk_period));
     $display("%0d symbols, %0d errors, %0.1f ns", sym_total, errors, $realtime);
@@ -1631,6 +1653,217 @@ module izumo_mdet_tb;
     wait_clk(400);
     if (sym_total != earlier)
       fail("symbols after the last expected one");
+  endtask
+
+  // SINGLE-SUBCARRIER JOBS
+  // Jobs of one RB and one subcarrier, added to the case after its last checkpoint. Only row 0 has
+  // entries off the diagonal, so x[1] to x[7] keep their initial guesses and x[0] is the same after
+  // either sweep, and the bench works out the symbols itself. Inverse diagonals of 0.25 to 1 and
+  // values of 12 bits keep every initial guess inside the symbol range.
+  localparam int SINGLE_JOBS = 24;
+  int added_subcarriers;            // subcarriers added to the case
+
+  function automatic longint round_even(longint value, int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    half = longint'(1) <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0]))
+      quotient++;
+    return quotient;
+  endfunction
+
+  function automatic longint saturate(longint value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2048)
+      return -2048;
+    return value;
+  endfunction
+
+  task automatic add_single_job(int job, int first_row, int subcarrier);
+    logic [23:0] dinv [8];
+    logic [11:0] entry_real [8];
+    logic [11:0] entry_imag [8];
+    logic [15:0] b_real [8];
+    logic [15:0] b_imag [8];
+    longint x_real [8];
+    longint x_imag [8];
+    longint sum_real;
+    longint sum_imag;
+    bit clipped;
+    logic [191:0] row;
+    logic [191:0] symbol;
+    logic [255:0] beat;
+
+    for (int layer = 0; layer < 8; layer++) begin
+      dinv[layer] = 24'h100000 + 24'(between(run_random, 0, 24'h2fffff));
+      entry_real[layer] = layer == 0 ? 12'h000 : 12'(between(run_random, -1024, 1023));
+      entry_imag[layer] = layer == 0 ? 12'h000 : 12'(between(run_random, -1024, 1023));
+      b_real[layer] = 16'(between(run_random, -2048, 2047));
+      b_imag[layer] = 16'(between(run_random, -2048, 2047));
+    end
+
+    // Job 0 gives r[0] a Q of 33, and 33 * 0xF83E10 is 2^29 + 16, just above half an output step,
+    // so Q of x[0] rounds up to 1. Because r is odd and bit 12 of dinv[0] is set, every low bit of
+    // the product decides the rounding.
+    if (job == 0) begin
+      for (int layer = 0; layer < 8; layer++) begin
+        dinv[layer] = 24'h400000;
+        entry_real[layer] = 12'h000;
+        entry_imag[layer] = 12'h000;
+        b_real[layer] = 16'h0000;
+        b_imag[layer] = 16'h0000;
+      end
+      dinv[0] = 24'hf83e10;
+      entry_real[1] = 12'd1;
+      b_real[1] = 16'd5;
+      b_imag[1] = -16'sd33;
+    end
+
+    sum_real = 0;
+    sum_imag = 0;
+    for (int layer = 1; layer < 8; layer++) begin
+      x_real[layer] = saturate(round_even(longint'($signed(b_real[layer])) * longint'(dinv[layer]), 22));
+      x_imag[layer] = saturate(round_even(longint'($signed(b_imag[layer])) * longint'(dinv[layer]), 22));
+      sum_real += longint'($signed(entry_real[layer])) * x_real[layer]
+                  - longint'($signed(entry_imag[layer])) * x_imag[layer];
+      sum_imag += longint'($signed(entry_real[layer])) * x_imag[layer]
+                  + longint'($signed(entry_imag[layer])) * x_real[layer];
+    end
+    x_real[0] = round_even((longint'($signed(b_real[0])) * 256 - sum_real) * longint'(dinv[0]), 30);
+    x_imag[0] = round_even((longint'($signed(b_imag[0])) * 256 - sum_imag) * longint'(dinv[0]), 30);
+    clipped = x_real[0] != saturate(x_real[0]) || x_imag[0] != saturate(x_imag[0]);
+    x_real[0] = saturate(x_real[0]);
+    x_imag[0] = saturate(x_imag[0]);
+
+    // row 0 is updated in both sweeps with the same result
+    for (int row_number = 0; row_number < 8; row_number++) begin
+      row = '0;
+      row[row_number*24 +: 24] = dinv[row_number];
+      if (row_number == 0)
+        for (int column = 1; column < 8; column++)
+          row[column*24 +: 24] = {entry_imag[column], entry_real[column]};
+      gram_mem[first_row + row_number] = {7'h0, row_number == 7, row};
+      beat[row_number*32 +: 32] = {b_imag[row_number], b_real[row_number]};
+      symbol[row_number*24 +: 24] = {12'(x_imag[row_number]), 12'(x_real[row_number])};
+    end
+    mf_mem[subcarrier] = {16'(first_row + 8), 3'h0, 1'b1, beat};
+    sym_mem[subcarrier] = {3'h0, 5'(clipped ? 2 : 0), 4'h0, 3'h0, 1'b1, symbol};
+  endtask
+
+  // IDLE AGAINST THE SUBCARRIERS IN FLIGHT
+  // A subcarrier is in flight from the edge that takes its beat to the edge that takes its symbol.
+  // IDLE must read 0 once one has been in flight for 3 hclk plus 4 clk cycles (the status lag and
+  // the sampling edge), and 1 once none has been for as long.
+  bit flight_watch;
+  int flight;
+  bit flight_busy [$];
+  realtime flight_since [$];
+
+  always @(posedge clk) begin
+    int earlier;
+    if (flight_watch) begin
+      earlier = flight;
+      flight += int'(mf_valid && mf_ready === 1'b1) - int'(sym_valid === 1'b1 && sym_ready);
+      if ((earlier == 0) != (flight == 0)) begin
+        flight_busy.push_back(flight != 0);
+        flight_since.push_back($realtime);
+      end
+    end
+  end
+
+  int idle_reads;                   // STATUS reads judged
+
+  task automatic judge_idle_reads();
+    realtime lag;
+    int last;
+    lag = 3.0 * HCLK_PERIOD + 4.0 * clk_period;
+    for (int n = 0; n < READS; n++) begin
+      last = -1;
+      for (int change = 0; change < flight_busy.size(); change++)
+        if (flight_since[change] <= reply_time[n])
+          last = change;
+      if (last >= 0 && reply_time[n] - flight_since[last] >= lag)
+        idle_reads++;
+      if (last >= 0 && reply_time[n] - flight_since[last] >= lag
+          && (reply_data[n] & IDLE) !== (flight_busy[last] ? 32'h0 : IDLE))
+        fail($sformatf("IDLE read %0d at %0.3f ns with %s since %0.3f ns",
+                       (reply_data[n] & IDLE) != 0, reply_time[n],
+                       flight_busy[last] ? "a subcarrier in flight" : "the core empty",
+                       flight_since[last]));
+    end
+  endtask
+
+  // Each job's set is sent, then its beat after a delay that grows by one clk cycle a job, which
+  // moves the job against hclk. Every symbol waits 16 cycles on the stream before it is taken.
+  // STATUS is read in every hclk cycle meanwhile.
+  task automatic test_single_jobs();
+    int first_row;
+    int first_subcarrier;
+    int waited;
+    bit polling;
+    first_row = gram_pos;
+    first_subcarrier = mf_pos;
+    for (int job = 0; job < SINGLE_JOBS; job++)
+      add_single_job(job, first_row + 8 * job, first_subcarrier + job);
+    added_subcarriers = SINGLE_JOBS;
+
+    flight = 0;
+    idle_reads = 0;
+    flight_busy.delete();
+    flight_since.delete();
+    flight_busy.push_back(1'b0);
+    flight_since.push_back($realtime);
+    flight_watch = 1'b1;
+    sym_mode = 2;
+    polling = 1'b1;
+    fork
+      while (polling) begin
+        poll_status();
+        judge_idle_reads();
+      end
+      begin
+        for (int job = 0; job < SINGLE_JOBS; job++) begin
+          open_to(first_row + 8 * (job + 1), first_subcarrier + job);
+          wait_positions(first_row + 8 * (job + 1), first_subcarrier + job, "single job set");
+          wait_clk(job);
+          open_to(first_row + 8 * (job + 1), first_subcarrier + job + 1);
+          waited = 0;
+          while (sym_valid !== 1'b1 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (sym_valid !== 1'b1)
+            fail($sformatf("single job %0d: no symbol", job));
+          wait_clk(16);
+          @(negedge clk);
+          sym_mode = 0;
+          waited = 0;
+          while (sym_pos < first_subcarrier + job + 1 && waited < 100) begin
+            @(posedge clk);
+            waited++;
+          end
+          @(negedge clk);
+          sym_mode = 2;
+          wait_clk(24);
+        end
+        polling = 1'b0;
+      end
+    join
+    flight_watch = 1'b0;
+    sym_mode = 0;
+    $display("single jobs: %0d reads of IDLE judged", idle_reads);
+    if (idle_reads < 1000)
+      fail("single jobs: fewer than 1000 reads of IDLE judged");
+    if (sym_pos != first_subcarrier + SINGLE_JOBS)
+      fail($sformatf("single jobs: %0d of %0d symbols", sym_pos - first_subcarrier, SINGLE_JOBS));
+    check_idle("single jobs", 1'b1);
+    check_counters("single jobs");
+    check_flags("single jobs");
+    quiet_end();
   endtask
 
   // TESTS
@@ -1674,6 +1907,10 @@ module izumo_mdet_tb;
     wait_clk(3000);
     if (sym_pos == mf_pos)
       fail("backpressure: no symbol left to hold back");
+
+    // a solved symbol is offered whatever sym_ready does
+    if (sym_valid !== 1'b1)
+      fail("backpressure: no symbol offered while sym_ready is 0");
     expect_read(STATUS, 32'h0, IDLE);
     sym_mode = 1;
     wait_drain("backpressure", 1'b0, 300000.0);
@@ -1790,6 +2027,18 @@ module izumo_mdet_tb;
       if (int'(values[2]) < lower || int'(values[2]) > upper)
         fail($sformatf("SOLVES %0d outside %0d to %0d", values[2], lower, upper));
     end
+
+    // STATUS and ERROR read at the first three hclk edges after a short fabric reset, with
+    // RESET_SEEN and the status of a busy core behind the synchronizers
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_hclk(2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_read_three(STATUS, ERROR, ERROR, values, 1'b1);
+    if ((values[0] & CORE_RESET) !== CORE_RESET || (values[1] & RESET_SEEN) !== 32'h0)
+      fail($sformatf("STATUS %h and ERROR %h at hclk edges 1 and 2 after hresetn", values[0], values[1]));
+    ahb_write(CTRL, ENABLE);
 
     // a long fabric reset: the core drains on its own
     while (sym_pos < 100)
@@ -2749,6 +2998,7 @@ module izumo_mdet_tb;
 
   task automatic read_error_each_cycle();
     ahb_mode = 1;
+    request_aligned = 1'b0;
     request_count = READS;
     for (int n = 0; n < READS; n++)
       request_address[n] = ERROR;
@@ -3666,6 +3916,8 @@ module izumo_mdet_tb;
     netlist_delays = 1'b0;
     scan_on = 1'b0;
     scan_settling = 1'b0;
+    added_subcarriers = 0;
+    flight_watch = 1'b0;
     ctrl_value = 32'h0;
     may_arm = 1'b0;
     core_in_reset = 1'b1;
@@ -3827,6 +4079,8 @@ module izumo_mdet_tb;
     wait (started);
     if (test_name == "jobs" || test_name == "nrb1") begin
       test_checkpoints(0, checkpoints - 1, 1'b1, 1'b0);
+      if (test_name == "jobs")
+        test_single_jobs();
       test_done = 1'b1;
     end
   end
