@@ -1888,6 +1888,12 @@ module izumo_mdet_tb;
     $display("FIGURE solve_rate_msps %0.2f", rate);
     if (rate < 33.0)
       fail($sformatf("solve rate %0.2f M/s below 33.0", rate));
+
+    // the full rate of the schedule is about 17 cycles a subcarrier
+    $display("%0.2f cycles a subcarrier", window / clk_period / (last - first));
+    if (window / clk_period / (last - first) > 18.0)
+      fail($sformatf("%0.2f cycles a subcarrier, the full rate is about 17",
+                     window / clk_period / (last - first)));
     for (int n = first; n + 8 <= last; n++)
       if (sym_time[n + 8] - sym_time[n] > 256.0 * clk_period + 0.001)
         fail($sformatf("symbols %0d to %0d took %0.1f cycles", n, n + 8,

@@ -5,7 +5,7 @@ package mdet_cell_check_pkg;
   bit      core_clk;
   realtime core_rise = -1.0;
   int      core_edges;
-  int      reset_edges;    // clk edges in a row at which rst_n was low
+  int      reset_edges;    // clk edges in a row at which rst_n was low, counted again after scan
   bit      scan_on;        // scan_en and test_mode both high, sampled at each clk edge
 endpackage
 
@@ -24,7 +24,7 @@ module mdet_cell_probe (
     scan_on = scan_en === 1'b1 && test_mode === 1'b1;
     core_rise = $realtime;
     core_edges++;
-    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    reset_edges = rst_n === 1'b0 && !scan_on ? reset_edges + 1 : 0;
     core_clk = 1'b1;
   end
 
