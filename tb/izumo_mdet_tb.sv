@@ -1683,7 +1683,8 @@ module izumo_mdet_tb;
     return value;
   endfunction
 
-  task automatic add_single_job(int job, int first_row, int subcarrier);
+  // A job of one RB and one or two subcarriers, which share the set.
+  task automatic add_single_job(int job, int first_row, int subcarrier, int subcarriers = 1);
     logic [23:0] dinv [8];
     logic [11:0] entry_real [8];
     logic [11:0] entry_imag [8];
@@ -1702,8 +1703,6 @@ module izumo_mdet_tb;
       dinv[layer] = 24'h100000 + 24'(between(run_random, 0, 24'h2fffff));
       entry_real[layer] = layer == 0 ? 12'h000 : 12'(between(run_random, -1024, 1023));
       entry_imag[layer] = layer == 0 ? 12'h000 : 12'(between(run_random, -1024, 1023));
-      b_real[layer] = 16'(between(run_random, -2048, 2047));
-      b_imag[layer] = 16'(between(run_random, -2048, 2047));
     end
 
     // Job 0 gives r[0] a Q of 33, and 33 * 0xF83E10 is 2^29 + 16, just above half an output step,
@@ -1714,32 +1713,11 @@ module izumo_mdet_tb;
         dinv[layer] = 24'h400000;
         entry_real[layer] = 12'h000;
         entry_imag[layer] = 12'h000;
-        b_real[layer] = 16'h0000;
-        b_imag[layer] = 16'h0000;
       end
       dinv[0] = 24'hf83e10;
       entry_real[1] = 12'd1;
-      b_real[1] = 16'd5;
-      b_imag[1] = -16'sd33;
     end
 
-    sum_real = 0;
-    sum_imag = 0;
-    for (int layer = 1; layer < 8; layer++) begin
-      x_real[layer] = saturate(round_even(longint'($signed(b_real[layer])) * longint'(dinv[layer]), 22));
-      x_imag[layer] = saturate(round_even(longint'($signed(b_imag[layer])) * longint'(dinv[layer]), 22));
-      sum_real += longint'($signed(entry_real[layer])) * x_real[layer]
-                  - longint'($signed(entry_imag[layer])) * x_imag[layer];
-      sum_imag += longint'($signed(entry_real[layer])) * x_imag[layer]
-                  + longint'($signed(entry_imag[layer])) * x_real[layer];
-    end
-    x_real[0] = round_even((longint'($signed(b_real[0])) * 256 - sum_real) * longint'(dinv[0]), 30);
-    x_imag[0] = round_even((longint'($signed(b_imag[0])) * 256 - sum_imag) * longint'(dinv[0]), 30);
-    clipped = x_real[0] != saturate(x_real[0]) || x_imag[0] != saturate(x_imag[0]);
-    x_real[0] = saturate(x_real[0]);
-    x_imag[0] = saturate(x_imag[0]);
-
-    // row 0 is updated in both sweeps with the same result
     for (int row_number = 0; row_number < 8; row_number++) begin
       row = '0;
       row[row_number*24 +: 24] = dinv[row_number];
@@ -1747,11 +1725,43 @@ module izumo_mdet_tb;
         for (int column = 1; column < 8; column++)
           row[column*24 +: 24] = {entry_imag[column], entry_real[column]};
       gram_mem[first_row + row_number] = {7'h0, row_number == 7, row};
-      beat[row_number*32 +: 32] = {b_imag[row_number], b_real[row_number]};
-      symbol[row_number*24 +: 24] = {12'(x_imag[row_number]), 12'(x_real[row_number])};
     end
-    mf_mem[subcarrier] = {16'(first_row + 8), 3'h0, 1'b1, beat};
-    sym_mem[subcarrier] = {3'h0, 5'(clipped ? 2 : 0), 4'h0, 3'h0, 1'b1, symbol};
+
+    for (int number = 0; number < subcarriers; number++) begin
+      for (int layer = 0; layer < 8; layer++) begin
+        b_real[layer] = 16'(between(run_random, -2048, 2047));
+        b_imag[layer] = 16'(between(run_random, -2048, 2047));
+        if (job == 0 && number == 0) begin
+          b_real[layer] = layer == 1 ? 16'd5 : 16'h0000;
+          b_imag[layer] = layer == 1 ? -16'sd33 : 16'h0000;
+        end
+      end
+
+      sum_real = 0;
+      sum_imag = 0;
+      for (int layer = 1; layer < 8; layer++) begin
+        x_real[layer] = saturate(round_even(longint'($signed(b_real[layer])) * longint'(dinv[layer]), 22));
+        x_imag[layer] = saturate(round_even(longint'($signed(b_imag[layer])) * longint'(dinv[layer]), 22));
+        sum_real += longint'($signed(entry_real[layer])) * x_real[layer]
+                    - longint'($signed(entry_imag[layer])) * x_imag[layer];
+        sum_imag += longint'($signed(entry_real[layer])) * x_imag[layer]
+                    + longint'($signed(entry_imag[layer])) * x_real[layer];
+      end
+      x_real[0] = round_even((longint'($signed(b_real[0])) * 256 - sum_real) * longint'(dinv[0]), 30);
+      x_imag[0] = round_even((longint'($signed(b_imag[0])) * 256 - sum_imag) * longint'(dinv[0]), 30);
+      clipped = x_real[0] != saturate(x_real[0]) || x_imag[0] != saturate(x_imag[0]);
+      x_real[0] = saturate(x_real[0]);
+      x_imag[0] = saturate(x_imag[0]);
+
+      // row 0 is updated in both sweeps with the same result
+      for (int layer = 0; layer < 8; layer++) begin
+        beat[layer*32 +: 32] = {b_imag[layer], b_real[layer]};
+        symbol[layer*24 +: 24] = {12'(x_imag[layer]), 12'(x_real[layer])};
+      end
+      mf_mem[subcarrier + number] = {16'(first_row + 8), 3'h0, number == subcarriers - 1, beat};
+      sym_mem[subcarrier + number] = {3'h0, 5'(clipped ? 2 : 0), 4'h0, 3'h0, number == subcarriers - 1,
+                                      symbol};
+    end
   endtask
 
   // IDLE AGAINST THE SUBCARRIERS IN FLIGHT
@@ -1863,6 +1873,36 @@ module izumo_mdet_tb;
     check_idle("single jobs", 1'b1);
     check_counters("single jobs");
     check_flags("single jobs");
+    quiet_end();
+  endtask
+
+  // BEAT AGAINST THE IDLE CLOSE
+  // Jobs of two subcarriers, the second beat offered 61 to 69 cycles after the first is taken, so
+  // that one of them is taken in the cycle in which the open buffer would close after 64 idle
+  // cycles. A beat taken then keeps the buffer open.
+  task automatic test_close_edge();
+    int first_row;
+    int first_subcarrier;
+    int rows;
+    int subcarrier;
+    first_row = gram_pos;
+    first_subcarrier = mf_pos;
+    for (int gap = 61; gap <= 69; gap++) begin
+      rows = first_row + 8 * (gap - 60);
+      subcarrier = first_subcarrier + 2 * (gap - 61);
+      add_single_job(gap, rows - 8, subcarrier, 2);
+      open_to(rows, subcarrier);
+      wait_positions(rows, subcarrier, "close edge");
+      open_to(rows, subcarrier + 1);
+      wait_positions(rows, subcarrier + 1, "close edge");
+      wait_clk(gap - 2);
+      open_to(rows, subcarrier + 2);
+      wait_positions(rows, subcarrier + 2, "close edge");
+      wait_drain($sformatf("close edge, gap %0d", gap), 1'b1);
+    end
+    added_subcarriers += 18;
+    check_idle("close edge", 1'b1);
+    check_counters("close edge");
     quiet_end();
   endtask
 
@@ -4085,8 +4125,10 @@ module izumo_mdet_tb;
     wait (started);
     if (test_name == "jobs" || test_name == "nrb1") begin
       test_checkpoints(0, checkpoints - 1, 1'b1, 1'b0);
-      if (test_name == "jobs")
+      if (test_name == "jobs") begin
         test_single_jobs();
+        test_close_edge();
+      end
       test_done = 1'b1;
     end
   end
