@@ -1848,6 +1848,12 @@ module izumo_mdet_tb;
           end
           if (sym_valid !== 1'b1)
             fail($sformatf("single job %0d: no symbol", job));
+
+          // The lone beat's buffer is available 64 idle cycles after it, and two sweeps of eight
+          // rows, one row a slot every 8 cycles, take at least 120 cycles more.
+          if ($realtime - mf_time < 184.0 * clk_period)
+            fail($sformatf("single job %0d: symbol %0.1f cycles after its beat, at least 184 expected",
+                           job, ($realtime - mf_time) / clk_period));
           wait_clk(16);
           @(negedge clk);
           sym_mode = 0;
