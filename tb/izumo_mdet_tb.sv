@@ -2092,6 +2092,12 @@ module izumo_mdet_tb;
       fail($sformatf("STATUS %h and ERROR %h at hclk edges 1 and 2 after hresetn", values[0], values[1]));
     ahb_write(CTRL, ENABLE);
 
+    // the last snapshot counted symbols, and a fabric reset clears the counter registers
+    ahb_read_three(SAT_INIT, SAT_UPDATE, SOLVES, values);
+    if (values[0] !== 0 || values[1] !== 0 || values[2] !== 0)
+      fail($sformatf("counter registers after a fabric reset that followed a snapshot: %0d %0d %0d",
+                     values[0], values[1], values[2]));
+
     // a long fabric reset: the core drains on its own
     while (sym_pos < 100)
       @(posedge clk);
