@@ -755,22 +755,28 @@ are selected with ``+test=NAME`` and ``+seed=N``.
 ================  ==============================================================
 run               covers
 ================  ==============================================================
-``workload``      sustained rate at the full input rate, jobs of 1 to 16 RBs
-``backpressure``  ``sym_ready`` low for long and short spells
+``workload``      sustained rate at the full input rate, jobs of 1 to 16 RBs, and
+                  at most 18 cycles a subcarrier over the window
+``backpressure``  ``sym_ready`` low for long and short spells, a solved symbol
+                  offered while ``sym_ready`` is 0
 ``core_reset``    core reset alone in mid-traffic, snapshot during it, restart,
                   then ``rst_n`` at six offsets and lengths from a ``clk`` edge,
                   with the handshakes 0 from edge 3, no beat taken right after
                   release and ``CORE_RESET`` polled in every cycle
-``fabric_reset``  fabric reset alone, access right after it, long reset and
-                  drain, then a job and a set left open across a fabric reset,
-                  a disarm and a core reset, with ``SET_OPEN`` and ``JOB_OPEN``
+``fabric_reset``  fabric reset alone, access right after it, ``STATUS`` and
+                  ``ERROR`` read at the first three ``hclk`` edges after it, long
+                  reset and drain, then a job and a set left open across a
+                  fabric reset, a disarm and a core reset, with ``SET_OPEN`` and
+                  ``JOB_OPEN``
 ``enable``        ``ENABLE`` written during the power-up reset and held through
                   a core reset in mid-job without arming the core, then enable
                   cleared in mid-set and mid-buffer, drain and idle
 ``malformed``     empty, partial and long Gram sets, the first one void after
                   power-up, then void sets of one to seven rows among full sets,
                   each void job giving zero symbols
-``jobs``          stream stopped in mid-buffer, jobs of 12 to 168 subcarriers
+``jobs``          stream stopped in mid-buffer, jobs of 12 to 168 subcarriers,
+                  then 24 jobs of one subcarrier against ``IDLE`` and nine jobs
+                  whose second beat meets the buffer's idle close
 ``nrb1``          40 back-to-back jobs with nRB = 1
 ``arith``         rounding ties of both signs, saturation edges, extreme values
 ``ahb``           register access, responses, snapshots, ``CLEAR`` and increments
@@ -811,8 +817,8 @@ void flags that no read can load, a state compare that the next-state select ove
 and a tag stage whose slot is always busy.
 
 Known weaknesses of the bench: counter wrap at 0xFFFFFFFF is not reached in its twelve
-runs (release 2.1's wrap run reaches it by deposits, section Metal-only ECO), scan mode is
-checked only through ``scan_out`` being 0 in functional use, the core reset is never
+runs (release 2.1's wrap run reaches it by deposits, section Metal-only ECO), scan is
+enabled only inside the power-up resets (see below), the core reset is never
 asserted exactly on a rising clock edge, and the exact three-cycle latencies of the
 status crossings are checked only as upper bounds. Simulation has no metastability, so a
 ``rst_n`` edge inside a flop's setup window, and a pulse shorter than two ``clk``
@@ -831,6 +837,184 @@ release 1.1 on commit ae559d0 (run signoff-12), and that
 of release 1.0 on commit 7edd195 (run signoff-10), as the
 whole sign-off had on commit 0ead73f (run signoff-7) and, for the first RTL, on commit
 f26e841 (run signoff-4).
+
+Release 3.2: the release bench at the mutant bar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release is judged on the release bench alone, and at release 3.1 it caught 26 of 30
+mutants at the default draw, just at the bar, and 23 of 30 at seed 5. For release 3.2 the
+testbench was opened again, with the RTL frozen at 89e2dc9, so that the sign-off command's
+own runs see what only the extra benches saw. Every check of the bench stays, the twelve
+runs stay, and the new checks act at the ports or in the SRAM models that the sign-off
+configurations list.
+
+* Scan inside both resets. Every run raises ``test_mode`` and then ``scan_en`` for 24
+  ``clk`` cycles inside the power-up resets, with random ``scan_in``, and ends 8 ``clk``
+  and 4 ``hclk`` edges before either reset is released. No job is open then. The same
+  bench runs on the netlists, where the chains are stitched and every flop shifts, the
+  reset synchronizer included. So ``scan_out`` is not judged during the episode, and the
+  checks with a quiet window after a core reset (handshakes 0 from edge 3, readies 0
+  while the core is not armed, AHB outputs idle while ``hresetn`` is low) count their
+  edges again from the end of scan. The bench fails if the core reset has not acted again
+  by the release.
+* Gram set macros. The three 128x64 macros of a set hold one row at one address, so
+  ``sim/fakeram7_128x64.sv`` fails when two macros of a set are clocked at the same edge
+  with a different ``ce_in``, ``we_in`` or ``addr_in``. The set is read from the instance
+  name (``u_set1_sram2``), which the netlists keep. Scan opens every gate, so a chip
+  enable that differs only while its set is idle shows during the scan episode.
+* ``IDLE``. The ``jobs`` run ends with 24 jobs of one RB and one subcarrier, whose symbols
+  the bench works out itself, since only row 0 has entries off the diagonal. Each job's
+  beat follows its set after a delay that grows by one ``clk`` cycle a job, and its symbol
+  waits 16 cycles on the stream. ``STATUS`` is read in every ``hclk`` cycle, and ``IDLE``
+  must read 0 once a subcarrier has been in flight for 3 ``hclk`` plus 4 ``clk`` cycles
+  and 1 once none has been for as long (1,925 reads are judged). The first of these jobs
+  is the rounding case in which Q of x[0] is 33 times 0xF83E10 over 2^30, 2^29 + 16, just
+  above half a step.
+* Latency floor. A lone beat's buffer is available only after 64 idle cycles, and two
+  sweeps of eight rows at one row a slot every 8 cycles take at least 120 cycles more, so
+  each of those symbols must come at least 184 cycles after its beat (212 measured).
+* Idle close. Nine jobs of two subcarriers follow, the second beat taken 61 to 69 cycles
+  after the first, so that one is taken in the cycle in which the buffer would close on
+  64 idle cycles. It must join the open buffer.
+* Reads after ``hresetn``. Every read of ``STATUS`` or ``ERROR`` taken at the first or
+  second ``hclk`` edge after ``hresetn`` rises must return ``CORE_RESET`` at 1 and the
+  rest of the core's status and flags at 0 (interface specification, section Registers),
+  and the ``fabric_reset`` run reads there after a short fabric reset with ``RESET_SEEN``
+  set in the core. The counter registers must then read 0, although the last snapshot had
+  counted about 70 symbols.
+* Backpressure. A solved symbol must be offered while ``sym_ready`` is held 0.
+* Full rate. The workload fails above 18 cycles a subcarrier (16.57 measured). A refresh of
+  the diagonals before every subcarrier gives 24 cycles (44.28 M/s) and passed the 33 M/s
+  bound alone.
+
+The scan episode leaves the snapshot register at 0 where its start was random before. A
+hold gate with an inverted enable at seed 2 had been caught only through that random start,
+and is now caught by the counter read after a fabric reset.
+
+The command takes no ``--release`` with ``--only``, so ``make mutants-bench SEED=N`` writes a
+copy of ``signoff/izumo_mdet.toml`` without its ``[[extra_bench]]`` tables to the build
+folder and runs the mutant check on it (``make coverage-bench`` runs coverage on the same
+copy). The figures below are the release bench alone, on commit 43f0b7c, each draw in a run
+of its own.
+
+=======  ================  ================  =========================
+draw     release 3.1       release 3.2       run
+=======  ================  ================  =========================
+default  26 of 30, 20/20   27 of 30, 20/20   ``mutants-bench-default``
+seed 2   28 of 30, 20/20   28 of 30, 20/20   ``mutants-bench-2``
+seed 3   29 of 30, 16/20   29 of 30, 18/20   ``mutants-bench-3``
+seed 4   26 of 30, 16/20   27 of 30, 18/20   ``mutants-bench-4``
+seed 5   23 of 30, 20/20   27 of 30, 20/20   ``mutants-bench-5``
+=======  ================  ================  =========================
+
+The second figure of each draw is the control-logic mutants. Every draw now meets the
+command's bar of 26 of 30 and 14 of 20. The default draw misses the release's own target
+of 28 of 30 by one, because two of its three survivors show only at a clock gate's pins,
+and the sign-off command never runs a check there. The sign-off configurations list models
+for the two SRAM macros alone, so the command simulates ``ICGx1_ASAP7_75t_L`` from the
+kit's Liberty, in RTL and netlist runs alike, and ``sim/ICGx1_ASAP7_75t_L.sv`` serves only
+``make sim`` and the scan shift simulation. A check of the gate pins in the release bench
+would have to bind into the design, which a release bench must not do. The survivors,
+each listed once with the draws that hold it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - reason
+   * - gate test enable stuck at 0 at one bank slot's gate (default 10), and ``test_mode``
+       stuck at 0 for lane 0 (seed 3, 10)
+     - Only the gate's ``SE`` pin differs. In scan the bank slot or lane register keeps its
+       value instead of loading, and every slot and lane register is loaded again
+       before it is read.
+   * - lane 5's stage-valid reset lost (default 25)
+     - The lane's multiply and sum gates pass one or two pulses after reset edge 4, on the
+       row that the reset cut off. The update's own valids are reset, and the next
+       row computes its products afresh.
+   * - reset of the third refresh tag lost (default 18)
+     - A diagonal read in flight at reset edge 4 keeps ``refresh_return`` at 1 through the
+       reset. It writes the diagonal registers while they are marked invalid, and the
+       next job reads all eight again before it uses them.
+   * - reset value of set 1's void flag inverted (seed 4, 0, and seed 5, 10)
+     - The flag is 1 only while the core is in reset, when set 1's read register loads only
+       in scan, and a read loads it again before it is used.
+   * - initial guess of layer 0 written at every pulse of its staging entry (seed 4, 105)
+     - Row 0 is the first row of the first sweep, and its own operand is the diagonal, taken
+       as 0, so layer 0's initial guess is never read.
+   * - one FIFO entry's job flag written at assembly as well (seed 4, 99)
+     - The last row writes the flag again two cycles later, before the entry is complete and
+       can be taken.
+   * - bank write takes the load whenever the load slot matches (seed 3, 100)
+     - A slot's results land two cycles after its turn and the load slot follows the turn by
+       one cycle, so the two never meet outside scan.
+   * - ``load_valid`` left out of the sequencer's idle (seed 4, 7)
+     - The load makes its slot active at the same edge.
+   * - one slot read twice in the sequencer's idle (seed 2, 21), and one of the tag stages 0
+       to 7 read twice (seed 5, 19)
+     - While a slot is active or done, a tag of its own, the initial guess or a waiting
+       symbol keeps the core busy. The extra benches' tag check holds the second
+       case.
+   * - a state compare of the snapshot handshake (seed 5, 12)
+     - The next-state select overrides it.
+   * - matched-filter ready raised only once the serializer is empty (seed 4, 10)
+     - A beat is taken every 9 cycles instead of 8. The specification allows at most one
+       every 8, and the 32 beats of a buffer still arrive while the other is solved.
+   * - idle counter of the matched-filter ingest restarting at 8 (seed 2, 12)
+     - The buffer closes after 56 idle cycles instead of 64, so its symbols come 8 cycles
+       early. The ports show that, but the specification bounds no symbol's latency
+       so closely.
+   * - stage-delay reset of the initial guess lost (seed 3, 90)
+     - A core reset one edge long that meets the reads of an initial guess lets one stale
+       product count in ``SAT_INIT`` if it saturates. No run places a reset there, so
+       the bench misses it.
+
+With the extra benches the default draw catches 29 of 30 (run ``mutants-combined``), and
+only the refresh tag survives.
+
+The extra benches under ``tests/bench/`` stay, and count for coverage and mutants but not
+at a release. Their checks cannot move into the release bench. The clock gate checks
+(every gate passes every pulse in scan, no ``clk`` gate opens from the fifth edge of a core
+reset) and the macro clocking check are bound into every gate cell and SRAM model, and the
+refresh, tag and single-port checks into RTL modules. A release bench must not reach into
+the design, and in the mutant check's flattened design the last three bind to nothing. The
+cell bench's ``scan`` run compares ``scan_out`` with ``scan_in``, which holds on RTL only.
+Its ``idle`` and ``fabric_reset`` runs and its rounding case are now also in the release
+bench, which reads ``IDLE``, the status and flags after ``hresetn`` and the rounding case at
+the ports. A release therefore judges the release bench's checks at the ports, the
+Gram set check in the 128x64 model, and the watchdog, on RTL and on both netlists.
+
+The twelve runs with the new checks pass on the synthesized netlist and on the final
+netlist of each layout, from three random starts and from all ones, under the sign-off
+command's gate-level check (runs ``gatesim-bench-1`` on release 3.0's layout and
+``gatesim-bench-2`` on the derivative's, both on release 3.1's built files). The scan
+episode, with the chains shifting through every flop, the reset synchronizer included,
+fires none of the checks there. The scan shift simulation, whose clock gates open on every
+shift pulse so that the macros are clocked at the addresses the chains hold, passes on
+release 3.1's final netlist with the Gram set check in the model (run
+``scan-shift-bench``), and so do the four-state reset run and the wrap run. Coverage is 100% of lines and 99.6% of branches (245 of
+246) with the extra benches (run ``coverage-combined``) and with the release bench alone (``coverage-bench``),
+as at release 3.1, and the branch left is the same wait of the snapshot handshake. The
+twelve runs take 2.7 s together under the command (run ``bench-time``, 2.3 s at release
+3.1), against its 40 s.
+
+Each new check was seen to fail once, on a mutant of the runs above (its log in the run's
+``mutants/runs``):
+
+========================  ====================================================
+check                     failure seen
+========================  ====================================================
+Gram set macros           default 16 in scan, seed 4 15 at every access
+``IDLE``                  seed 5 2 and 5, ``IDLE`` read 1 with a subcarrier in
+                          flight
+rounding case             seed 5 11, Q of x[0] 0 instead of 1
+reads after ``hresetn``   seed 5 14, ``RESET_SEEN`` read at edge 2
+counters after hresetn    seed 2 18, ``SOLVES`` read 72
+backpressure              seed 4 108, no symbol offered
+full rate                 seed 3 108, 24 cycles a subcarrier
+idle close                seed 4 95, symbol 316 wrong
+latency floor             seed 3 105, symbols 167 cycles after their beats
+========================  ====================================================
 
 Functional ECO
 --------------
