@@ -979,9 +979,8 @@ reset) and the macro clocking check are bound into every gate cell and SRAM mode
 refresh, tag and single-port checks into RTL modules. A release bench must not reach into
 the design, and in the mutant check's flattened design the last three bind to nothing. The
 cell bench's ``scan`` run compares ``scan_out`` with ``scan_in``, which holds on RTL only.
-Its ``idle`` and ``fabric_reset`` runs and its rounding case are now also in the release
-bench, which reads ``IDLE``, the status and flags after ``hresetn`` and the rounding case at
-the ports. A release therefore judges the release bench's checks at the ports, the
+The checks of its ``idle`` run with its rounding case, and the early reads of its
+``fabric_reset`` run, are now also in the release bench, at the ports. A release therefore judges the release bench's checks at the ports, the
 Gram set check in the 128x64 model, and the watchdog, on RTL and on both netlists.
 
 The twelve runs with the new checks pass on the synthesized netlist and on the final
