@@ -536,3 +536,15 @@ clean-flow:
 
 print-%:
 	@echo '$($*)'
+
+# METASTABILITY
+# The synchronizers' flop (SDFHx1_ASAP7_75t_L) simulated at SS from the kit's transistor netlist,
+# with its tau and T_w compared with the committed figures: tau within 2%, T_w within 10%, the
+# balance points within 0.05 ps and the normal delays within 0.1 ps. It takes about 4 minutes on 4 cores.
+METASTABILITY_FIGURES := char/sdfhx1_ss.json
+
+.PHONY: metastability
+
+metastability:
+	python3 char/metastability.py --folder build/metastability/run --json build/metastability/sdfhx1_ss.json \
+	  --png build/metastability/sdfhx1_ss.png --reference $(METASTABILITY_FIGURES)
