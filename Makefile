@@ -548,3 +548,33 @@ METASTABILITY_FIGURES := char/sdfhx1_ss.json
 metastability:
 	python3 char/metastability.py --folder build/metastability/run --json build/metastability/sdfhx1_ss.json \
 	  --png build/metastability/sdfhx1_ss.png --reference $(METASTABILITY_FIGURES)
+
+# MTBF
+# The MTBF of both layouts' synchronizers from the risks report of release 3.1 and the committed
+# figures, at every grade that each layout signs off at.
+MTBF_REPORT ?= runs/risks-5.txt
+MTBF        = python3 scripts/mtbf.py --figures $(METASTABILITY_FIGURES)
+
+.PHONY: mtbf mtbf-test
+
+mtbf: $(METASTABILITY_FIGURES)
+	$(MTBF) $(MTBF_REPORT) --section "RELEASE 3.0'S LAYOUT" --period $(call grade_period_ps,1g25) \
+	  --grade 1g25=$(call grade_period_ps,1g25) --grade 1g0625=$(call grade_period_ps,1g0625)
+	$(MTBF) $(MTBF_REPORT) --section "THE COMPACT DERIVATIVE" --period $(call grade_period_ps,1g0625) \
+	  --grade 1g0625=$(call grade_period_ps,1g0625)
+
+# The good table must pass, and every faulty copy and the figures without tau must fail.
+MTBF_TEST = python3 scripts/mtbf.py --period 800 --grade 1g25=800 --grade 1g0625=941
+
+mtbf-test:
+	@mkdir -p build
+	@$(MTBF_TEST) tests/mtbf/good.txt --figures tests/mtbf/figures.json > /dev/null \
+	  || { echo "mtbf-test: the good table failed"; exit 1; }
+	@echo "mtbf-test: good.txt passed"
+	@for case in bad_line bad_no_table bad_short bad_goal; do \
+	  if $(MTBF_TEST) tests/mtbf/$$case.txt --figures tests/mtbf/figures.json > build/mtbf-test.log 2>&1; then \
+	    echo "mtbf-test: $$case.txt passed but must fail"; exit 1; fi; \
+	  echo "mtbf-test: $$case.txt failed as it must: $$(tail -1 build/mtbf-test.log)"; done
+	@if $(MTBF_TEST) tests/mtbf/good.txt --figures tests/mtbf/bad_figures.json > build/mtbf-test.log 2>&1; then \
+	  echo "mtbf-test: bad_figures.json passed but must fail"; exit 1; fi; \
+	  echo "mtbf-test: bad_figures.json failed as it must: $$(tail -1 build/mtbf-test.log)"
