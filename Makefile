@@ -543,11 +543,22 @@ print-%:
 # balance points within 0.05 ps and the normal delays within 0.1 ps. It takes about 4 minutes on 4 cores.
 METASTABILITY_FIGURES := char/sdfhx1_ss.json
 
-.PHONY: metastability
+.PHONY: metastability metastability-test
 
 metastability:
 	python3 char/metastability.py --folder build/metastability/run --json build/metastability/sdfhx1_ss.json \
 	  --png build/metastability/sdfhx1_ss.png --reference $(METASTABILITY_FIGURES)
+
+# The comparison of make metastability on the committed figures, which must agree with themselves,
+# and on a copy with tau 5% longer, which must fail.
+metastability-test:
+	@mkdir -p build/metastability
+	python3 char/metastability.py --compare $(METASTABILITY_FIGURES) --reference $(METASTABILITY_FIGURES)
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1])); figures["tau_ps"] *= 1.05; \
+	  json.dump(figures, open(sys.argv[2], "w"))' $(METASTABILITY_FIGURES) build/metastability/tau_longer.json
+	@if python3 char/metastability.py --compare build/metastability/tau_longer.json \
+	  --reference $(METASTABILITY_FIGURES); then echo "metastability-test: tau 5% longer passed but must fail"; exit 1; fi
+	@echo "metastability-test: tau 5% longer failed as it must"
 
 # MTBF
 # The MTBF of both layouts' synchronizers from the risks report of release 3.1 and the committed

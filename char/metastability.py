@@ -253,16 +253,24 @@ def plot(figures, png):
 
 
 def compare(figures, reference_path):
-    reference = json.loads(Path(reference_path).read_text())
+    try:
+        reference = json.loads(Path(reference_path).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {reference_path}: {error}")
     failures = []
     for key, tolerance in TOLERANCE.items():
+        if not isinstance(figures.get(key), (int, float)) or not isinstance(reference.get(key), (int, float)):
+            fail(f"no {key} to compare")
         new, old = figures[key], reference[key]
         if abs(new - old) > tolerance * abs(old):
             failures.append(f"{key} {new:.4g} against {old:.4g} (within {tolerance:.0%})")
     for name in ("rise", "fall"):
         for key, tolerance in TOLERANCE_ABSOLUTE.items():
-            new = figures["transitions"][name][key]
-            old = reference["transitions"][name][key]
+            try:
+                new = figures["transitions"][name][key]
+                old = reference["transitions"][name][key]
+            except (KeyError, TypeError):
+                fail(f"no {key} of D {name} to compare")
             if abs(new - old) > tolerance:
                 failures.append(f"{name} {key} {new:.4f} against {old:.4f} ps (within {tolerance} ps)")
     for line in failures:
@@ -276,13 +284,26 @@ def main():
     global SUPPLY
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", default="build/metastability")
-    parser.add_argument("--json", required=True)
-    parser.add_argument("--png", required=True)
+    parser.add_argument("--json")
+    parser.add_argument("--png")
     parser.add_argument("--reference")
+    parser.add_argument("--compare", help="figures to compare with --reference, without simulating")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--supply", type=float, default=SUPPLY)
     arguments = parser.parse_args()
     SUPPLY = arguments.supply
+
+    if arguments.compare:
+        if not arguments.reference:
+            fail("--compare needs --reference")
+        try:
+            figures = json.loads(Path(arguments.compare).read_text())
+        except (OSError, ValueError) as error:
+            fail(f"cannot read {arguments.compare}: {error}")
+        compare(figures, arguments.reference)
+        return
+    if not arguments.json or not arguments.png:
+        fail("--json and --png are needed to simulate")
 
     folder = Path(arguments.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
