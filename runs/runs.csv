@@ -90,3 +90,5 @@ bench-time,89e2dc9,rtl,,,,,,,signoff --only design bench (bench of 43f0b7c): twe
 gatesim-bench-1,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet.toml --only gatesim (bench of 43f0b7c) on release 3.1's synthesized netlist and final DEF (linked from its release build): 24 of 24 items pass; the scan episode with the chains stitched fires no check
 gatesim-bench-2,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet_compact.toml --only gatesim (bench of 43f0b7c) on the derivative's synthesized netlist and final DEF of release 3.1: 24 of 24 items pass
 scan-shift-bench,89e2dc9,netlist,,,,,,,make scan-shift on release 3.1's final netlist with the 128x64 model's Gram set check (43f0b7c): 8 chains of 1369 to 1370 and 163 flops; 1626 bits a chain checked with 0 wrong; make reset-x and make wrap (both grades) pass too
+metastability-1,89e2dc9,cell simulation,,,,,,,SDFHx1_ASAP7_75t_L at SS (0.63 V; 100 C) from the kit's extracted netlist with 1.05 fF on QN: tau 12.41 ps and T_w 3.06 ps (make metastability); MTBF of the 15 synchronizers of eight instances from runs/risks-5.txt 4.6e4 years at 800 ps and 4.7e9 at 941 ps on release 3.0's layout and 4.3e11 at 941 ps on the compact derivative against 1000 years: PASS (make mtbf)
+metastability-2,89e2dc9,cell simulation,,,,,,,as metastability-1 at 0.603 V (worst static droop of the final layout): tau 13.55 ps and T_w 3.14 ps; eight instances 1.1e3 years at 800 ps on release 3.0's layout with the slacks of 0.63 V; figures not committed
