@@ -894,7 +894,7 @@ and is now caught by the counter read after a fabric reset.
 The command takes no ``--release`` with ``--only``, so ``make mutants-bench SEED=N`` writes a
 copy of ``signoff/izumo_mdet.toml`` without its ``[[extra_bench]]`` tables to the build
 folder and runs the mutant check on it (``make coverage-bench`` runs coverage on the same
-copy). The figures below are the release bench alone, on commit 43f0b7c, each draw in a run
+copy). The figures below are the release bench alone, on commit c21def7, each draw in a run
 of its own.
 
 =======  ================  ================  =========================

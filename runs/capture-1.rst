@@ -5,7 +5,7 @@ Until now only the shift was simulated. In a capture cycle ``scan_en`` is 0, so 
 gate opens only on the chip enable shifted into its wrapper, and nothing had shown that a
 pattern loaded through the chains is captured and unloaded as the netlist's logic says.
 We ran the new capture test (``make capture``) and its planted faults (``make
-capture-faults``) on the final netlists of release 3.1, at commit c2e97fd:
+capture-faults``) on the final netlists of release 3.1, at commit 8d874f1:
 
 - release 3.0's layout, ``build/flow/final.v`` (SHA-256 e82a59e8...114f, from the final
   DEF 5d2f3fca...d9b3 of the release run signoff-32), run capture-1;

@@ -76,19 +76,19 @@ signoff-30,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,izumo_mdet_compact on compac
 idle-31,89e2dc9,sign-off,,,,,,,idle power of compact-t1 with signoff/izumo_mdet_compact_idle.toml: 27.31 mW (release 3.0's layout at 941 ps: 27.92 mW)
 signoff-31,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,izumo_mdet_compact with --record on compact-t1 (final DEF 15099b93...8745; tree at d689b5d): SIGNOFF PASS 28 checks; goals 5 of 5 (15288 um2; 52.56 mW; hold +8.7 ps; port skew 38.6 ps); 15 figures written to runs/signoff.csv; own checks passed on the same layout (hold buffers 2255; models within 0.7 ps)
 signoff-32,89e2dc9,sign-off,+44.4,0.0,+8.7,,0,10670,release run of release 3.1: make release from a clean clone of 5cac7bc beside the lock (76 min): final DEFs as in signoff-29 and signoff-31 byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 checks (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 checks (goals 5 of 5; record 17 of 17); own checks of both layouts passed; 63.01 / 53.94 / 52.56 mW
-capture-1,89e2dc9,final netlist,,,,,,,make capture at c2e97fd on release 3.0's final netlist (DEF 5d2f3fca...d9b3): CAPTURE PASS with 32 patterns at seeds 1 and 2; hclk then clk 10 ns later; 9749 of 9749 chained flops compared in every pattern and 0 wrong; 65984 macro bits compared each pattern; 39 spares left out; 416 flops follow the macro contents and 110 capture from the other clock; make capture-faults caught 3 of 3 (D tied; chain 3 SE tied high; Gram set 0 macro 0 gate ENA tied low); 30 s at 4 threads
-capture-2,89e2dc9,final netlist,,,,,,,make capture PART=compact at c2e97fd on the derivative's final netlist (DEF 15099b93...8745): CAPTURE PASS with 32 patterns at seeds 1 and 2; 9749 of 9749 chained flops compared in every pattern and 0 wrong; 32 spares left out; the same 416 and 110 flops to mask; make capture-faults PART=compact caught 3 of 3; 19 s at 4 threads
-mutants-bench-default,89e2dc9,rtl,,,,,,,release bench alone (bench of 43f0b7c; make mutants-bench on a copy of signoff/izumo_mdet.toml without extra benches): 27 of 30 and 20 of 20; survivors 10 (gate SE pin) 18 (refresh tag reset) 25 (lane stage-valid reset); release 3.1's bench 26 of 30
-mutants-bench-2,89e2dc9,rtl,,,,,,,release bench alone at --seed 2 (bench of 43f0b7c): 28 of 30 and 20 of 20; survivors 12 (idle counter restarts at 8) 21 (slot read twice in idle); release 3.1's bench 28 of 30
-mutants-bench-3,89e2dc9,rtl,,,,,,,release bench alone at --seed 3 (bench of 43f0b7c): 29 of 30 and 18 of 20; survivors 10 (test_mode for lane 0) 90 (stage-delay reset) 100 (bank load select); release 3.1's bench 29 of 30 and 16 of 20
-mutants-bench-4,89e2dc9,rtl,,,,,,,release bench alone at --seed 4 (bench of 43f0b7c): 27 of 30 and 18 of 20; survivors 0 (void flag reset) 7 (load_valid in idle) 10 (ready a cycle later) 99 (job flag at assembly) 105 (layer 0 initial guess); release 3.1's bench 26 of 30 and 16 of 20
-mutants-bench-5,89e2dc9,rtl,,,,,,,release bench alone at --seed 5 (bench of 43f0b7c): 27 of 30 and 20 of 20; survivors 10 (void flag reset) 12 (snapshot state compare) 19 (tag stage read twice); release 3.1's bench 23 of 30
-mutants-combined,89e2dc9,rtl,,,,,,,signoff/izumo_mdet.toml with its extra benches (bench of 43f0b7c) at the default draw: 29 of 30 and 20 of 20; survivor 18 (refresh tag reset)
-coverage-bench,89e2dc9,rtl,,,,,,,coverage of the release bench alone (bench of 43f0b7c; make coverage-bench): 100% of lines (568) and 99.59% of branches (245 of 246; the snapshot handshake's wait for a late acknowledge)
-coverage-combined,89e2dc9,rtl,,,,,,,coverage with the extra benches (bench of 43f0b7c): 100% of lines and 99.59% of branches as with the release bench alone
-bench-time,89e2dc9,rtl,,,,,,,signoff --only design bench (bench of 43f0b7c): twelve runs pass in 2.67 s together (release 3.1: 2.34 s); 64.14 M solves/s
-gatesim-bench-1,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet.toml --only gatesim (bench of 43f0b7c) on release 3.1's synthesized netlist and final DEF (linked from its release build): 24 of 24 items pass; the scan episode with the chains stitched fires no check
-gatesim-bench-2,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet_compact.toml --only gatesim (bench of 43f0b7c) on the derivative's synthesized netlist and final DEF of release 3.1: 24 of 24 items pass
-scan-shift-bench,89e2dc9,netlist,,,,,,,make scan-shift on release 3.1's final netlist with the 128x64 model's Gram set check (43f0b7c): 8 chains of 1369 to 1370 and 163 flops; 1626 bits a chain checked with 0 wrong; make reset-x and make wrap (both grades) pass too
+capture-1,89e2dc9,final netlist,,,,,,,make capture at 8d874f1 on release 3.0's final netlist (DEF 5d2f3fca...d9b3): CAPTURE PASS with 32 patterns at seeds 1 and 2; hclk then clk 10 ns later; 9749 of 9749 chained flops compared in every pattern and 0 wrong; 65984 macro bits compared each pattern; 39 spares left out; 416 flops follow the macro contents and 110 capture from the other clock; make capture-faults caught 3 of 3 (D tied; chain 3 SE tied high; Gram set 0 macro 0 gate ENA tied low); 30 s at 4 threads
+capture-2,89e2dc9,final netlist,,,,,,,make capture PART=compact at 8d874f1 on the derivative's final netlist (DEF 15099b93...8745): CAPTURE PASS with 32 patterns at seeds 1 and 2; 9749 of 9749 chained flops compared in every pattern and 0 wrong; 32 spares left out; the same 416 and 110 flops to mask; make capture-faults PART=compact caught 3 of 3; 19 s at 4 threads
+mutants-bench-default,89e2dc9,rtl,,,,,,,release bench alone (bench of c21def7; make mutants-bench on a copy of signoff/izumo_mdet.toml without extra benches): 27 of 30 and 20 of 20; survivors 10 (gate SE pin) 18 (refresh tag reset) 25 (lane stage-valid reset); release 3.1's bench 26 of 30
+mutants-bench-2,89e2dc9,rtl,,,,,,,release bench alone at --seed 2 (bench of c21def7): 28 of 30 and 20 of 20; survivors 12 (idle counter restarts at 8) 21 (slot read twice in idle); release 3.1's bench 28 of 30
+mutants-bench-3,89e2dc9,rtl,,,,,,,release bench alone at --seed 3 (bench of c21def7): 29 of 30 and 18 of 20; survivors 10 (test_mode for lane 0) 90 (stage-delay reset) 100 (bank load select); release 3.1's bench 29 of 30 and 16 of 20
+mutants-bench-4,89e2dc9,rtl,,,,,,,release bench alone at --seed 4 (bench of c21def7): 27 of 30 and 18 of 20; survivors 0 (void flag reset) 7 (load_valid in idle) 10 (ready a cycle later) 99 (job flag at assembly) 105 (layer 0 initial guess); release 3.1's bench 26 of 30 and 16 of 20
+mutants-bench-5,89e2dc9,rtl,,,,,,,release bench alone at --seed 5 (bench of c21def7): 27 of 30 and 20 of 20; survivors 10 (void flag reset) 12 (snapshot state compare) 19 (tag stage read twice); release 3.1's bench 23 of 30
+mutants-combined,89e2dc9,rtl,,,,,,,signoff/izumo_mdet.toml with its extra benches (bench of c21def7) at the default draw: 29 of 30 and 20 of 20; survivor 18 (refresh tag reset)
+coverage-bench,89e2dc9,rtl,,,,,,,coverage of the release bench alone (bench of c21def7; make coverage-bench): 100% of lines (568) and 99.59% of branches (245 of 246; the snapshot handshake's wait for a late acknowledge)
+coverage-combined,89e2dc9,rtl,,,,,,,coverage with the extra benches (bench of c21def7): 100% of lines and 99.59% of branches as with the release bench alone
+bench-time,89e2dc9,rtl,,,,,,,signoff --only design bench (bench of c21def7): twelve runs pass in 2.67 s together (release 3.1: 2.34 s); 64.14 M solves/s
+gatesim-bench-1,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet.toml --only gatesim (bench of c21def7) on release 3.1's synthesized netlist and final DEF (linked from its release build): 24 of 24 items pass; the scan episode with the chains stitched fires no check
+gatesim-bench-2,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet_compact.toml --only gatesim (bench of c21def7) on the derivative's synthesized netlist and final DEF of release 3.1: 24 of 24 items pass
+scan-shift-bench,89e2dc9,netlist,,,,,,,make scan-shift on release 3.1's final netlist with the 128x64 model's Gram set check (c21def7): 8 chains of 1369 to 1370 and 163 flops; 1626 bits a chain checked with 0 wrong; make reset-x and make wrap (both grades) pass too
 metastability-1,89e2dc9,cell simulation,,,,,,,SDFHx1_ASAP7_75t_L at SS (0.63 V; 100 C) from the kit's extracted netlist with 1.05 fF on QN: tau 12.41 ps and T_w 3.06 ps (make metastability); MTBF of the 15 synchronizers of eight instances from runs/risks-5.txt 4.6e4 years at 800 ps and 4.7e9 at 941 ps on release 3.0's layout and 4.3e11 at 941 ps on the compact derivative against 1000 years: PASS (make mtbf)
 metastability-2,89e2dc9,cell simulation,,,,,,,as metastability-1 at 0.603 V (worst static droop of the final layout): tau 13.55 ps and T_w 3.14 ps; eight instances 1.1e3 years at 800 ps on release 3.0's layout with the slacks of 0.63 V; figures not committed
