@@ -319,6 +319,33 @@ foreach buffer [lsort -unique $fed] {
   odb::dbNet_destroy $net
 }
 estimate_parasitics -placement
+
+# PORT-FED CLOCK GATE
+# The symbol stream's output gate takes its enable from sym_ready through two cells, and stands two tree
+# levels below the root, about 180 ps ahead of the register that the port budget counts from. Where
+# its enable holds less than port_gate_bar here, a buffer ahead of its clock pin clocks the gate, and
+# the output registers behind it, later. Those registers stood about 28 ps ahead of the mean.
+set path [lindex [find_timing_paths -to [get_pins $port_gate/ENA] -path_delay max] 0]
+if {$path eq ""} {
+  error "port-fed gate: no path to $port_gate/ENA"
+}
+set slack [get_property $path slack]
+if {$slack < $port_gate_bar} {
+  set clock_pin [[[block] findInst $port_gate] findITerm CLK]
+  set net [$clock_pin getNet]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_gate_buffer] port_gate_clock_buffer]
+  lassign [pin_location $clock_pin] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $clock_pin disconnect
+  [input_iterm $buffer] connect $net
+  set delayed [odb::dbNet_create [block] port_gate_clock]
+  $delayed setSigType CLOCK
+  [output_iterm $buffer] connect $delayed
+  $clock_pin connect $delayed
+  puts [format "Port-fed gate: %s, enable at %.1f ps, clocked through %s" $port_gate $slack $port_gate_buffer]
+  estimate_parasitics -placement
+}
 read_sdc $flow_sdc
 report_clock_skew > $flow_dir/reports/cts.skew.txt
 report_clock_latency >> $flow_dir/reports/cts.skew.txt

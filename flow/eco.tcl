@@ -7,13 +7,16 @@ set to $::env(ECO_TO)
 
 open_clocked_stage $from
 read_spef $flow_dir/$from.spef
+if {$eco_budgets_extracted} {
+  read_sdc $flow_sdc
+}
 report_stage_timing ${to}_before
 
 # REPAIR ON EXTRACTED WIRES
-# Only what fails is repaired, and only the nets of changed cells are routed again. A routed layout
-# that meets timing passes through unchanged. Hold is repaired only here and behind the tree, so an end
+# Only what fails or falls within the margins is repaired, and only the nets of changed cells are
+# routed again. A routed layout that meets timing with its margins passes through unchanged. Hold is repaired only here and behind the tree, so an end
 # that holds less than the ECO's margin counts as a miss: sign-off's extraction may take a few ps.
-set setup_misses [expr {[sta::worst_slack -max] < 0}]
+set setup_misses [expr {[sta::worst_slack -max] < $eco_setup_margin}]
 set hold_misses [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 puts "ECO $to: setup [expr {$setup_misses ? "misses" : "met"}], hold [expr {$hold_misses ? "misses" : "met"}]"
 

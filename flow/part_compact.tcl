@@ -33,3 +33,9 @@ set placed_utilization_max 0.72
 # The derivative's 15 pairs stood 0.5 to 2.8 um apart without the step, so its signed-off layout is
 # kept and the step is left out.
 set sync_pairs_together 0
+
+# ECO
+# The derivative's layout is kept as signed off in release 3.1, so its ECO keeps that release's rules:
+# setup repaired only where it fails, and port budgets as read before the extracted wires.
+set eco_setup_margin 0
+set eco_budgets_extracted 0

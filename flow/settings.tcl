@@ -93,6 +93,12 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # extracted wires put the gated branches about 10 ps later than the estimate.
 set late_branch_bar 20
 set late_branch_rounds 2
+# The symbol stream's output gate is clocked one buffer later where its enable from sym_ready holds
+# less than this setup slack (ps) at SS behind the tree. Release 3.2's layout read +21.8 ps there and
+# +24.6 ps at sign-off without it (run timing-32c), under the 800 ps grade's goal of +25 ps.
+set port_gate {u_output.u_output_gate.u_cell}
+set port_gate_bar 35
+set port_gate_buffer BUFx4_ASAP7_75t_L
 # HOLD MARGINS
 # Hold slack that repair keeps in hand on top of the 8 ps uncertainty, by class of end: scan inputs,
 # SRAM inputs and the other ends. Each is the 99th percentile of how far the flow's slack after the
@@ -119,8 +125,17 @@ foreach vt {L R SL} {
 # the Gram and matched-filter port inputs ended at +5.5 ps in the flow and +1.9 ps at sign-off (FF,
 # signoff-19), so 9 ps keeps about 5 ps at sign-off for a top whose flat timing reads the block
 # a little worse than the block alone.
-set eco_setup_margin 3
+#
+# Setup is repaired where the extracted slack at SS is under the ECO's setup margin, the 800 ps
+# grade's goal of +25 ps and 5 ps more. Repaired only where it failed, the routed layout of release
+# 3.2 passed the ECO untouched and read +22.0 ps at sign-off (run timing-32a).
+set eco_setup_margin 30
 set eco_hold_margin 9
+# Port budgets count from the register nearest the mean clock arrival, chosen when the constraints
+# are read. Read before the extracted wires, that register arrived 7 ps before sign-off's and the ECO
+# saw the symbol stream's ready paths 8 ps better than sign-off (run timing-32b), so the ECO reads the
+# constraints again once the wires are loaded.
+set eco_budgets_extracted 1
 
 # GRADE
 # Release 3.0's layout is implemented at the 1.25 GHz grade.
