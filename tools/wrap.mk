@@ -9,8 +9,12 @@ WRAP_SEED    ?= 1
 WRAP_LIST     = $(WRAP_DIR)/files.f
 WRAP_MODELS   = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_128x64.sv sim/fakeram7_256x32.sv
 WRAP_DESIGN   = $(if $(WRAP_NETLIST),$(SCAN_CELLS) $(WRAP_MODELS) $(WRAP_NETLIST),$(RTL_FILES) $(WRAP_MODELS))
+# A netlist starts from a random state of its flops, drawn from the seed, as in the sign-off command's
+# gate-level runs: the release bench's scan episode shifts every chain inside the resets, and from X
+# most flops would still be unknown when the episode ends and the control outputs be unknown in it.
 WRAP_FLAGS    = --top wrap_top --seed $(WRAP_SEED) --timescale 1ns/1fs --threads 4 --build-threads 4 \
-		$(if $(WRAP_NETLIST),+define+WRAP_NETLIST +incdir+tests/wrap)
+		$(if $(WRAP_NETLIST),+define+WRAP_NETLIST +incdir+tests/wrap \
+		  --two-state=random:$(WRAP_SEED) --two-state-module $(TOP))
 
 .PHONY: wrap-sim
 
