@@ -301,12 +301,22 @@ $(FLOW_DIR)/sync_levels.txt: $(SYNC_CONFIG) scripts/crossing_levels.py
 	@mkdir -p $(@D)
 	python3 scripts/crossing_levels.py $(SYNC_CONFIG) > $@
 
+METASTABILITY_FIGURES := char/sdfhx1_ss.json
+MTBF = python3 scripts/mtbf.py --figures $(METASTABILITY_FIGURES)
+
+# The report ends with each synchronizer's MTBF at SS at every grade that the layout signs off at, from
+# the table's settling slacks and the flop's characterization, and fails under the goal of 1,000 years
+# for eight instances together; then the placement rule is checked.
+MTBF_GRADES = $(foreach grade,$(FLOW_GRADE) $(OTHER_GRADES),--grade $(grade)=$(call grade_period_ps,$(grade)))
+
 risks: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).spef $(FLOW_DIR)/sync_levels.txt flow/risks.tcl flow/sync_pairs.tcl \
-       scripts/m7_usage.py scripts/check_sync.py
+       scripts/m7_usage.py scripts/check_sync.py scripts/mtbf.py $(METASTABILITY_FIGURES)
 	$(call layout_run,risks,risks,THREADS=$(RISKS_THREADS))
 	python3 scripts/m7_usage.py $(FLOW_DIR)/final.def --stripes $(call flow_setting,m7_reserved_stripes) \
 	  --tracks $(call flow_setting,m7_reserved_tracks) >> $(FLOW_DIR)/reports/risks.txt
-	@cat $(FLOW_DIR)/reports/risks.txt
+	@{ echo; echo "Synchronizer MTBF at SS"; } >> $(FLOW_DIR)/reports/risks.txt
+	@$(MTBF) $(FLOW_DIR)/reports/risks.txt --period $(CORE_PERIOD_PS) $(MTBF_GRADES) \
+	  >> $(FLOW_DIR)/reports/risks.txt 2>&1; status=$$?; cat $(FLOW_DIR)/reports/risks.txt; exit $$status
 	python3 scripts/check_sync.py $(FLOW_DIR)/reports/risks.txt --distance $(call flow_setting,sync_pair_distance) \
 	  --pairs $(SYNC_PAIRS) --synth $(SYNTH_NETLIST)
 
@@ -525,7 +535,8 @@ release:
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci wrap check-pins-test check-sync-test congestion-map-test ci-flows
+ci: model function-ci mutants-ci wrap check-pins-test check-sync-test congestion-map-test mtbf-test metastability-test \
+    ci-flows
 
 test: ci
 
@@ -541,7 +552,7 @@ print-%:
 # The synchronizers' flop (SDFHx1_ASAP7_75t_L) simulated at SS from the kit's transistor netlist,
 # with its tau and T_w compared with the committed figures: tau within 2%, T_w within 10%, the
 # balance points within 0.05 ps and the normal delays within 0.1 ps. It takes about 4 minutes on 4 cores.
-METASTABILITY_FIGURES := char/sdfhx1_ss.json
+# The committed figures (METASTABILITY_FIGURES) are named with the risks report, which reads them.
 
 .PHONY: metastability metastability-test
 
@@ -564,7 +575,6 @@ metastability-test:
 # The MTBF of both layouts' synchronizers from the risks report of release 3.1 and the committed
 # figures, at every grade that each layout signs off at.
 MTBF_REPORT ?= runs/risks-5.txt
-MTBF        = python3 scripts/mtbf.py --figures $(METASTABILITY_FIGURES)
 
 .PHONY: mtbf mtbf-test
 
