@@ -35,6 +35,9 @@ The plan's section on the compact derivative of release 3.1 was reviewed by one 
 before its layout, at a goal of 15% (k = 503). Its five findings are D1 to D5, and the
 goal became 12%.
 
+The plan's section on release 3.2 (test and reliability at hand-off) had five findings in its
+review, S1 to S5, four of them serious. None changed the RTL, which stays frozen at 89e2dc9.
+
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
 named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group.
@@ -577,7 +580,8 @@ finding was worked in the layout of release 1.1.
        only if its shifted-in chip enable is 1.
      - minor
      - The plan says so. The gate's test input stays the internal scan enable.
-     - none beyond the text: capture is not simulated
+     - the capture test on both final netlists (``make capture``, ``runs/capture-1.rst``)
+       with its planted gate fault, which shows only at the macro
    * - R65
      - No run sees a gate fault: a test input stuck at 0 on an SRAM gate (no chain flop
        sits behind it) or a gate enable stuck at 1, which only clocks a macro with
@@ -672,6 +676,71 @@ finding was worked in the layout of release 1.1.
      - minor
      - The derivative keeps 616 reserved tracks, eight stripes of 77 (35.6% of its width).
      - the floorplan check (reserved tracks counted by their centre lines)
+   * - S1
+     - A release run that raises ``scan_en`` to catch the clock gate's test-enable survivor
+       also runs on the synthesized and final netlists, where the chains are stitched:
+       every flop shifts, the reset synchronizer too, ``scan_out`` carries chain data, and
+       the control flops reset only about four edges after scan ends, so a check of a quiet
+       window after a core reset fires on a good netlist.
+     - serious
+     - Every release run raises ``test_mode`` and ``scan_en`` for 24 ``clk`` cycles inside
+       both power-up resets, with no job open, and ends 8 ``clk`` and 4 ``hclk`` edges before
+       either reset is released. ``scan_out`` is not judged during the episode, the checks
+       with a quiet window after a core reset count their edges again from the end of scan,
+       and the bench fails if the core reset has not acted again by the release.
+     - the sign-off command's gate-level runs on the synthesized netlist and on both final
+       netlists (runs ``gatesim-bench-1`` and ``gatesim-bench-2``, 24 of 24 items each), and
+       the release run
+   * - S2
+     - With one capture pulse on both clocks, the ``hclk`` leaves (about 74 to 79 ps at FF)
+       come before the ``clk`` leaves (141 to 192 ps), so a ``clk`` register that samples an
+       ``hclk`` register takes the new value in silicon where a zero-delay expectation takes
+       the old one. The crossings' false paths hide it from timing.
+     - serious
+     - One capture pulse per clock, ``hclk`` first and ``clk`` a shift period (10 ns) later,
+       and an expectation that follows that order. The integration notes give the order and
+       the 110 flops that capture from the other clock.
+     - capture test on both final netlists, and its copy with the opposite order
+   * - S3
+     - During a 1,370-cycle load the SRAM gates pass every shift pulse, so the macros read
+       and write at addresses that the shifting flops set, and a read register captures data
+       that no outside expectation knows. The spare flops join no chain.
+     - serious
+     - The expectation is a second copy of the netlist loaded directly, whose macros take
+       the device's contents and read data before the capture. An unknown fails only where
+       the expectation is known, the 39 spare flops (32 in the derivative) are left out by
+       name, and the test reports 9,749 flops compared in each of its 32 patterns.
+     - capture test with its three planted faults (a flop's capture input cut, one chain's
+       scan enables held high, an SRAM gate that does not open), each caught on both final
+       netlists
+   * - S4
+     - A placement ECO that moves ``u_enable_sync.second_stage`` 46.3 um onto its first
+       stage keeps its clock pin on the old leaf (leaves 141 to 192 ps apart at FF), so a
+       3 um path has only clock-to-output delay against the skew, and a hold buffer between
+       the stages would eat settling time.
+     - serious
+     - The tree stage places each second stage, with the gate between the stages, beside
+       its first stage and joins it to the first stage's leaf before the tree's late
+       branches, the restitching by leaf and every repair. The move follows the tree
+       builder, because made before it the register tree came out 46 ps later on average
+       and the symbol stream's ready path missed by 28 ps at global route. The risks report
+       fails a pair more than 3 um apart, on two leaves, or with a cell that synthesis did
+       not put between the stages. The one gate of the stage's synchronous reset (an
+       inverter at the core reset's flops, which have only an inverted output) stays, since
+       the RTL is frozen.
+     - risks report's synchronizer placement table on both layouts (``make risks``), and
+       ``make check-sync-test`` on six bad tables
+   * - S5
+     - The derivative's 15 pairs are already 0.5 to 2.8 um apart, so laying it out again
+       throws away its signed-off database and its byte-for-byte guard, with 1.34 mW of
+       power margin, 45 hold buffers and 1.6 ps of port skew to lose.
+     - minor
+     - Only release 3.0's layout is laid out again. The derivative's settings leave the step
+       out and its final DEF rebuilds byte for byte. The risks report holds it to the rule,
+       and it fails there: three of its pairs (``u_enable_sync``, ``u_acknowledge_sync``,
+       ``u_job_open_sync``) sit on two leaves. This stays a listed miss of the release.
+     - derivative's DEF SHA-256 in the release run; risks report; trial compact-s1 with the
+       step
 
 Not adopted
 -----------
