@@ -92,3 +92,15 @@ gatesim-bench-2,89e2dc9,sign-off,,,,,,,signoff/izumo_mdet_compact.toml --only ga
 scan-shift-bench,89e2dc9,netlist,,,,,,,make scan-shift on release 3.1's final netlist with the 128x64 model's Gram set check (c21def7): 8 chains of 1369 to 1370 and 163 flops; 1626 bits a chain checked with 0 wrong; make reset-x and make wrap (both grades) pass too
 metastability-1,89e2dc9,cell simulation,,,,,,,SDFHx1_ASAP7_75t_L at SS (0.63 V; 100 C) from the kit's extracted netlist with 1.05 fF on QN: tau 12.41 ps and T_w 3.06 ps (make metastability); MTBF of the 15 synchronizers of eight instances from runs/risks-5.txt 4.6e4 years at 800 ps and 4.7e9 at 941 ps on release 3.0's layout and 4.3e11 at 941 ps on the compact derivative against 1000 years: PASS (make mtbf)
 metastability-2,89e2dc9,cell simulation,,,,,,,as metastability-1 at 0.603 V (worst static droop of the final layout): tau 13.55 ps and T_w 3.14 ps; eight instances 1.1e3 years at 800 ps on release 3.0's layout with the slacks of 0.63 V; figures not committed
+sync-t1,89e2dc9,global route,-28.4,,,,,,release 3.0's layout with the synchronizer step before the tree builder (pairs held through legalization): register tree one level shallower and 46 ps later on average at SS; sym_ready to the output gate's enable -28.4 ps at global route; stopped there (runs/sync-1.rst)
+timing-32a,89e2dc9,sign-off,+22.0,0.0,+8.4,,,,signoff/izumo_mdet_1g25.toml --only slack on release 3.0's layout with the step after the tree builder and the join to the first stage's leaf (4 pairs moved) and release 3.1's ECO: sym_ready to sym_last at SS; own checks passed (15 pairs 0.27 to 1.89 um; core enable settling slack 645 ps against 550 ps)
+timing-32b,89e2dc9,sign-off,,,,,,,the ECO's timing of timing-32a against sign-off's: the port budgets' reference register read 7 ps early before the extracted wires; the ECO saw the symbol stream's ready paths 8 ps better than sign-off
+timing-32c,89e2dc9,sign-off,+24.6,0.0,+7.7,,,,as timing-32a with the ECO's setup bar at 30 ps and the constraints read again on the extracted wires: sym_ready to u_output.u_output_gate.u_cell/ENA at SS at 800 ps
+timing-32d,89e2dc9,sign-off,+37.9,0.0,+8.2,,,,as timing-32c with the output gate clocked through one BUFx4 behind the tree (its enable read -22.5 ps there): lane 1 product_ri to product_imag at SS at 800 ps; final DEF d547a27e...fe87f (the layout of signoff-33 and signoff-34)
+compact-s1,89e2dc9,sign-off,+39.8,0.0,+8.5,,,,the derivative laid out again with the synchronizer step at 941 ps: every pair within 3 um on one leaf; 52.59 mW; port skew 40.8 ps over the 40 ps goal; not adopted (the derivative keeps DEF 15099b93...8745)
+signoff-33,89e2dc9,sign-off,+37.9,0.0,+8.2,,0,11043,izumo_mdet_1g25 with --record on the layout of timing-32d at 246c87d (final DEF d547a27e...fe87f): SIGNOFF PASS 28 checks; goals 8 of 8 (62.83 mW; setup +37.9 ps; hold +8.2 ps; port skew 26.3 ps; 75.45 M/s); IR 2.07% and 1.70%; mutants 27 of 30 and 20 of 20 (release bench alone); 11 figures renewed in runs/signoff.csv
+signoff-34,89e2dc9,sign-off,+178.9,0.0,+8.2,,0,11043,izumo_mdet with --record on the same layout: SIGNOFF PASS 29 checks; goals 6 of 6 (53.79 mW; hold +8.2 ps; port skew 26.3 ps; 64.14 M/s); IR 1.77% and 1.45%; mutants 29 of 30 and 20 of 20 with the extra benches; coverage 100% lines and 99.59% branches
+idle-32,89e2dc9,sign-off,,,,,,,idle power of the layout of signoff-33 with the idle configurations: 32.33 mW at 800 ps and 27.81 mW at 941 ps (release 3.1: 32.43 and 27.92 mW); SRAM macros 26.91 mW by the limits' allowance
+hold-2,89e2dc9,final,,,,,,,make hold-report on the layout of signoff-33: 1794 hold buffers of 50709 placed cells (265 on scan inputs; 249 with an SRAM load; 1280 other); release 3.1: 1759
+own-32,89e2dc9,final,,,,,,,make signoff-checks on the layout of signoff-33 (246c87d with the wrap run's random start): every own check passed; SLVT 16.9%; spares 507 (1.00%; 14.4 um); port skew 23.9/21.3/20.9 ps at SS/TT/FF; models within 0.7 ps; 15 synchronizer pairs 0.27 to 1.40 um each on one leaf; MTBF 4.9e7 years at 800 ps and 5.0e12 at 941 ps (eight instances); capture 32 patterns 9749 flops 3 faults caught
+own-33,89e2dc9,final,,,,,,,make PART=compact signoff-checks on the derivative (DEF 15099b93...8745 rebuilt byte for byte): every own check passed but risks: 3 of 15 synchronizer pairs on two leaves (u_enable_sync; u_snapshot.u_acknowledge_sync; u_job_open_sync); MTBF 4.3e11 years at 941 ps (eight instances); capture 32 patterns 3 faults caught

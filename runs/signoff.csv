@@ -1,34 +1,34 @@
 name,figure,value
-izumo_mdet,bench_cycles,7582
+izumo_mdet,bench_cycles,7583
 izumo_mdet,bench_solve_rate_msps,64.14
-izumo_mdet,cell_area_um2,8098.93
+izumo_mdet,cell_area_um2,8095.18
 izumo_mdet,core_area_um2,17322.4
 izumo_mdet,die_area_um2,17386.1
 izumo_mdet,excepted_endpoints,30096
 izumo_mdet,exceptions,13
-izumo_mdet,hold_slack_ns,0.008263
+izumo_mdet,hold_slack_ns,0.008233
 izumo_mdet,max_delays_ns,10.941
 izumo_mdet,period_ns,0.941
-izumo_mdet,power_mw,53.9368
-izumo_mdet,setup_slack_ns,0.168451
+izumo_mdet,power_mw,53.7916
+izumo_mdet,setup_slack_ns,0.178869
 izumo_mdet,synth_cells,43212
 izumo_mdet,timed_endpoints,50638
-izumo_mdet,wire_length_um,448730
+izumo_mdet,wire_length_um,445968
 izumo_mdet_1g25,bench_cycles,7593
 izumo_mdet_1g25,bench_solve_rate_msps,75.45
-izumo_mdet_1g25,cell_area_um2,8098.93
+izumo_mdet_1g25,cell_area_um2,8095.18
 izumo_mdet_1g25,core_area_um2,17322.4
 izumo_mdet_1g25,die_area_um2,17386.1
 izumo_mdet_1g25,excepted_endpoints,30096
 izumo_mdet_1g25,exceptions,13
-izumo_mdet_1g25,hold_slack_ns,0.008263
+izumo_mdet_1g25,hold_slack_ns,0.008233
 izumo_mdet_1g25,max_delays_ns,10.8
 izumo_mdet_1g25,period_ns,0.8
-izumo_mdet_1g25,power_mw,63.0109
-izumo_mdet_1g25,setup_slack_ns,0.027452
+izumo_mdet_1g25,power_mw,62.8342
+izumo_mdet_1g25,setup_slack_ns,0.037869
 izumo_mdet_1g25,synth_cells,43212
 izumo_mdet_1g25,timed_endpoints,50638
-izumo_mdet_1g25,wire_length_um,448730
+izumo_mdet_1g25,wire_length_um,445968
 izumo_mdet_compact,bench_cycles,7582
 izumo_mdet_compact,bench_solve_rate_msps,64.14
 izumo_mdet_compact,cell_area_um2,7728
