@@ -41,6 +41,39 @@ again, because the core takes the next row and subcarrier as part of them. After
 fabric reset the software reads ``SET_OPEN`` and ``JOB_OPEN`` in ``STATUS``. If the
 sources cannot continue, the software asserts ``rst_n`` to abandon the open set and job.
 
+Synchronizers
+~~~~~~~~~~~~~
+
+The block has 15 two-flop synchronizers: the core reset synchronizer on ``clk``, three
+levels from ``hclk`` into ``clk`` (``CLEAR``, ``ENABLE`` and the counter snapshot's
+request) and eleven levels from ``clk`` into ``hclk``. Both stages are
+``SDFHx1_ASAP7_75t_L`` scan flops. From release 3.2 the second stage of each stands beside
+its first, within 3 um (centres, x + y), on the same clock leaf, with one gate between
+them, that of the second stage's synchronous reset. The risks report of each layout lists
+every pair (``make risks``).
+
+The flop was simulated at SS (0.63 V, 100 C) from the kit's transistor netlist: tau =
+12.41 ps and T_w = 3.06 ps (``runs/metastability-1.rst``). The MTBF of each synchronizer is
+e^(t_s / tau) / (T_w f_clk f_data), with t_s its settling slack at SS on the final layout,
+f_clk its capture clock and f_data its source clock, a level that changes in every source
+cycle. ``rst_n`` has no source clock, and is taken to change once a microsecond. For
+eight instances together:
+
+==========================  =====  ========================  ====================  ===============
+layout                      grade  least, one synchronizer   one instance, all 15  eight instances
+==========================  =====  ========================  ====================  ===============
+``izumo_mdet`` (3.2)        800    ``u_enable_sync``, 8.5e8  3.9e8 years           4.9e7 years
+                            ps     years (t_s 646.2 ps)
+``izumo_mdet`` (3.2)        941    ``u_enable_sync``,        4.0e13 years          5.0e12 years
+                            ps     8.6e13 years
+``izumo_mdet_compact``      941    ``u_enable_sync``,        3.4e12 years          4.3e11 years
+                            ps     3.6e12 years (t_s
+                                   747.9 ps)
+==========================  =====  ========================  ====================  ===============
+
+The figures are from the risks reports of the final layouts (runs own-32 and own-33). They
+rest on the cell's characterization with its stated load and slews, not on a measurement.
+
 Speed grades
 ------------
 
@@ -162,7 +195,8 @@ The sign-off power run takes the workload run's activity on the final netlist wi
 extracted wires, at SS and the period of each grade. From release 3.0 on, each SRAM macro
 is clocked only in the cycles in which it reads or writes (section Release 3.0). Release
 3.0 draws 63.01 mW at 800 ps and 53.94 mW at 941 ps (run try30b, the layout of the record
-runs signoff-27 and signoff-28), release 2.0 and 2.1 drew 78.69 and 67.25 mW (runs
+runs signoff-27 and signoff-28), and its layout of release 3.2 62.83 and 53.79 mW (record
+runs signoff-33 and signoff-34), release 2.0 and 2.1 drew 78.69 and 67.25 mW (runs
 signoff-21 and signoff-22), summed by part from the run's report of each instance with
 ``scripts/power_parts.py``:
 
@@ -223,7 +257,7 @@ order. The scan flops have only an inverted output, so a chain with an odd numbe
 flops inverts its pattern at ``scan_out``.
 
 =====  =========  =====  =====================================================
-chain  clock      flops  first flop (release 3.0)
+chain  clock      flops  first flop (release 3.2)
 =====  =========  =====  =====================================================
 0      ``clk``    1,369  ``u_gram_ingest.write_data[8]``
 1      ``clk``    1,369  ``g_lane[1].u_lane.transport[10]``
@@ -232,7 +266,7 @@ chain  clock      flops  first flop (release 3.0)
 4      ``clk``    1,370  ``g_lane[2].u_lane.product_imag[23]``
 5      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[80]``
 6      ``clk``    1,370  ``g_lane[0].u_lane.product_ii[5]``
-7      ``hclk``   163    ``u_regs.u_armed_sync.second_stage``
+7      ``hclk``   163    ``u_regs.g_error_sync[1].u_sync.second_stage``
 =====  =========  =====  =====================================================
 
 Chain 7 has 161 flops in releases 1.2 and 2.0 (160 in release 1.1), with
@@ -611,6 +645,39 @@ following figures rest on it and are estimates:
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
+
+Release 3.2
+-----------
+
+Release 3.2 lays out release 3.0's ``izumo_mdet`` again, with the synchronizers' stages
+placed together (section Synchronizers), and keeps the derivative's layout of release
+3.1. The RTL, function, registers, ports, outline, pins, pin order, layers and supply pins
+of both parts are unchanged, so ``izumo_mdet`` of release 3.2 drops into release 3.0's
+place. Its views are new and replace release 3.0's:
+
+* the netlist, SPEF, GDS and timing models, since the cells moved. The timing models
+  agree with the flat timing within 0.7 ps at every interface (run own-32). The symbol
+  stream's output gate is clocked one buffer later than in release 3.0, so ``sym_ready``
+  has more time in the block: its setup figure in the SS model is -21.8 ps.
+* the scan description. The chains keep their lengths, and chain 7 now starts at
+  ``u_regs.g_error_sync[1].u_sync.second_stage``.
+* the spare list: 507 cells in 39 groups as before, at new places.
+
+=============================  ============================  ============================
+item                           ``izumo_mdet`` (3.0)          ``izumo_mdet`` (3.2)
+=============================  ============================  ============================
+setup at SS, 800 ps            +27.5 ps                      +37.9 ps
+hold at FF                     +8.3 ps                       +8.2 ps
+power at SS, workload          63.01 mW (800 ps), 53.94 mW   62.83 mW (800 ps), 53.79 mW
+                               (941 ps)                      (941 ps)
+power at SS, idle              32.43 and 27.92 mW            32.33 and 27.81 mW
+port skew, sign-off            21.9 ps func, 25.5 ps shift   24.9 ps func, 26.3 ps shift
+static IR drop at SS, 800 ps   VDD 2.07%, VSS 1.70%          VDD 2.07%, VSS 1.70%
+synchronizer stages apart      up to 46.3 um                 0.27 to 1.40 um, one leaf
+=============================  ============================  ============================
+
+The figures of release 3.2 come from the record runs signoff-33 and signoff-34, the idle
+run idle-32 and the own checks own-32.
 
 Release 3.1: the compact derivative
 -----------------------------------

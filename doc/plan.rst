@@ -1389,3 +1389,131 @@ of 1.65% and 1.44%, 10.3% SLVT cells and 2,255 hold buffers (runs signoff-30 and
 ``runs/compact-1.rst``). The saving is in the logic, which synthesis builds smaller for the
 longer period, and the macros and flops draw as before. The timing models agree with the
 flat timing within 0.7 ps.
+
+Release 3.2: test and reliability at hand-off
+---------------------------------------------
+
+Release 3.1 signs off two parts, ``izumo_mdet`` and the compact derivative
+``izumo_mdet_compact``. Release 3.2 closes three gaps in what the hand-off shows: the
+release bench stood at the mutant bar, capture was never simulated, and the synchronizers
+had no placement rule and no MTBF figure. The RTL and function stay frozen at 89e2dc9 and
+the limits are unchanged. Only release 3.0's layout is laid out again.
+
+The release bench
+~~~~~~~~~~~~~~~~~
+
+Section Verification, "Release 3.2: the release bench at the mutant bar", gives the new
+checks, the scan episode inside both resets (review S1), each draw's figure and the
+reason for each survivor. The default draw gives 27 of 30 against the target of 28.
+
+Capture
+~~~~~~~
+
+The capture test (``make capture``, and ``make capture-faults`` with its planted faults)
+runs on the final netlist of each layout in the own checks, and so in ``make signoff`` and
+``make release``. It loads 32 random patterns through the eight chains at the shift
+clock, drops ``scan_en``, gives ``hclk`` and then ``clk`` one capture pulse a shift period
+(10 ns) apart, unloads, and compares every chained flop with a second copy of the netlist
+whose flops are set directly and which gets the same pulses (reviews S2 and S3). The
+integration notes, section Capture, give the order and the flops that a tester must mask;
+``runs/capture-1.rst`` gives the method.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Each instance has 15 two-flop synchronizers: the core reset synchronizer, three levels
+from ``hclk`` into ``clk`` and eleven from ``clk`` into ``hclk``. The tree stage finds them
+by query from the crossing entries of the layout's sign-off configuration
+(``scripts/crossing_levels.py`` writes the levels, ``flow/sync_pairs.tcl`` follows each
+level to its first stage and that stage's output to the second), places each second
+stage, with the gate of its synchronous reset, in the nearest free spot beside its first
+stage, holds the pair through legalization, and joins the second stage's clock pin to
+the first stage's leaf where the tree builder split them (review S4). The risks report
+lists each pair's distance, both clock nets and the cells between the stages, and
+``scripts/check_sync.py`` fails a pair more than 3 um apart (centres, x + y), on two
+leaves, or with a cell between that synthesis did not put there or more than one.
+
+* The step follows the tree builder, where the requirement placed it before. Made before
+  it (trial sync-t1), the register tree came out one level shallower and 46 ps later on
+  average at SS, and the symbol stream's ready path to the output gate missed by 28 ps at
+  global route. After it, the tree is release 3.0's and the moved pairs join their first
+  stage's leaf, which is what the rule asks of the tree.
+* Each pair has one cell between its stages: the gate of the second stage's synchronous
+  reset (a NOR2, NAND2 or inverter), which synthesis builds from the frozen RTL because no
+  scan flop of the kit has a reset pin. The rule as written, no cell between, therefore
+  cannot be met without an RTL change. The check allows that one gate and nothing else,
+  and the settling slack of each pair is taken through it.
+* The derivative's settings leave the step out (review S5). Its risks report holds it to
+  the rule and fails: three of its pairs (``u_enable_sync``,
+  ``u_snapshot.u_acknowledge_sync``, ``u_job_open_sync``) stand within 3 um but on two
+  leaves. A trial of the derivative with the step (compact-s1) put every pair on one leaf
+  but read a port skew of 40.8 ps, over the 40 ps goal, so the derivative's layout stays
+  release 3.1's.
+
+Two changes to the ECO came with the new layout, because its first routed trial read
++22.0 ps of setup at SS at 800 ps (timing-32a) against the goal of +25 ps, on the symbol
+stream's ready paths:
+
+* The ECO repairs setup where the extracted slack is under 30 ps, not only where it
+  fails, and reads the constraints again once the wires are loaded, so that the port
+  budgets count from the same register as sign-off (trial timing-32c, +24.6 ps).
+* The symbol stream's output gate takes its enable from ``sym_ready`` and stood about
+  28 ps ahead of the register mean. Where its enable holds less than 35 ps behind the
+  tree (it read -22.5 ps), the tree stage clocks it through one ``BUFx4`` (run timing-32d,
+  +37.9 ps).
+
+The derivative keeps release 3.1's ECO rules, and its final DEF rebuilds byte for byte.
+``runs/sync-1.rst`` records the trials.
+
+Metastability and MTBF
+~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizers' flop, ``SDFHx1_ASAP7_75t_L``, is simulated at SS (0.63 V, 100 C, the
+kit's slow transistor models) from the kit's extracted transistor netlist
+(``char/sdfh_capture.sp``, ``char/metastability.py``, ``make metastability``). The fit of
+the clock-to-output delay against the data-to-clock offset gives tau = 12.41 ps and
+T_w = 3.06 ps (``runs/metastability-1.rst``, with what the figures rest on and what was
+not modelled). Each synchronizer's MTBF is e^(t_s / tau) / (T_w f_clk f_data), with t_s
+its settling slack at SS on the final layout, f_clk its capture clock and f_data its
+source clock; for the core reset synchronizer ``rst_n`` is taken to change once a
+microsecond. The risks report gives each synchronizer's figure at every grade that the
+layout signs off at and fails under 1,000 years for the 15 synchronizers of eight
+instances together.
+
+==========================  =====  ========================  ====================  ===============
+layout                      grade  least, one synchronizer   one instance, all 15  eight instances
+==========================  =====  ========================  ====================  ===============
+``izumo_mdet`` (3.2)        800    ``u_enable_sync``, 8.5e8  3.9e8 years           4.9e7 years
+                            ps     years (t_s 646.2 ps)
+``izumo_mdet`` (3.2)        941    ``u_enable_sync``,        4.0e13 years          5.0e12 years
+                            ps     8.6e13 years
+``izumo_mdet_compact``      941    ``u_enable_sync``,        3.4e12 years          4.3e11 years
+                            ps     3.6e12 years (t_s
+                                   747.9 ps)
+==========================  =====  ========================  ====================  ===============
+
+The figures come from the risks reports of runs own-32 and own-33. The ``clk`` synchronizers
+bind, since their settling time is a ``clk`` period; those on ``hclk`` have 2.5 ns.
+
+Targets
+~~~~~~~
+
+SIGNOFF PASS with the release bars for ``izumo_mdet_1g25``, ``izumo_mdet`` and
+``izumo_mdet_compact``, every own check of both layouts passing, and the goals of releases
+3.0 and 3.1 unchanged; the release bench alone at least 28 of 30 and 20 of 20 at the
+default draw and 26 of 30 and 14 of 20 at seeds 2 to 5; the capture test on both final
+netlists with each planted fault caught; every synchronizer's stages within 3 um, on one
+leaf, with no cell between; MTBF at least 1,000 years for eight instances at each grade.
+
+Measured
+~~~~~~~~
+
+Release 3.0's layout laid out again signs off at both grades (record runs signoff-33 and
+signoff-34): +37.9 ps of setup at SS at 800 ps (+178.9 ps at 941 ps), +8.2 ps of hold at
+FF, 62.83 mW at 800 ps and 53.79 mW at 941 ps on the workload, 32.33 and 27.81 mW at idle
+(run idle-32), a sign-off port skew of 24.9 ps in ``func`` and 26.3 ps in ``shift``,
+1,794 hold buffers (run hold-2), IR drop of 2.07% and 1.70% at 800 ps, 16.9% SLVT cells,
+507 spares, and timing models within 0.7 ps of flat timing (run own-32). The outline, pins
+and pin order are release 3.0's. Its final DEF, SHA-256 d547a27e...fe87f, is the new
+reference. The 15 synchronizers stand 0.27 to 1.40 um apart, each on one leaf
+(``runs/sync-1.rst``). The derivative's layout is release 3.1's, rebuilt byte for byte.
