@@ -104,3 +104,5 @@ idle-32,89e2dc9,sign-off,,,,,,,idle power of the layout of signoff-33 with the i
 hold-2,89e2dc9,final,,,,,,,make hold-report on the layout of signoff-33: 1794 hold buffers of 50709 placed cells (265 on scan inputs; 249 with an SRAM load; 1280 other); release 3.1: 1759
 own-32,89e2dc9,final,,,,,,,make signoff-checks on the layout of signoff-33 (246c87d with the wrap run's random start): every own check passed; SLVT 16.9%; spares 507 (1.00%; 14.4 um); port skew 23.9/21.3/20.9 ps at SS/TT/FF; models within 0.7 ps; 15 synchronizer pairs 0.27 to 1.40 um each on one leaf; MTBF 4.9e7 years at 800 ps and 5.0e12 at 941 ps (eight instances); capture 32 patterns 9749 flops 3 faults caught
 own-33,89e2dc9,final,,,,,,,make PART=compact signoff-checks on the derivative (DEF 15099b93...8745 rebuilt byte for byte): every own check passed but risks: 3 of 15 synchronizer pairs on two leaves (u_enable_sync; u_snapshot.u_acknowledge_sync; u_job_open_sync); MTBF 4.3e11 years at 941 ps (eight instances); capture 32 patterns 3 faults caught
+signoff-35,89e2dc9,sign-off,+37.9,0.0,+8.2,,0,11043,release run of release 3.2: make release from a clean clone of bd6081b beside the lock (120 min; CI beside it for 24 min): final DEFs as in signoff-33/34 (d547a27e...fe87f) and release 3.1 (15099b93...8745) byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 (goals 5 of 5; record 17 of 17; 52.65 mW); own checks of release 3.0's layout passed; the derivative's failed in the risks report only (3 synchronizers on two leaves; listed); make release ended with release failed for the derivative
+idle-33,89e2dc9,sign-off,,,,,,,idle power of the derivative's layout with signoff/izumo_mdet_compact_idle.toml and the release bench of release 3.2: 27.31 mW (as idle-31)
