@@ -2,8 +2,9 @@ izumo-mdet releases
 ===================
 
 izumo-mdet is released as a commit and a release run. Every release run was ``make release`` from a
-clean clone beside the locked limits and testbench, and gave SIGNOFF PASS with the release bars for
-every configuration of its time, with every own check passing. Where the release commit only records
+clean clone beside the lock of its time, and gave SIGNOFF PASS with the release bars for every
+configuration of its time. Every own check passed up to release 3.1; in release 3.2 the derivative's
+risks report fails its synchronizer rule, as listed in its section. Where the release commit only records
 that run, the figures come from the commit that was cloned, which is named too. Each release builds
 from its commit beside the lock of its time. The repository holds no tag for any release.
 
@@ -13,6 +14,7 @@ the run records in ``runs/`` give the verdicts and the whole tables.
 =======  =======  ============  ===========  ==========================
 release  commit   figures from  release run  record
 =======  =======  ============  ===========  ==========================
+3.2      current  bd6081b       signoff-35   ``runs/release-3.2.rst``
 3.1      20872be  5cac7bc       signoff-32   ``runs/release-3.1.rst``
 3.0      6e717c2  914ae01       signoff-29   ``runs/release-3.0.rst``
 2.1      0ab3aca  17497f9       signoff-26   ``runs/release-2.1.rst``
@@ -21,6 +23,39 @@ release  commit   figures from  release run  record
 1.1      ae559d0  ae559d0       signoff-12   ``runs/release-1.1.rst``
 1.0      7edd195  7edd195       signoff-10   ``runs/release-1.rst``
 =======  =======  ============  ===========  ==========================
+
+Release 3.2
+-----------
+
+Release 3.2 is the commit that adds its release record, ``runs/release-3.2.rst``, with this section
+("current" in the table, until the next release names it). Its figures come from commit bd6081b
+(release run signoff-35);
+the README gives its targets table and open items. The RTL stays frozen at 89e2dc9. It closed:
+
+- the release bench off the mutant bar: a scan episode inside both resets that the gate-level runs
+  take on the stitched netlists, the Gram set macros compared at every edge in the 128x64 model,
+  and checks at the ports of ``IDLE``, the latency floor, the idle close, the reads after
+  ``hresetn``, backpressure and the full rate; 27 of 30 at the default draw (target 28, listed) and
+  27 to 29 of 30 at seeds 2 to 5 (plan, section Verification)
+- the capture test on both final netlists, 32 patterns with ``hclk`` and then ``clk`` a shift period
+  apart, 9,749 flops compared in each, three planted faults caught, in ``make signoff`` and
+  ``make release`` (``runs/capture-1.rst``)
+- the synchronizer step behind the tree builder, the risks report's placement table and its rule,
+  seen failing on six bad tables (``make check-sync-test``); release 3.0's layout laid out again with
+  its 15 pairs 0.27 to 1.40 um apart on one leaf each, setup +37.9 ps at 800 ps after two ECO
+  changes (``runs/sync-1.rst``); its new final DEF d547a27e...fe87f recorded in signoff-33 and
+  signoff-34
+- the synchronizers' flop characterized at SS from the kit's transistor netlist (tau 12.41 ps, T_w
+  3.06 ps, ``runs/metastability-1.rst``) and the MTBF of the 15 synchronizers of eight instances in
+  the risks report: 4.9e7 years at 800 ps, 5.0e12 at 941 ps, 4.3e11 on the derivative
+- the congestion map's reader failing on an entry it cannot parse (``make congestion-map-test``),
+  and ``runs/compact-1.rst`` saying what each count of congested edges counts
+- this document, with the earlier releases moved out of the README
+- the review's S1 to S5 in the review table
+
+Its listed misses are the release bench's 27 of 30 at the default draw, the derivative's three
+synchronizers on two leaves (its risks report fails, so ``make release`` reports its own checks
+failed), and the reset gate between every synchronizer's stages (``signoff/pending``).
 
 Release 3.1
 -----------
