@@ -265,9 +265,16 @@ check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 ci-flow: ci-checks equivalence early check-floorplan
 
 # The same for every layout: release 3.0's and the compact derivative's.
+# Both layouts side by side, each with its own log, printed when both have ended.
 ci-flows:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-flow PART=compact
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory ci-flow PART=compact > build/ci-flow-compact.log 2>&1 & second=$$!; \
+	  wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	  cat build/ci-flow.log build/ci-flow-compact.log; \
+	  if [ $$first_status -ne 0 ]; then echo "ci-flows: release 3.0's layout failed"; fi; \
+	  if [ $$second_status -ne 0 ]; then echo "ci-flows: the compact derivative failed"; fi; \
+	  test $$first_status -eq 0 && test $$second_status -eq 0
 
 # SKEW, INSERTION AND UTILIZATION
 # At each corner in a session of its own: behind the tree on estimated wires, on the final layout
@@ -535,8 +542,18 @@ release:
 
 # TESTS
 # The README's test command; CI runs it on a clean clone.
-ci: model function-ci mutants-ci wrap check-pins-test check-sync-test congestion-map-test mtbf-test metastability-test \
-    ci-flows
+# The layouts' flows run beside the rest, which uses few of the cores while it compiles and simulates.
+CI_REST := model function-ci mutants-ci wrap check-pins-test check-sync-test congestion-map-test mtbf-test \
+           metastability-test
+
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-flows > build/ci-flows.log 2>&1 & flows=$$!; \
+	  $(MAKE) --no-print-directory $(CI_REST); rest_status=$$?; \
+	  wait $$flows; flows_status=$$?; cat build/ci-flows.log; \
+	  if [ $$rest_status -ne 0 ]; then echo "ci: the function and check tests failed"; fi; \
+	  if [ $$flows_status -ne 0 ]; then echo "ci: the layout flows failed"; fi; \
+	  test $$rest_status -eq 0 && test $$flows_status -eq 0
 
 test: ci
 
