@@ -106,3 +106,4 @@ own-32,89e2dc9,final,,,,,,,make signoff-checks on the layout of signoff-33 (246c
 own-33,89e2dc9,final,,,,,,,make PART=compact signoff-checks on the derivative (DEF 15099b93...8745 rebuilt byte for byte): every own check passed but risks: 3 of 15 synchronizer pairs on two leaves (u_enable_sync; u_snapshot.u_acknowledge_sync; u_job_open_sync); MTBF 4.3e11 years at 941 ps (eight instances); capture 32 patterns 3 faults caught
 signoff-35,89e2dc9,sign-off,+37.9,0.0,+8.2,,0,11043,release run of release 3.2: make release from a clean clone of bd6081b beside the lock (120 min; CI beside it for 24 min): final DEFs as in signoff-33/34 (d547a27e...fe87f) and release 3.1 (15099b93...8745) byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 (goals 5 of 5; record 17 of 17; 52.65 mW); own checks of release 3.0's layout passed; the derivative's failed in the risks report only (3 synchronizers on two leaves; listed); make release ended with release failed for the derivative
 idle-33,89e2dc9,sign-off,,,,,,,idle power of the derivative's layout with signoff/izumo_mdet_compact_idle.toml and the release bench of release 3.2: 27.31 mW (as idle-31)
+ci-32,89e2dc9,ci,,,,,,,.ci/run on a clean clone of 209eff6 with an empty HOME: passed in 611 s with the two layouts' flows side by side and beside the function and check tests (27.8 minutes one after the other at a2914df)
