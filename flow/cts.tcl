@@ -59,8 +59,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts -out_file $flow_dir/reports/cts.txt
 
 set sync_pairs {}
-if {$sync_pairs_together} {
+if {$sync_pairs_together || $sync_pairs_joined} {
   set sync_pairs [sync_pairs [read_sync_levels $flow_dir/sync_levels.txt]]
+}
+if {$sync_pairs_together} {
   set obstacles {}
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
@@ -165,8 +167,9 @@ if {$sync_pairs_together} {
 
 # ONE LEAF A SYNCHRONIZER
 # The tree builder clusters sinks by place and may still split a pair. The second stage then moves to
-# the first stage's leaf, and a leaf buffer left with no load goes.
-foreach pair $sync_pairs {
+# the first stage's leaf, and a leaf buffer left with no load goes. This comes before the chains are
+# stitched by leaf below, so that the moved flop's scan neighbours are taken from its new leaf.
+foreach pair [expr {$sync_pairs_joined ? $sync_pairs : {}}] {
   lassign $pair first second
   set net [[[[block] findInst $first] findITerm CLK] getNet]
   set iterm [[[block] findInst $second] findITerm CLK]
@@ -319,6 +322,42 @@ foreach buffer [lsort -unique $fed] {
   odb::dbNet_destroy $net
 }
 estimate_parasitics -placement
+
+# WEAK BRANCH BUFFERS
+# The tree builder may leave its weakest buffer at a node that heads several branches. Where the
+# settings name a branch buffer, a tree buffer that drives at least branch_buffer_heads other tree
+# buffers and is weaker (earlier in the list of clock buffers) is given that size. A buffer that
+# drives clock gates is left alone: those branches were balanced on the gate, and a leaf buffer over
+# seven gates made stronger put their registers 10 ps earlier, the layout's earliest (trial
+# compact-j2). The
+# derivative had one such node, a BUFx4 over six branches of the initial guess, the matched-filter
+# ingest and the sequencer: it took 47 ps at SS, and the port registers below it stood 40 ps after
+# the register mean, the worst of the layout.
+if {$branch_buffer ne ""} {
+  set limit [lsearch $clock_buffers $branch_buffer]
+  if {$limit < 0} {
+    error "branch buffer $branch_buffer is not one of the clock buffers"
+  }
+  set stronger [[ord::get_db] findMaster $branch_buffer]
+  foreach inst [[block] getInsts] {
+    set size [lsearch $clock_buffers [[$inst getMaster] getName]]
+    if {$size < 0 || $size >= $limit} continue
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set heads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $load]} {
+        incr heads
+      }
+    }
+    if {$heads < $branch_buffer_heads} continue
+    puts "Branch buffer: [$inst getName] ([[$inst getMaster] getName]) heads $heads branches, now $branch_buffer"
+    $inst swapMaster $stronger
+  }
+  estimate_parasitics -placement
+}
 
 # PORT-FED CLOCK GATE
 # The symbol stream's output gate takes its enable from sym_ready through two cells, and stands two tree

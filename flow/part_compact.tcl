@@ -30,12 +30,25 @@ set m7_reserved_tracks 616
 set placed_utilization_max 0.72
 
 # SYNCHRONIZERS
-# The derivative's 15 pairs stood 0.5 to 2.8 um apart without the step, so its signed-off layout is
-# kept and the step is left out.
+# The derivative's 15 pairs stood 0.5 to 2.8 um apart without the placement step, so its placement is
+# left as it was. The tree builder split three of them over two leaves, so right after the tree each
+# split pair's second stage joins its first stage's leaf (plan, section "Release 3.3: the derivative's
+# synchronizers on one leaf").
 set sync_pairs_together 0
+set sync_pairs_joined 1
+
+# CLOCK TREE
+# Behind the late branches, a tree buffer that drives three or more tree buffers is at least a BUFx8.
+# The tree builder left a BUFx4 over six buffers (47 ps at SS), and the port registers below it stood
+# 40 ps after the register mean: 40.3 ps of port skew in shift at sign-off against the 40 ps goal
+# (trial compact-j1). With a BUFx8 there, sign-off read 26.4 ps in func and 27.9 ps in shift (trial
+# compact-j3).
+set branch_buffer BUFx8_ASAP7_75t_L
 
 # ECO
-# The derivative's layout is kept as signed off in release 3.1, so its ECO keeps that release's rules:
-# setup repaired only where it fails, and port budgets as read before the extracted wires.
-set eco_setup_margin 0
-set eco_budgets_extracted 0
+# Port budgets are read again once the wires are extracted, so that the ECO times the ports from the
+# same register as sign-off. Setup is repaired below 10 ps: the derivative signs off at 941 ps with
+# no margin goal, and 10 ps covers the 8 ps by which the ECO's port paths read better than sign-off's
+# before that correction (run timing-32b), in case the correction leaves part of it.
+set eco_setup_margin 10
+set eco_budgets_extracted 1

@@ -73,6 +73,9 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # must then lie within this distance (x + y, um).
 set sync_pairs_together 1
 set sync_pair_distance 3.0
+# Right after the tree builder, the second stage of a pair that the builder split moves onto its first
+# stage's leaf, before the chains are stitched leaf by leaf.
+set sync_pairs_joined 1
 
 # CLOCK TREE
 # Setup is repaired at SS, hold at SS and FF.
@@ -93,6 +96,10 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # extracted wires put the gated branches about 10 ps later than the estimate.
 set late_branch_bar 20
 set late_branch_rounds 2
+# A tree buffer weaker than this that drives at least branch_buffer_heads tree buffers takes this
+# size behind the late branches; empty leaves the tree builder's sizes (release 3.0's layout).
+set branch_buffer ""
+set branch_buffer_heads 3
 # The symbol stream's output gate is clocked one buffer later where its enable from sym_ready holds
 # less than this setup slack (ps) at SS behind the tree. Release 3.2's layout read +21.8 ps there and
 # +24.6 ps at sign-off without it (run timing-32c), under the 800 ps grade's goal of +25 ps.
