@@ -37,11 +37,13 @@ DUTY_DIR    = build/duty
 DUTY_LIST   = $(DUTY_DIR)/files.f
 DUTY_PERIOD = 0.941
 DUTY_FLAGS  = --top duty_top --seed 1 --timescale 1ns/1fs --threads 2 --build-threads 2 \
-	      +test=workload +period_ns=$(DUTY_PERIOD)
+	      +period_ns=$(DUTY_PERIOD)
 
-# One run: $(1) its name, $(2) the case, $(3) the case folder, $(4) and $(5) the window's symbols.
+# One run: $(1) its name, $(2) the case, $(3) the case folder, $(4) and $(5) the window's symbols, and
+# $(6) the test, the workload's where none is given.
 define duty_run
-	@poppy sim -f $(DUTY_LIST) $(DUTY_FLAGS) +case=$(2) +cases=$(3) +duty_first=$(4) +duty_last=$(5) \
+	@poppy sim -f $(DUTY_LIST) $(DUTY_FLAGS) +test=$(or $(6),workload) +case=$(2) +cases=$(3) \
+	  +duty_first=$(4) +duty_last=$(5) \
 	  > $(DUTY_DIR)/$(1).log 2>&1; \
 	  if [ $$? -eq 0 ] && $(call tb_verdict,$(DUTY_DIR)/$(1).log); then \
 	    echo "$(1) PASS"; grep '^FIGURE duty' $(DUTY_DIR)/$(1).log; \
@@ -58,3 +60,15 @@ sram-duty:
 	$(call duty_run,workload,workload,tests/cases/,64,416)
 	$(call duty_run,longjob_2,longjob,$(DUTY_DIR)/cases/,192,384)
 	$(call duty_run,longjob_3,longjob,$(DUTY_DIR)/cases/,384,576)
+
+# THE RELEASE BENCH'S LONG JOB
+# The release bench's jobs test holds one job of 16 RBs and 168 subcarriers, its symbols 81 to 248
+# (after jobs of 33, 12 and 36 subcarriers). The same run gives the job's window in simulated time
+# at the derivative's and the specification's period, for the power configuration of that window.
+.PHONY: long-job-window
+
+long-job-window:
+	@mkdir -p $(DUTY_DIR)
+	@printf '%s\n' $(RTL_FILES) $(TB_MODELS) $(TB_FILES) tests/duty/duty_top.sv > $(DUTY_LIST)
+	$(call duty_run,jobs_long,jobs,tests/cases/,81,249,jobs)
+	@grep '^FIGURE duty_window' $(DUTY_DIR)/jobs_long.log
