@@ -13,6 +13,8 @@ module duty_top;
   int last_symbol;
   bit counting;
   int cycles;
+  realtime window_from;
+  realtime window_to;
   int enabled [MACROS];
   int pulses [MACROS];
   int writes [MACROS];
@@ -66,6 +68,9 @@ module duty_top;
   always @(negedge tb.clk) begin
     counting = tb.sym_pos >= first_symbol && tb.sym_pos < last_symbol && !tb.scan_en;
     if (counting) begin
+      if (cycles == 0)
+        window_from = $realtime;
+      window_to = $realtime;
       cycles++;
       for (int n = 0; n < MACROS; n++) begin
         enabled[n] += int'(enables[n] === 1'b1);
@@ -88,6 +93,8 @@ module duty_top;
   // REPORT
   final begin
     $display("FIGURE duty_window symbols %0d to %0d, %0d cycles", first_symbol, last_symbol, cycles);
+    // The window in simulated time, from the falling edge of its first cycle to that of its last.
+    $display("FIGURE duty_window_ns %0.3f to %0.3f", window_from, window_to);
     for (int n = 0; n < MACROS; n++)
       $display("FIGURE duty %s %0d of %0d cycles %0.2f%%, %0d writes", NAMES[n], enabled[n],
                cycles, cycles > 0 ? 100.0 * enabled[n] / cycles : 0.0, writes[n]);
