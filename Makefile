@@ -295,6 +295,16 @@ check-skew: $(FLOW_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef scripts/check_skew.tc
 	    status=$$?; grep -E '^(ok|FAIL|   )|checks' $(FLOW_DIR)/logs/skew_$$corner.log; \
 	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
 
+# The clk leaves' arrivals against the register mean at SS on the final layout (LEAF_STAGE=cts: the
+# tree stage's estimated wires), the latest and the earliest leaves; it judges nothing.
+LEAF_STAGE ?= final
+.PHONY: leaf-arrivals
+leaf-arrivals: $(FLOW_DIR)/$(LEAF_STAGE).def scripts/leaf_arrivals.tcl
+	@CHECK_DEF=$(FLOW_DIR)/$(LEAF_STAGE).def CHECK_SPEF=$(if $(filter final,$(LEAF_STAGE)),$(VIEWS_DIR)/$(TOP).spef) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/leaf_arrivals.tcl > $(FLOW_DIR)/logs/leaf_arrivals_$(LEAF_STAGE).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/leaf_arrivals_$(LEAF_STAGE).log; exit 1; }
+	@grep -E '^(clk registers|side|late|early|swapped)' $(FLOW_DIR)/logs/leaf_arrivals_$(LEAF_STAGE).log
+
 # KNOWN RISKS
 # The loop, the bypass and the Gram read paths of the requirements' known risks, read on the final
 # database at SS, the synchronizers, and the M7 tracks that the block uses beside the reserved stripes.
@@ -589,9 +599,10 @@ metastability-test:
 	@echo "metastability-test: tau 5% longer failed as it must"
 
 # MTBF
-# The MTBF of both layouts' synchronizers from the risks report of release 3.1 and the committed
-# figures, at every grade that each layout signs off at.
-MTBF_REPORT ?= runs/risks-5.txt
+# The MTBF of both layouts' synchronizers from the current risks record (release 3.0's layout of
+# release 3.2 and the derivative of release 3.3) and the committed figures, at every grade that each
+# layout signs off at.
+MTBF_REPORT ?= runs/risks-7.txt
 
 .PHONY: mtbf mtbf-test
 
