@@ -107,3 +107,15 @@ own-33,89e2dc9,final,,,,,,,make PART=compact signoff-checks on the derivative (D
 signoff-35,89e2dc9,sign-off,+37.9,0.0,+8.2,,0,11043,release run of release 3.2: make release from a clean clone of bd6081b beside the lock (120 min; CI beside it for 24 min): final DEFs as in signoff-33/34 (d547a27e...fe87f) and release 3.1 (15099b93...8745) byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 (goals 5 of 5; record 17 of 17; 52.65 mW); own checks of release 3.0's layout passed; the derivative's failed in the risks report only (3 synchronizers on two leaves; listed); make release ended with release failed for the derivative
 idle-33,89e2dc9,sign-off,,,,,,,idle power of the derivative's layout with signoff/izumo_mdet_compact_idle.toml and the release bench of release 3.2: 27.31 mW (as idle-31)
 ci-32,89e2dc9,ci,,,,,,,.ci/run on a clean clone of 209eff6 with an empty HOME: passed in 611 s with the two layouts' flows side by side and beside the function and check tests (27.8 minutes one after the other at a2914df)
+compact-j1,89e2dc9,sign-off,+40.5,0.0,+7.95,,,,the derivative laid out again at 941 ps with placement untouched and the split synchronizers joined to the first stage's leaf right after the tree builder (3 flops moved) and the ECO reading budgets on extracted wires with a 10 ps setup margin; signoff --only slack clocks electrical: port skew 39.99 ps func and 40.29 ps shift over the 40 ps goal; slew 38.1 ps; not kept
+own-j1,89e2dc9,final,,,,,,,make PART=compact signoff-checks on compact-j1: every own check passed; 15 pairs 0.5 to 2.8 um apart each on one leaf; MTBF 4.9e12 years at 941 ps (eight instances)
+leaves-31,89e2dc9,final,,,,,,,clk leaf arrivals at SS on release 3.1's derivative (DEF 15099b93...8745): clknet_leaf_39_clk and 41 to 47 at +40 to +41 ps from the register mean; b register file slot 1 leaves down to -41.9 ps
+leaves-j1,89e2dc9,final,,,,,,,clk leaf arrivals at SS on compact-j1: the same eight leaves at +41 to +42 ps (+53 to +54 ps on the tree stage's estimate); their path passes clkbuf_3_0_0_clk a BUFx4 over six tree buffers (47 ps at SS); swapped for BUFx8 on the same wires they stood at +26 to +28 ps
+leaves-r3,89e2dc9,cts,,,,,,,a third round of late branches on the derivative's tree stage (not routed): the eight leaves moved one level up and still stood +38 ps on the tree stage's estimate with leaf 40 at +47.8 ps; 21 moves in the round; not used
+compact-j2,89e2dc9,final,,,,,,,compact-j1 with a tree buffer weaker than BUFx8 over three or more tree buffers or clock gates sized to BUFx8: two swapped (clkbuf_3_0_0_clk and a leaf buffer over seven gates); b register file slot 1 leaves at -38.8 ps from the mean (own leaf arrivals); stopped before sign-off's timing
+compact-j3,89e2dc9,sign-off,+43.5,0.0,+5.7,,,,the rule counting tree buffers only: clkbuf_3_0_0_clk swapped; signoff --only slack clocks electrical: port skew 26.4 ps func and 27.9 ps shift; slew 37.5 ps; setup met at every corner; kept (final DEF a8ee5df4...0c74; rebuilt byte for byte at 8a4cbad)
+own-34,89e2dc9,final,,,,,,,make PART=compact signoff-checks on compact-j3: every own check passed; 15 pairs 0.54 to 2.81 um apart each on one leaf with one reset gate between; MTBF 5.0e12 years at 941 ps (eight instances); capture 32 patterns 3 faults caught; models within 0.9 ps; spares 416; SLVT 11.0%
+hold-3,89e2dc9,final,,,,,,,make hold-report PART=compact on compact-j3: 2254 hold buffers (361 on scan inputs; 182 with an SRAM load)
+signoff-36,89e2dc9,sign-off,+43.5,0.0,+5.7,,0,10670,izumo_mdet_compact with --record on compact-j3 at 8a4cbad (final DEF a8ee5df4...0c74): SIGNOFF PASS 28 checks; goals 5 of 5 (15288 um2; 52.66 mW; hold +5.7 ps; port skew 27.9 ps; 64.14 M/s); IR 1.65% and 1.44%; 15 figures written to runs/signoff.csv
+longjob-2,89e2dc9,sign-off,,,,,,,power of release 3.0's layout at 941 ps over the release bench's 16-RB job (jobs test; 2236.757 to 4870.616 ns; signoff/izumo_mdet_longjob.toml): 56.91 mW; SRAM macros 12.30 mW by Liberty
+ratewin-1,89e2dc9,sign-off,,,,,,,power of release 3.0's layout at 941 ps over the workload's rate window (symbols 64 to 416; 1465.137 to 6952.108 ns; signoff/izumo_mdet_rate_window.toml): 56.88 mW; SRAM macros 12.75 mW by Liberty

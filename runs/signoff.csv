@@ -29,18 +29,18 @@ izumo_mdet_1g25,setup_slack_ns,0.037869
 izumo_mdet_1g25,synth_cells,43212
 izumo_mdet_1g25,timed_endpoints,50638
 izumo_mdet_1g25,wire_length_um,445968
-izumo_mdet_compact,bench_cycles,7582
+izumo_mdet_compact,bench_cycles,7583
 izumo_mdet_compact,bench_solve_rate_msps,64.14
-izumo_mdet_compact,cell_area_um2,7728
+izumo_mdet_compact,cell_area_um2,7705.36
 izumo_mdet_compact,core_area_um2,15228.5
 izumo_mdet_compact,die_area_um2,15288.2
 izumo_mdet_compact,excepted_endpoints,30096
 izumo_mdet_compact,exceptions,13
-izumo_mdet_compact,hold_slack_ns,0.008731
+izumo_mdet_compact,hold_slack_ns,0.005715
 izumo_mdet_compact,max_delays_ns,10.941
 izumo_mdet_compact,period_ns,0.941
-izumo_mdet_compact,power_mw,52.5582
-izumo_mdet_compact,setup_slack_ns,0.044427
+izumo_mdet_compact,power_mw,52.6551
+izumo_mdet_compact,setup_slack_ns,0.043486
 izumo_mdet_compact,synth_cells,39511
 izumo_mdet_compact,timed_endpoints,50638
-izumo_mdet_compact,wire_length_um,448115
+izumo_mdet_compact,wire_length_um,444808
