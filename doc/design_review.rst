@@ -38,6 +38,10 @@ goal became 12%.
 The plan's section on release 3.2 (test and reliability at hand-off) had five findings in its
 review, S1 to S5, four of them serious. None changed the RTL, which stays frozen at 89e2dc9.
 
+The plan's section on release 3.3 (the derivative's synchronizers on one leaf) had four
+findings in its review, E1 to E4, all serious. Each concerns the derivative's layout; none
+changed the RTL.
+
 The table gives each finding as built. Several findings were made against the four-lane,
 two-pass schedule, and the row says where the eight-lane design makes one moot. A run
 named ``+test=NAME`` is a testbench run, and sign-off checks are named by their group.
@@ -741,6 +745,43 @@ finding was worked in the layout of release 1.1.
        ``u_job_open_sync``) sit on two leaves. This stays a listed miss of the release.
      - derivative's DEF SHA-256 in the release run; risks report; trial compact-s1 with the
        step
+   * - E1
+     - Joining ``u_snapshot.u_acknowledge_sync.second_stage`` to its first stage's leaf on a
+       layout whose chains are already stitched leaves its chain neighbours on the old
+       leaf, so a path from one flop's output to the next one's scan input crosses two
+       leaves, where the derivative's worst hold at FF already stood (+8.7 ps).
+     - serious
+     - The join runs in the derivative's tree stage right after the tree builder and before
+       the chains are stitched by leaf, as in release 3.0's layout, so the moved flop's
+       scan neighbours are chosen on its new leaf.
+     - sign-off hold at FF in both modes; scan shift run and capture test in the own checks
+       (``runs/compact-2.rst``)
+   * - E2
+     - Routing a ``clk`` leaf and two ``hclk`` leaves again on the routed layout shifts every
+       sink of those leaves and lets the router move other nets, with 1.4 ps of port skew
+       margin in ``shift`` and 3.7 ps of hold margin.
+     - serious
+     - The derivative is laid out again whole with the join, from synthesis to GDS, and
+       judged on its own figures; nothing is patched on the routed database.
+     - sign-off port skew in both modes and hold at FF on each trial's DEF
+   * - E3
+     - As an ECO on the routed database, the requirements' ECO form (own configuration, a
+       ``[frozen]`` table and its targets) would apply, and the plan gave none.
+     - serious
+     - Not an ECO: the derivative's flow gains the join (placement untouched) and its new
+       final DEF becomes its reference, with a record run.
+     - the derivative's record run and its DEF's SHA-256 in the release run
+   * - E4
+     - "Abandon the change on a leaf over its fanout or a new hold miss" names no limit, so
+       a layout at +3 ps of hold or 40.2 ps of port skew could be kept and fail the
+       release.
+     - serious
+     - A trial is kept only if sign-off's timing of its DEF gives hold at FF of at least
+       +5.0 ps in both modes, port skew of at most 40 ps in both modes, setup met at every
+       corner and the joined leaves' clock-pin slew within the limits. The first trial
+       (compact-j1) failed the port skew bar in ``shift`` by 0.3 ps and was not kept.
+     - ``signoff run signoff/izumo_mdet_compact.toml --only slack,clocks,electrical`` on
+       each trial's DEF before the record run
 
 Not adopted
 -----------

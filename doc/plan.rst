@@ -1517,3 +1517,65 @@ FF, 62.83 mW at 800 ps and 53.79 mW at 941 ps on the workload, 32.33 and 27.81 m
 and pin order are release 3.0's. Its final DEF, SHA-256 d547a27e...fe87f, is the new
 reference. The 15 synchronizers stand 0.27 to 1.40 um apart, each on one leaf
 (``runs/sync-1.rst``). The derivative's layout is release 3.1's, rebuilt byte for byte.
+
+Release 3.3: the derivative's synchronizers on one leaf
+-------------------------------------------------------
+
+Release 3.2 signs off three configurations, but its release run reported the derivative's
+own checks failed: its layout, kept byte for byte from release 3.1, had three synchronizers
+(``u_enable_sync``, ``u_snapshot.u_acknowledge_sync``, ``u_job_open_sync``) whose stages
+stood within 3 um but on two clock leaves. Release 3.3 changes the derivative's layout
+only. The RTL stays frozen at 89e2dc9, the limits are unchanged, release 3.0's layout
+rebuilds byte for byte (d547a27e...fe87f), and the testbench is locked as release 3.2 left
+it (``signoff lock`` passes).
+
+* The derivative is laid out again with the leaf join alone. Its 15 pairs already stand
+  0.5 to 2.8 um apart, so placement is not touched (``sync_pairs_together`` stays 0); right
+  after the tree builder each split pair's second stage moves to its first stage's leaf
+  (``sync_pairs_joined``), as in release 3.0's flow, and the chains are then stitched by
+  leaf, so that the moved flop's scan neighbours share its leaf (review E1). The layout is
+  routed whole, not patched (E2). It is not an ECO on a routed database, so the
+  requirements' ECO form does not apply (E3); its new final DEF is the derivative's
+  reference, with a record run.
+* The derivative's ECO takes release 3.2's correction: the port budgets are read again
+  once the wires are extracted, so that the ECO times the ports from the same register as
+  sign-off. It repairs setup below 10 ps. The derivative has no setup margin goal at
+  941 ps; 10 ps covers the 8 ps by which the ECO's port paths read better than sign-off's
+  before the correction (run timing-32b), in case the correction leaves part of it. Its
+  layouts stood 40 ps and more above it, so it changed nothing there.
+* Each trial is judged by sign-off's own timing of its DEF and kept only with hold at FF of
+  at least +5.0 ps in both modes, port skew of at most 40 ps in both modes, setup met at
+  every corner and the clock-pin slew within the limits (E4).
+* The port skew goal is closed at its cause. The first trial (compact-j1) put every pair on
+  one leaf but read 40.29 ps in ``shift``. Its latest port registers, eight leaves of the
+  initial guess, the matched-filter ingest and the sequencer, stood 41 ps after the
+  register mean at SS, as they had in release 3.1's layout (38.6 ps of skew then). Their
+  path runs through a ``BUFx4`` that the tree builder left over six tree buffers, 47 ps at
+  SS against 30 to 44 ps for the tree's other stages. In the derivative's tree stage, a
+  tree buffer weaker than ``BUFx8`` that drives three or more tree buffers now takes the
+  ``BUFx8`` (``branch_buffer``), behind the late branches and before the repairs. Trial
+  compact-j3 read 26.4 ps in ``func`` and 27.9 ps in ``shift``. Release 3.0's settings leave
+  ``branch_buffer`` empty, so its layout is unchanged. ``runs/compact-2.rst`` gives the
+  trials, the paths read and what differs from release 3.2's trial compact-s1.
+* The risks report's rule is unchanged: within 3 um, on one leaf, and only the reset gate
+  that synthesis builds between the stages. That gate stays a listed deviation (section
+  "Release 3.2: test and reliability at hand-off", Synchronizers).
+* ``make mtbf`` reads the current risks record, ``runs/risks-7.txt``: release 3.0's layout
+  as in release 3.2 and the derivative of release 3.3.
+* Release 3.0's power saving had rested on the workload's short jobs. The locked release
+  bench's jobs test holds a job of 16 RBs and 168 subcarriers. Counted over that job at
+  941 ps on release 3.0's layout (``signoff/izumo_mdet_longjob.toml``, run longjob-2), the
+  block draws 56.91 mW at SS, against 56.88 mW over the workload's rate window
+  (``signoff/izumo_mdet_rate_window.toml``, run ratewin-1); the macros draw 0.45 mW less
+  inside the long job (``runs/longjob-2.rst``).
+
+Targets of release 3.3: ``make release`` from a clean checkout beside the lock gives
+SIGNOFF PASS for ``izumo_mdet_1g25``, ``izumo_mdet`` and ``izumo_mdet_compact`` with the
+release bars, with every own check of both layouts passing and the make target ending
+without failure, release 3.0's final DEF byte for byte and the derivative's as in its
+record run. The derivative's goals stand: die area at most 15,300 um2, power at SS on the
+workload at most 53.9 mW, setup met at 941 ps, hold at FF at least +5.0 ps, port skew at
+most 40 ps in both modes, hold buffers at most 2,300, static IR drop at most 3% per rail,
+SLVT cells at most 25%, solve rate at least 33.0 M/s, timing models within 1 ps of flat
+timing, spares and pins as in release 3.1, the capture test with its three planted faults,
+the synchronizer table passing and MTBF of eight instances at least 1,000 years.
