@@ -47,9 +47,10 @@ Synchronizers
 The block has 15 two-flop synchronizers: the core reset synchronizer on ``clk``, three
 levels from ``hclk`` into ``clk`` (``CLEAR``, ``ENABLE`` and the counter snapshot's
 request) and eleven levels from ``clk`` into ``hclk``. Both stages are
-``SDFHx1_ASAP7_75t_L`` scan flops. From release 3.2 the second stage of each stands beside
-its first, within 3 um (centres, x + y), on the same clock leaf, with one gate between
-them, that of the second stage's synchronous reset. The risks report of each layout lists
+``SDFHx1_ASAP7_75t_L`` scan flops. The second stage of each stands beside its first, within
+3 um (centres, x + y), on the same clock leaf (in ``izumo_mdet`` from release 3.2, in the
+derivative from release 3.3), with one gate between them, that of the second stage's
+synchronous reset. The risks report of each layout lists
 every pair (``make risks``).
 
 The flop was simulated at SS (0.63 V, 100 C) from the kit's transistor netlist: tau =
@@ -66,12 +67,13 @@ layout                      grade  least, one synchronizer   one instance, all 1
                             ps     years (t_s 646.2 ps)
 ``izumo_mdet`` (3.2)        941    ``u_enable_sync``,        4.0e13 years          5.0e12 years
                             ps     8.6e13 years
-``izumo_mdet_compact``      941    ``u_enable_sync``,        3.4e12 years          4.3e11 years
-                            ps     3.6e12 years (t_s
-                                   747.9 ps)
+``izumo_mdet_compact``      941    ``u_enable_sync``,        4.0e13 years          5.0e12 years
+(3.3)                       ps     1.1e14 years (t_s
+                                   790.2 ps)
 ==========================  =====  ========================  ====================  ===============
 
-The figures are from the risks reports of the final layouts (runs own-32 and own-33). They
+The figures are from the risks reports of the final layouts (runs own-32 and own-34,
+``runs/risks-7.txt``). They
 rest on the cell's characterization with its stated load and slews, not on a measurement.
 
 Speed grades
@@ -645,6 +647,38 @@ following figures rest on it and are estimates:
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
+
+Release 3.3
+-----------
+
+Release 3.3 lays out the derivative ``izumo_mdet_compact`` again, so that each of its 15
+synchronizers has both stages on one clock leaf (section Synchronizers), and leaves release
+3.0's ``izumo_mdet`` as in release 3.2 (its final DEF is unchanged). The derivative's RTL,
+function, registers, ports, outline, pins, pin order, layers and supply pins are release
+3.1's, so it drops into release 3.1's place of ``izumo_mdet_compact``. Its views are new and
+replace release 3.1's:
+
+* the netlist, SPEF, GDS and timing models, since the clock tree and the routing changed.
+  The timing models agree with the flat timing within 0.9 ps at every interface (run
+  own-34).
+* the LEF: the pins are unchanged, and the obstructions follow the new wires.
+* the scan description. The chains keep their lengths; chain 0 now ends at
+  ``u_gram_store.read_row_0[43]`` and chain 1 starts at ``u_gram_store.read_row_0[52]``.
+* the spare list: 416 cells as before, at the same places.
+
+=============================  ============================  ============================
+item                           ``izumo_mdet_compact`` (3.1)  ``izumo_mdet_compact`` (3.3)
+=============================  ============================  ============================
+setup at SS, 941 ps            +44.4 ps                      +43.5 ps
+hold at FF                     +8.7 ps                       +5.7 ps
+power at SS, workload          52.65 mW                      52.66 mW
+port skew, sign-off            38.4 ps func, 38.6 ps shift   26.4 ps func, 27.9 ps shift
+static IR drop at SS           VDD 1.65%, VSS 1.44%          VDD 1.65%, VSS 1.44%
+synchronizers                  three pairs on two leaves     each pair on one leaf
+=============================  ============================  ============================
+
+The figures of release 3.3 come from the record run signoff-36 and the own checks own-34;
+release 3.1's layout's from the release run of release 3.2 (signoff-35).
 
 Release 3.2
 -----------
