@@ -130,3 +130,19 @@ path 3.3 ps worse. It stays above the +5.0 ps bar by 0.7 ps; a larger ECO hold m
 the derivative was not tried. The ``u_enable_sync`` settling slack rose from 747.9 to
 790.2 ps, since both its stages now share leaf 65, so the MTBF of eight instances rose tenfold.
 The pins, order and outline are release 3.1's (``make check-pins PART=compact``).
+
+Last lines of run signoff-36 (its log, with the notes left out)::
+
+    PASS  clocks       16 of 16 items passed, 1770 s
+    PASS  constrained  19 of 19 items passed, 1770 s
+    PASS  sdc          21 of 21 items passed, 1772 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS izumo_mdet_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its goals: solve rate 64.14 M/s (at least 33), die area 15,288 um2 (at most 15,300), power
+52.655 mW (at most 53.9), hold 0.005715 ns (at least 0.005), port skew 0.027884 ns (at most
+0.04). The idle power of this layout is 27.29 mW (run idle-34, against 27.31 mW on release
+3.1's).

@@ -119,3 +119,5 @@ hold-3,89e2dc9,final,,,,,,,make hold-report PART=compact on compact-j3: 2254 hol
 signoff-36,89e2dc9,sign-off,+43.5,0.0,+5.7,,0,10670,izumo_mdet_compact with --record on compact-j3 at 8a4cbad (final DEF a8ee5df4...0c74): SIGNOFF PASS 28 checks; goals 5 of 5 (15288 um2; 52.66 mW; hold +5.7 ps; port skew 27.9 ps; 64.14 M/s); IR 1.65% and 1.44%; 15 figures written to runs/signoff.csv
 longjob-2,89e2dc9,sign-off,,,,,,,power of release 3.0's layout at 941 ps over the release bench's 16-RB job (jobs test; 2236.757 to 4870.616 ns; signoff/izumo_mdet_longjob.toml): 56.91 mW; SRAM macros 12.30 mW by Liberty
 ratewin-1,89e2dc9,sign-off,,,,,,,power of release 3.0's layout at 941 ps over the workload's rate window (symbols 64 to 416; 1465.137 to 6952.108 ns; signoff/izumo_mdet_rate_window.toml): 56.88 mW; SRAM macros 12.75 mW by Liberty
+idle-34,89e2dc9,sign-off,,,,,,,idle power of the derivative's layout of release 3.3 (compact-j3; DEF a8ee5df4...0c74) with signoff/izumo_mdet_compact_idle.toml: 27.29 mW (release 3.1's layout: 27.31 mW; idle-33)
+ci-33,89e2dc9,ci,,,,,,,.ci/run on a clean clone of f37005f with an empty HOME: passed in 464 s beside the release run signoff-37
