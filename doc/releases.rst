@@ -4,7 +4,8 @@ izumo-mdet releases
 izumo-mdet is released as a commit and a release run. Every release run was ``make release`` from a
 clean clone beside the lock of its time, and gave SIGNOFF PASS with the release bars for every
 configuration of its time. Every own check passed up to release 3.1; in release 3.2 the derivative's
-risks report fails its synchronizer rule, as listed in its section. Where the release commit only records
+risks report failed its synchronizer rule, as listed in its section, and in release 3.3 every own
+check passed again. Where the release commit only records
 that run, the figures come from the commit that was cloned, which is named too. Each release builds
 from its commit beside the lock of its time. The repository holds no tag for any release.
 
@@ -14,7 +15,8 @@ the run records in ``runs/`` give the verdicts and the whole tables.
 =======  =======  ============  ===========  ==========================
 release  commit   figures from  release run  record
 =======  =======  ============  ===========  ==========================
-3.2      current  bd6081b       signoff-35   ``runs/release-3.2.rst``
+3.3      current  f37005f       signoff-37   ``runs/release-3.3.rst``
+3.2      c08c1ae  bd6081b       signoff-35   ``runs/release-3.2.rst``
 3.1      20872be  5cac7bc       signoff-32   ``runs/release-3.1.rst``
 3.0      6e717c2  914ae01       signoff-29   ``runs/release-3.0.rst``
 2.1      0ab3aca  17497f9       signoff-26   ``runs/release-2.1.rst``
@@ -24,13 +26,37 @@ release  commit   figures from  release run  record
 1.0      7edd195  7edd195       signoff-10   ``runs/release-1.rst``
 =======  =======  ============  ===========  ==========================
 
+Release 3.3
+-----------
+
+Release 3.3 is the commit that adds its release record, ``runs/release-3.3.rst``, with this section
+("current" in the table, until the next release names it). Its figures come from commit f37005f
+(release run signoff-37); the README gives its targets table and open items. The RTL stays frozen at
+89e2dc9, the limits are unchanged and release 3.0's layout rebuilds byte for byte. It closed:
+
+- the derivative laid out again with each split synchronizer's second stage joined to its first
+  stage's leaf right after the tree builder and before the chains are stitched, its placement
+  release 3.1's; every one of its 15 pairs on one leaf, and every own check of both layouts
+  passing at the release (``runs/compact-2.rst``)
+- the derivative's port skew at its cause: a tree buffer over three or more tree buffers is at
+  least a ``BUFx8`` in its tree stage, 26.4 ps in ``func`` and 27.9 ps in ``shift`` against 38.4 and
+  38.6 ps before; its new final DEF a8ee5df4...0c74 recorded in signoff-36
+- the derivative's ECO reading the port budgets on the extracted wires, with a 10 ps setup margin
+- ``make mtbf`` reading the current risks record (``runs/risks-7.txt``), and ``make
+  leaf-arrivals`` reading a layout's clock leaves against the register mean
+- power over the release bench's 16-RB job on release 3.0's layout at 941 ps, 56.91 mW against
+  56.88 mW over the workload's rate window (``runs/longjob-2.rst``)
+- the review's E1 to E4 in the review table
+
+Its listed misses are the release bench's 27 of 30 at the default draw and the reset gate between
+every synchronizer's stages (``signoff/pending``); the derivative's hold at FF stands 0.7 ps above
+its goal.
+
 Release 3.2
 -----------
 
-Release 3.2 is the commit that adds its release record, ``runs/release-3.2.rst``, with this section
-("current" in the table, until the next release names it). Its figures come from commit bd6081b
-(release run signoff-35);
-the README gives its targets table and open items. The RTL stays frozen at 89e2dc9. It closed:
+Release 3.2 is commit c08c1ae, which adds its release record, ``runs/release-3.2.rst``. Its figures
+come from commit bd6081b (release run signoff-35). The RTL stays frozen at 89e2dc9. It closed:
 
 - the release bench off the mutant bar: a scan episode inside both resets that the gate-level runs
   take on the stitched netlists, the Gram set macros compared at every edge in the 128x64 model,
