@@ -122,3 +122,4 @@ ratewin-1,89e2dc9,sign-off,,,,,,,power of release 3.0's layout at 941 ps over th
 idle-34,89e2dc9,sign-off,,,,,,,idle power of the derivative's layout of release 3.3 (compact-j3; DEF a8ee5df4...0c74) with signoff/izumo_mdet_compact_idle.toml: 27.29 mW (release 3.1's layout: 27.31 mW; idle-33)
 ci-33,89e2dc9,ci,,,,,,,.ci/run on a clean clone of f37005f with an empty HOME: passed in 464 s beside the release run signoff-37
 signoff-37,89e2dc9,sign-off,+37.9,0.0,+8.2,,0,11043,release run of release 3.3: make release from a clean clone of f37005f beside the lock (72 min; CI beside it for 8 min): final DEFs as in signoff-33/34 (d547a27e...fe87f) and signoff-36 (a8ee5df4...0c74) byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 (goals 5 of 5; record 17 of 17; 52.66 mW; port skew 27.9 ps; hold +5.7 ps); own checks of both layouts passed; release passed
+ci-34,89e2dc9,ci,,,,,,,.ci/run on a clean clone of 19c5df4 with an empty HOME: passed in 405 s
