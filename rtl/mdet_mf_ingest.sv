@@ -80,7 +80,10 @@ module mdet_mf_ingest (
       idle_cycles <= idle_cycles + 7'd1;
   end
 
-  assign close_request = write_count != 0 && words_left == 0 && !accept && (idle_cycles == 7'd64 || !armed);
+  // Only the open buffer is closed: after a close the write side may stand on the other buffer while
+  // it is still closed and being read, and that buffer must not be closed again.
+  assign close_request = !write_closed && write_count != 0 && words_left == 0 && !accept &&
+                         (idle_cycles == 7'd64 || !armed);
 
   // READY
   // A beat is taken while the last word of the previous one is written, if the open buffer has a free place.

@@ -4,7 +4,6 @@ module mdet_sync_handshake #(
 ) (
   // core side
   input  logic             core_clk,
-  input  logic             core_reset,
   input  logic             core_scan_enable,
   input  logic [WIDTH-1:0] core_data,
 
@@ -89,13 +88,17 @@ module mdet_sync_handshake #(
   end
 
   // CORE SIDE
+  // The core reset leaves the request synchronizer and the acknowledge alone. A request that the core
+  // side has acknowledged is therefore not taken again after a core reset, and the snapshot stays
+  // still until the fabric side has loaded it and dropped the request. The fabric reset clears the
+  // request level, which both stages and the acknowledge follow within three clk edges.
   logic request_sync;
   logic snapshot_clock;
   logic take_snapshot;
 
   mdet_sync_bit u_request_sync (
     .clk      (core_clk),
-    .reset    (core_reset),
+    .reset    (1'b0),
     .async_in (request_level),
     .sync_out (request_sync)
   );
@@ -103,10 +106,7 @@ module mdet_sync_handshake #(
   assign take_snapshot = request_sync && !acknowledge;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset)
-      acknowledge <= 1'b0;
-    else
-      acknowledge <= request_sync;
+    acknowledge <= request_sync;
   end
 
   mdet_clock_gate u_snapshot_gate (
