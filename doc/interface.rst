@@ -309,7 +309,8 @@ Field meanings:
 * ``JOB_OPEN`` is 1 while a job is open: at least one of its subcarriers has
   been accepted and its ``mf_last`` has not.
 * ``RESET_SEEN`` is set by every core reset (it reads 1 after power-up) and
-  stays set until cleared with ``CLEAR``.
+  stays set until cleared with ``CLEAR``. ``CLEAR`` has no effect on the core
+  while it is in reset, so ``RESET_SEEN`` stays 1 through a core reset.
 * ``BUS_ERROR`` is set by every transfer that gets the ERROR response (see
   Responses) and stays set until cleared with ``CLEAR``. It lives in the
   ``hclk`` domain, is 0 after ``hresetn`` and is not touched by a core reset.
@@ -342,7 +343,8 @@ reaches ``STATUS`` within 3 ``hclk`` cycles of the core entering or leaving
 reset. A core reset shorter than two ``hclk`` cycles may not show in
 ``CORE_RESET``, but always sets ``RESET_SEEN``. After a core reset ``SET_OPEN``
 and ``JOB_OPEN`` are 0. ``ENABLE`` and ``CLEAR`` reach the core within 3 ``clk``
-cycles of the write.
+cycles of the ``hclk`` edge at which ``CTRL`` changes, and the stream readies
+follow ``ENABLE`` one ``clk`` cycle later.
 
 The synchronizers that carry the core's status and flags to ``hclk`` are
 cleared by ``hresetn``. Reads taken at the first two ``hclk`` edges after
@@ -357,7 +359,8 @@ Counter registers never stall the bus. They return the last completed
 snapshot. Software writes ``SNAP``, waits until ``SNAP_BUSY`` is 0, and then
 reads the three counters, which were sampled in the same ``clk`` cycle. The
 counter registers change only when a snapshot completes. A ``SNAP`` write while
-``SNAP_BUSY`` is 1 is ignored.
+``SNAP_BUSY`` is 1 is ignored. With no reset, ``SNAP_BUSY`` ends within 12
+``hclk`` cycles of the edge that takes the ``SNAP`` write.
 
 Responses
 ~~~~~~~~~
@@ -393,6 +396,9 @@ takes the read. With ``CLEAR`` at 0, a read taken at the edge that ends the
 second ERROR cycle of an erroring transfer therefore returns 1. While ``CLEAR``
 stays 1, an erroring transfer makes ``BUS_ERROR`` 1 for one cycle only, and no
 read returns it.
+
+A read taken right behind a ``CTRL`` write returns the written ``CTRL`` value,
+and ``STATUS`` reads ``SNAP_BUSY`` at 1 if that write requested a snapshot.
 
 A write of ``CTRL`` taken at edge n changes ``CLEAR`` at edge n+1.
 ``BUS_ERROR`` then becomes 0 at edge n+2, unless an erroring transfer is taken
@@ -474,7 +480,9 @@ Resets
      - ``CTRL`` is 0, so the core disarms and drains as above; the counter registers read 0; ``BUS_ERROR`` is 0; AHB outputs are ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0; the core keeps running
    * - ``hresetn`` rises
      - a transfer in the first ``hclk`` cycle after it is accepted normally
-   * - either reset during a snapshot
+   * - ``hresetn`` low during a snapshot
+     - the request is dropped: ``SNAP_BUSY`` reads 0 and the counter registers read 0 until the next ``SNAP``
+   * - ``rst_n`` low during a snapshot
      - the snapshot request restarts cleanly; ``SNAP_BUSY`` ends within 10 ``hclk`` cycles once both domains are out of reset
 
 ``rst_n`` reaches the core only through a two-flop synchronizer on ``clk``,
