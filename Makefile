@@ -421,6 +421,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/capture.mk
 include tools/wrap.mk
+include tools/snapshot.mk
 
 .PHONY: model function ci function-ci mutants-ci grade-check
 
@@ -553,8 +554,8 @@ release:
 # TESTS
 # The README's test command; CI runs it on a clean clone.
 # The layouts' flows run beside the rest, which uses few of the cores while it compiles and simulates.
-CI_REST := model function-ci mutants-ci wrap check-pins-test check-sync-test congestion-map-test mtbf-test \
-           metastability-test
+CI_REST := model function-ci mutants-ci wrap snapshot-sweep check-pins-test check-sync-test congestion-map-test \
+           mtbf-test metastability-test
 
 ci:
 	@mkdir -p build
