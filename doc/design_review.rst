@@ -190,16 +190,18 @@ Results are kept in the runs table.
      - 20 subcarriers followed by silence, or an enable cleared in mid-buffer, leave
        subcarriers in an open buffer for ever.
      - serious
-     - The buffer also closes after 64 idle cycles and when the enable falls. ``IDLE``
-       shows the drain.
+     - The buffer also closes after 64 idle cycles and when the enable falls, and only an
+       open buffer closes. ``IDLE`` shows the drain.
      - ``+test=jobs``, ``+test=enable``
    * - R22
      - A counter read that waits on the handshake stalls AHB during a core reset, and a
        snapshot reloaded during a short reset tears a read.
      - serious
      - Reads never wait and return the last completed snapshot. The holding register
-       loads only on a requested snapshot, and the handshake restarts after either reset.
-     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=ahb``
+       loads only on a requested snapshot. A fabric reset drops the request, and the core
+       reset does not reach the handshake, so a snapshot stays still from its acknowledge
+       until the fabric side has loaded it.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=ahb``, ``make snapshot-sweep``
    * - R23
      - Random traffic never meets an exact tie, and saturation before rounding wraps
        2047.75 to -2048.

@@ -483,7 +483,7 @@ Resets
    * - ``hresetn`` low during a snapshot
      - the request is dropped: ``SNAP_BUSY`` reads 0 and the counter registers read 0 until the next ``SNAP``
    * - ``rst_n`` low during a snapshot
-     - the snapshot request restarts cleanly; ``SNAP_BUSY`` ends within 10 ``hclk`` cycles once both domains are out of reset
+     - the snapshot completes as without the reset, and ``SNAP_BUSY`` ends within 12 ``hclk`` cycles of the edge that takes the ``SNAP`` write; the counters are sampled in one ``clk`` cycle, either before the core is reset or during or after the reset, when they count from 0
 
 ``rst_n`` reaches the core only through a two-flop synchronizer on ``clk``,
 so that the stream ports and the logic behind them enter and leave reset on
@@ -506,11 +506,28 @@ which is known whenever ``sym_valid`` is 1.
 History
 -------
 
-This specification describes the function of release 2.1, which is release
-2.0 with ECO 2, and which release 3.0 keeps with ECO 2 merged into its source.
-Release 2.0 has the function of release 1.2, which is release 1.1 with ECO 1.
-The ports, the register map and every behaviour not listed here are the same in
-all five releases.
+This specification describes the function of release 3.4. Releases 2.1 to
+3.3 have the function of release 2.1, which is release 2.0 with ECO 2, and
+which release 3.0 keeps with ECO 2 merged into its source. Release 2.0 has the
+function of release 1.2, which is release 1.1 with ECO 1. The ports, the
+register map and every behaviour not listed here are the same in all releases.
+
+Release 3.4 mends two faults that every earlier release has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - releases 1.0 to 3.3
+     - release 3.4
+   * - ``ENABLE`` falls, or ``hresetn`` is low, right after a subcarrier is written into one matched-filter buffer while the other buffer is still being solved
+     - a later subcarrier may never be solved, or a symbol may be computed from another subcarrier's vector, with no error flag
+     - every accepted subcarrier is solved once and sent in order
+   * - ``rst_n`` low for two ``clk`` cycles right after the core takes a snapshot
+     - the core may take the snapshot again while the fabric side loads it, so the counter registers may mix bits of two samples
+     - the snapshot completes with the sample taken before the reset
+
+The changes of release 2.1 were these.
 
 .. list-table::
    :header-rows: 1

@@ -148,7 +148,9 @@ beat is written, and only if the open buffer has a free place, so ``mf_ready`` a
 beat every 8 cycles at most. The open buffer closes when it is full, after 64 cycles
 without a beat, or when the core disarms because the enable fell, provided it holds a
 subcarrier. Ready falls for a cycle at a close, so the next beat goes to the other
-buffer. Consecutive jobs share buffers, and a job-end flag is kept for each subcarrier. A
+buffer. Only the buffer on the write side can close, and only while it is open: after a
+close the write side may stand on a buffer that the initial guess is still reading, and
+it waits there for that buffer to be freed. Consecutive jobs share buffers, and a job-end flag is kept for each subcarrier. A
 closed buffer is read by the initial guess alone, in subcarrier order, and is freed when
 its last subcarrier is taken. The initial guess copies b through its staging entries
 into the b register file, so the relaxation never reads the store.
@@ -270,7 +272,8 @@ logic behind them is reset, and no beat is taken into logic in reset. A pulse sh
 than two ``clk`` cycles resets the whole core or nothing, since one flop drives every
 reset. ``hresetn`` is released synchronously by the AHB system, so it
 serves directly as the synchronous reset of the ``hclk`` domain, and a transfer in the
-first cycle after it rises is taken. Datapath flops have no reset.
+first cycle after it rises is taken. Datapath flops have no reset, nor have the snapshot
+handshake's three flops on ``clk`` (see below).
 
 A reset of one domain leaves the other running. A core reset loses all work in the core,
 disarms it until ``ENABLE`` is written 0 and then 1, and sets ``RESET_SEEN``. The enable
@@ -278,9 +281,13 @@ synchronizer and the edge register reset to 1, so an enable that is high when th
 leaves reset, whether written during a power-up reset or held through a core reset in
 mid-job, never arms the core. A fabric reset clears CTRL, so the core disarms and drains.
 It keeps an open set and job, which the sources continue when the core arms again, and
-``SET_OPEN`` and ``JOB_OPEN`` tell software after the fabric reset whether one is open. The snapshot handshake restarts
-cleanly after a reset of either side in mid-transfer. The outcomes at the ports are
-listed in the interface specification, section Resets.
+``SET_OPEN`` and ``JOB_OPEN`` tell software after the fabric reset whether one is open. A
+fabric reset drops a snapshot request. The core reset does not reach the snapshot
+handshake: its request synchronizer and acknowledge on ``clk`` have no reset and follow
+the request level, which the fabric reset clears. A snapshot that the core has taken
+therefore stays still until the fabric side has loaded it and dropped the request, and a
+core reset never makes the core take it again. The outcomes at the ports are listed in the
+interface specification, section Resets.
 
 Clock gating
 ------------
