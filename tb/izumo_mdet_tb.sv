@@ -1180,15 +1180,26 @@ module izumo_mdet_tb;
     wait (!ahb_go);
   endtask
 
-  // ENABLE written 0 and then 1 in consecutive transfers, so it is 0 for one hclk cycle.
+  // ENABLE written 0 and then 1, so it is 0 for the given number of hclk cycles. With one cycle
+  // the two writes are consecutive transfers.
+  task automatic drop_enable(int cycles);
+    if (cycles > 1) begin
+      ahb_write(CTRL, ctrl_value & ~(ENABLE | CLEAR));
+      wait_hclk(cycles - 2);
+      ahb_write(CTRL, (ctrl_value | ENABLE) & ~CLEAR);
+    end else begin
+      ahb_mode = 2;
+      request_address[0] = CTRL;
+      request_address[1] = CTRL;
+      request_values[0] = ctrl_value & ~(ENABLE | CLEAR);
+      request_values[1] = (ctrl_value | ENABLE) & ~CLEAR;
+      ahb_go = 1'b1;
+      wait (!ahb_go);
+    end
+  endtask
+
   task automatic rearm();
-    ahb_mode = 2;
-    request_address[0] = CTRL;
-    request_address[1] = CTRL;
-    request_values[0] = ctrl_value & ~(ENABLE | CLEAR);
-    request_values[1] = (ctrl_value | ENABLE) & ~CLEAR;
-    ahb_go = 1'b1;
-    wait (!ahb_go);
+    drop_enable(1);
     settle();
   endtask
 
@@ -2157,6 +2168,174 @@ module izumo_mdet_tb;
     check_idle("enable", 1'b1);
     check_counters("enable");
     check_flags("enable");
+    quiet_end();
+  endtask
+
+  // ENABLE DROP AFTER AN IDLE CLOSE
+  // Jobs of one RB whose first one or three subcarriers (A) are followed by B and C. A's buffer
+  // closes after 64 idle cycles, B is taken into the other buffer just after that, and ENABLE
+  // falls just after B's eight words are written, so that both buffers are closed at once and
+  // ENABLE rises again while A may still be in its buffer. C follows once A and B are out.
+  // ENABLE stays 0 for one to three hclk cycles and falls 0 to 3 clk cycles after B, which moves
+  // both edges against clk. With fabric set, hresetn is low for one to three hclk cycles instead,
+  // and ENABLE is written 1 in the first cycle after it.
+  task automatic test_drop_after_close(bit fabric);
+    int first_row;
+    int first_subcarrier;
+    int b_subcarrier;
+    int job;
+    realtime a_time;
+    logic [31:0] got;
+    bit error_response;
+    string kind;
+    string where;
+    sym_mode = 0;
+    kind = fabric ? "hresetn pulse" : "ENABLE drop";
+    job = 100;
+    for (int leading = 1; leading <= 3; leading += 2) begin
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        for (int lag = 0; lag <= 3; lag++) begin
+          first_row = gram_pos;
+          first_subcarrier = mf_pos;
+          b_subcarrier = first_subcarrier + leading;
+          where = $sformatf("%s of %0d hclk cycles %0d clk cycles after B, A of %0d", kind, cycles,
+                            lag, leading);
+          add_single_job(job, first_row, first_subcarrier, leading + 2);
+          added_subcarriers += leading + 2;
+          job++;
+
+          // set, then A
+          open_to(first_row + 8, first_subcarrier);
+          wait_positions(first_row + 8, first_subcarrier, where);
+          open_to(first_row + 8, b_subcarrier);
+          wait_positions(first_row + 8, b_subcarrier, where);
+          a_time = mf_time;
+
+          // B offered 65 cycles after A
+          while ($realtime - a_time < 63.5 * clk_period)
+            @(posedge clk);
+          open_to(first_row + 8, b_subcarrier + 1);
+          wait_positions(first_row + 8, b_subcarrier + 1, where);
+
+          // ENABLE low
+          wait_clk(lag);
+          if (fabric) begin
+            @(negedge hclk);
+            hresetn = 1'b0;
+            wait_hclk(cycles);
+            @(negedge hclk);
+            hresetn = 1'b1;
+            ahb_transfer(1'b1, CTRL, 3'd2, ENABLE, got, error_response, 1'b1);
+            if (error_response)
+              fail({where, ": write of ENABLE in the first cycle after hresetn got ERROR"});
+          end else begin
+            drop_enable(cycles);
+          end
+
+          // A and B leave without C
+          wait_drain({where, ", A and B"}, 1'b0, 700.0 * clk_period);
+          if (sym_pos != b_subcarrier + 1)
+            fail($sformatf("%s: %0d of %0d symbols of A and B", where, sym_pos - first_subcarrier,
+                           leading + 1));
+          while ($realtime - a_time < 200.0 * clk_period)
+            @(posedge clk);
+          open_to(first_row + 8, b_subcarrier + 2);
+          wait_positions(first_row + 8, b_subcarrier + 2, where);
+          wait_drain({where, ", C"}, 1'b0, 700.0 * clk_period);
+          if (sym_pos != b_subcarrier + 2)
+            fail($sformatf("%s: %0d of %0d symbols of the job", where, sym_pos - first_subcarrier,
+                           leading + 2));
+        end
+      end
+    end
+    check_idle(kind, 1'b1);
+    check_counters(kind);
+    check_flags(kind);
+    quiet_end();
+  endtask
+
+  // ENABLE DROPS UNDER TRAFFIC
+  // ENABLE is dropped for one hclk cycle every 0 to 60 clk cycles until both sources have sent
+  // up to the given row and subcarrier, and every symbol is then awaited.
+  task automatic drop_enable_until(int rows, int subcarriers, string where);
+    int drops;
+    bit dropping;
+    drops = 0;
+    dropping = 1'b1;
+    open_to(rows, subcarriers);
+    fork
+      while (dropping) begin
+        wait_clk(between(run_random, 0, 60));
+        if (dropping) begin
+          drop_enable(1);
+          drops++;
+        end
+      end
+      begin
+        wait_positions(rows, subcarriers, where);
+        dropping = 1'b0;
+      end
+    join
+    $display("%s: %0d drops of ENABLE", where, drops);
+    settle();
+    wait_drain(where, 1'b1);
+    if (sym_pos != subcarriers)
+      fail($sformatf("%s: %0d symbols matched, expected %0d", where, sym_pos, subcarriers));
+    check_idle(where, 1'b1);
+  endtask
+
+  // The jobs of the case's last checkpoint are sent again at the full rate. A checkpoint ends a
+  // job and its set, so the copies pair with their own sets. Then jobs of one RB and 1 to 12
+  // subcarriers come from a source that offers a beat in about one cycle of thirty. Its buffers
+  // hold a few subcarriers each, closed by the drops and by 64 idle cycles, so both buffers often
+  // hold subcarriers when ENABLE falls.
+  task automatic test_enable_drops();
+    int first_row;
+    int first_subcarrier;
+    int source_row;
+    int source_subcarrier;
+    int rows;
+    int subcarriers;
+    int sparse_row;
+    int sparse_subcarrier;
+    int sparse_subcarriers;
+    int count;
+    sym_mode = 0;
+
+    // copies of the checkpoint's jobs
+    first_row = gram_pos;
+    first_subcarrier = mf_pos;
+    source_row = cp_gram[checkpoints - 2];
+    source_subcarrier = cp_mf[checkpoints - 2];
+    rows = cp_gram[checkpoints - 1] - source_row;
+    subcarriers = cp_mf[checkpoints - 1] - source_subcarrier;
+    for (int n = 0; n < rows; n++)
+      gram_mem[first_row + n] = gram_mem[source_row + n];
+    for (int n = 0; n < subcarriers; n++) begin
+      mf_mem[first_subcarrier + n] = mf_mem[source_subcarrier + n];
+      mf_mem[first_subcarrier + n][275:260] = 16'(int'(mf_mem[source_subcarrier + n][275:260])
+                                                  + first_row - source_row);
+      sym_mem[first_subcarrier + n] = sym_mem[source_subcarrier + n];
+    end
+
+    // jobs of one RB behind them
+    sparse_row = first_row + rows;
+    sparse_subcarrier = first_subcarrier + subcarriers;
+    sparse_subcarriers = 0;
+    for (int job = 0; job < 24; job++) begin
+      count = between(run_random, 1, 12);
+      add_single_job(200 + job, sparse_row + 8 * job, sparse_subcarrier + sparse_subcarriers, count);
+      sparse_subcarriers += count;
+    end
+    added_subcarriers += subcarriers + sparse_subcarriers;
+
+    drop_enable_until(sparse_row, sparse_subcarrier, "ENABLE drops at the full rate");
+    mf_gap = 97;
+    drop_enable_until(sparse_row + 8 * 24, sparse_subcarrier + sparse_subcarriers,
+                      "ENABLE drops with a sparse source");
+    mf_gap = 0;
+    check_counters("ENABLE drops");
+    check_flags("ENABLE drops");
     quiet_end();
   endtask
 
@@ -4106,6 +4285,9 @@ module izumo_mdet_tb;
     if (test_name == "enable") begin
       test_enable_reset();
       test_enable(3);
+      test_drop_after_close(1'b0);
+      test_drop_after_close(1'b1);
+      test_enable_drops();
       test_done = 1'b1;
     end
   end
