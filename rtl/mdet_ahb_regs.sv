@@ -113,6 +113,7 @@ module mdet_ahb_regs (
 
   mdet_sync_handshake #(.WIDTH(96)) u_snapshot (
     .core_clk           (clk),
+    .core_reset         (reset),
     .core_scan_enable   (scan_enable),
     .core_data          ({solve_count, sat_update_count, sat_init_count}),
     .fabric_clk         (hclk),

@@ -4,6 +4,7 @@ module mdet_sync_handshake #(
 ) (
   // core side
   input  logic             core_clk,
+  input  logic             core_reset,
   input  logic             core_scan_enable,
   input  logic [WIDTH-1:0] core_data,
 
@@ -88,10 +89,11 @@ module mdet_sync_handshake #(
   end
 
   // CORE SIDE
-  // The core reset leaves the request synchronizer and the acknowledge alone. A request that the core
-  // side has acknowledged is therefore not taken again after a core reset, and the snapshot stays
-  // still until the fabric side has loaded it and dropped the request. The fabric reset clears the
-  // request level, which both stages and the acknowledge follow within three clk edges.
+  // The core reset neither clears the request synchronizer nor the acknowledge, so a request that
+  // was acknowledged before a core reset is not taken again after it, and the snapshot stays still
+  // until the fabric side has loaded it and dropped the request. In reset the acknowledge may only
+  // fall and no snapshot is taken, so it rises exactly when a snapshot is taken. The fabric reset
+  // clears the request level, which the acknowledge follows within three clk edges.
   logic request_sync;
   logic snapshot_clock;
   logic take_snapshot;
@@ -103,10 +105,10 @@ module mdet_sync_handshake #(
     .sync_out (request_sync)
   );
 
-  assign take_snapshot = request_sync && !acknowledge;
+  assign take_snapshot = request_sync && !acknowledge && !core_reset;
 
   always_ff @(posedge core_clk) begin
-    acknowledge <= request_sync;
+    acknowledge <= request_sync && (acknowledge || !core_reset);
   end
 
   mdet_clock_gate u_snapshot_gate (
