@@ -198,9 +198,9 @@ Results are kept in the runs table.
        snapshot reloaded during a short reset tears a read.
      - serious
      - Reads never wait and return the last completed snapshot. The holding register
-       loads only on a requested snapshot. A fabric reset drops the request, and the core
-       reset does not reach the handshake, so a snapshot stays still from its acknowledge
-       until the fabric side has loaded it.
+       loads only on a requested snapshot. A fabric reset drops the request. A core reset
+       never clears the acknowledge and takes no snapshot, so a snapshot stays still from
+       its acknowledge until the fabric side has loaded it.
      - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=ahb``, ``make snapshot-sweep``
    * - R23
      - Random traffic never meets an exact tie, and saturation before rounding wraps

@@ -483,7 +483,7 @@ Resets
    * - ``hresetn`` low during a snapshot
      - the request is dropped: ``SNAP_BUSY`` reads 0 and the counter registers read 0 until the next ``SNAP``
    * - ``rst_n`` low during a snapshot
-     - the snapshot completes as without the reset, and ``SNAP_BUSY`` ends within 12 ``hclk`` cycles of the edge that takes the ``SNAP`` write; the counters are sampled in one ``clk`` cycle, either before the core is reset or during or after the reset, when they count from 0
+     - the snapshot completes, and ``SNAP_BUSY`` ends within 12 ``hclk`` cycles of the edge that takes the ``SNAP`` write or of the core leaving reset, whichever is later; the counters are sampled in one ``clk`` cycle, either before the core is reset or once it is out of reset, when they count from 0
 
 ``rst_n`` reaches the core only through a two-flop synchronizer on ``clk``,
 so that the stream ports and the logic behind them enter and leave reset on

@@ -273,7 +273,8 @@ than two ``clk`` cycles resets the whole core or nothing, since one flop drives 
 reset. ``hresetn`` is released synchronously by the AHB system, so it
 serves directly as the synchronous reset of the ``hclk`` domain, and a transfer in the
 first cycle after it rises is taken. Datapath flops have no reset, nor have the snapshot
-handshake's three flops on ``clk`` (see below).
+handshake's three flops on ``clk`` (see below), which follow the request level that the
+fabric reset clears.
 
 A reset of one domain leaves the other running. A core reset loses all work in the core,
 disarms it until ``ENABLE`` is written 0 and then 1, and sets ``RESET_SEEN``. The enable
@@ -282,11 +283,12 @@ leaves reset, whether written during a power-up reset or held through a core res
 mid-job, never arms the core. A fabric reset clears CTRL, so the core disarms and drains.
 It keeps an open set and job, which the sources continue when the core arms again, and
 ``SET_OPEN`` and ``JOB_OPEN`` tell software after the fabric reset whether one is open. A
-fabric reset drops a snapshot request. The core reset does not reach the snapshot
-handshake: its request synchronizer and acknowledge on ``clk`` have no reset and follow
-the request level, which the fabric reset clears. A snapshot that the core has taken
-therefore stays still until the fabric side has loaded it and dropped the request, and a
-core reset never makes the core take it again. The outcomes at the ports are listed in the
+fabric reset drops a snapshot request. The core reset never clears the snapshot
+handshake's request synchronizer or acknowledge on ``clk``. In reset the core takes no
+snapshot and the acknowledge can only fall, so the acknowledge rises exactly when a
+snapshot is taken and stays high until the fabric side has loaded it and dropped the
+request. A core reset never makes the core take a snapshot again, and a request that
+reaches the core in reset is taken once it is out of reset. The outcomes at the ports are listed in the
 interface specification, section Resets.
 
 Clock gating

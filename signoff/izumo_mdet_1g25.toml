@@ -66,7 +66,7 @@ reason = "levels that cross through two-flop synchronizers"
 scheme = "qualified"
 from = ["u_regs.u_snapshot.snapshot"]
 to = ["u_regs.u_snapshot.held_data"]
-reason = "the counter snapshot loads only while the synchronized request is high and the acknowledge low, so it stays still from the acknowledge until the fabric side has loaded it and dropped the request; the core reset does not touch the handshake"
+reason = "the counter snapshot loads only while the synchronized request is high, the acknowledge low and the core out of reset, so it stays still from the acknowledge until the fabric side has loaded it and dropped the request; a core reset never clears the acknowledge"
 
 # TARGETS OF RELEASE 3.0
 # Power at SS on the workload with every SRAM clock gated (release 2.1: 78.69 mW), hold at FF
