@@ -383,6 +383,53 @@ if {$slack < $port_gate_bar} {
   [output_iterm $buffer] connect $delayed
   $clock_pin connect $delayed
   puts [format "Port-fed gate: %s, enable at %.1f ps, clocked through %s" $port_gate $slack $port_gate_buffer]
+
+  # The gate's own tree may start with a root buffer beside the gate that drives one tree buffer and
+  # nothing else, a stage that adds about 25 ps at SS without spreading the clock. With the buffer
+  # ahead of the gate it put the output registers 31 to 46 ps after the register mean (42.2 ps of port
+  # skew at SS in the skew check, run own-38). The root then drives that buffer's loads itself, and
+  # the buffer leaves the tree. Removing the root instead left the gate's weak output to drive the
+  # wire and gained nothing (40.5 ps).
+  set gated [[[[block] findInst $port_gate] findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set root [[lindex $loads 0] getInst]
+    set root_net [[output_iterm $root] getNet]
+    set next {}
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend next $iterm
+      }
+    }
+    set single ""
+    if {[llength $next] == 1} {
+      set single [[lindex $next 0] getInst]
+    }
+    if {$single ne "" && [string match BUF* [[$single getMaster] getName]]} {
+      set name [$single getName]
+      set single_net [[output_iterm $single] getNet]
+      set moved_loads {}
+      foreach iterm [$single_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend moved_loads $iterm
+        }
+      }
+      [lindex $next 0] disconnect
+      [output_iterm $single] disconnect
+      odb::dbInst_destroy $single
+      foreach iterm $moved_loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      odb::dbNet_destroy $single_net
+      puts "Port-fed gate: $name, the only load of the gated tree's root [$root getName], removed"
+    }
+  }
   estimate_parasitics -placement
 }
 read_sdc $flow_sdc

@@ -30,11 +30,10 @@ set m7_reserved_tracks 616
 set placed_utilization_max 0.72
 
 # SYNCHRONIZERS
-# The derivative's 15 pairs stood 0.5 to 2.8 um apart without the placement step, so its placement is
-# left as it was. The tree builder split three of them over two leaves, so right after the tree each
-# split pair's second stage joins its first stage's leaf (plan, section "Release 3.3: the derivative's
-# synchronizers on one leaf").
-set sync_pairs_together 0
+# As in release 3.0's layout, each second stage is placed beside its first before the tree, and joins
+# its first stage's leaf right after it. Placed as they fell, five pairs stood 3.2 to 4.2 um apart
+# (run own-35).
+set sync_pairs_together 1
 set sync_pairs_joined 1
 
 # CLOCK TREE
