@@ -49,6 +49,22 @@ proc buffered_port {net} {
   return ""
 }
 
+# The number of buffers between a net and the clock port that it hangs from; 32 behind a gate or an
+# inverter.
+proc buffer_depth {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return $depth
+    }
+    set driver [output_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 32
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return 32
+}
+
 # The buffer nearest to a point among those that drive register clock pins of the given port directly.
 proc nearest_leaf_driver {point port} {
   lassign $point x y

@@ -261,8 +261,11 @@ estimate_parasitics -placement
 # registers hang, or else their leaf buffer) is fed from one tree level higher when its latest
 # register lies more than late_branch_bar after the mean. A second round catches the branches that
 # the first made late, and no head moves twice, since two levels put a branch as far before the mean
-# (the Gram ingest's leaves 36 ps at SS). The SDC is read again, so that the port delays count from
-# the new mean.
+# (the Gram ingest's leaves 36 ps at SS). A head never moves onto a net fewer than
+# late_branch_min_depth buffers below the port: a leaf buffer that hangs from the tree's first level
+# is worth 60 to 80 ps on the extracted wires, against about 45 ps on the tree stage's estimate, and
+# gates moved past one stood 41 to 59 ps before the mean. The SDC is read again, so that the port
+# delays count from the new mean.
 proc branch_arrivals {} {
   set branches [dict create]
   set arrivals {}
@@ -303,6 +306,12 @@ for {set round 1} {$round <= $late_branch_rounds} {incr round} {
     set input [head_input $name]
     set feed [output_driver [$input getNet]]
     if {$feed eq "" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+    if {[buffer_depth [input_net [$feed getInst]]] < $late_branch_min_depth} {
+      puts [format "Late branch, round %d: %s, %.1f ps late, kept below %s" $round $name [expr {$latest - $mean}] \
+        [[$feed getInst] getName]]
+      lappend moved $name
+      continue
+    }
     $input disconnect
     $input connect [input_net [$feed getInst]]
     puts [format "Late branch, round %d: %s, %.1f ps late, fed like %s" $round $name [expr {$latest - $mean}] \

@@ -96,6 +96,7 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # extracted wires put the gated branches about 10 ps later than the estimate.
 set late_branch_bar 20
 set late_branch_rounds 2
+set late_branch_min_depth 3
 # A tree buffer weaker than this that drives at least branch_buffer_heads tree buffers takes this
 # size behind the late branches; empty leaves the tree builder's sizes (release 3.0's layout).
 set branch_buffer ""
