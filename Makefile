@@ -600,10 +600,9 @@ metastability-test:
 	@echo "metastability-test: tau 5% longer failed as it must"
 
 # MTBF
-# The MTBF of both layouts' synchronizers from the current risks record (release 3.0's layout of
-# release 3.2 and the derivative of release 3.3) and the committed figures, at every grade that each
-# layout signs off at.
-MTBF_REPORT ?= runs/risks-7.txt
+# The MTBF of both layouts' synchronizers from the current risks record (both layouts of release
+# 3.4) and the committed figures, at every grade that each layout signs off at.
+MTBF_REPORT ?= runs/risks-8.txt
 
 .PHONY: mtbf mtbf-test
 
