@@ -49,9 +49,10 @@ levels from ``hclk`` into ``clk`` (``CLEAR``, ``ENABLE`` and the counter snapsho
 request) and eleven levels from ``clk`` into ``hclk``. Both stages are
 ``SDFHx1_ASAP7_75t_L`` scan flops. The second stage of each stands beside its first, within
 3 um (centres, x + y), on the same clock leaf (in ``izumo_mdet`` from release 3.2, in the
-derivative from release 3.3), with one gate between them, that of the second stage's
-synchronous reset. The risks report of each layout lists
-every pair (``make risks``).
+derivative from release 3.3), with one cell between them: the gate of the second stage's
+synchronous reset, or an inverter for the two that have no reset (the core reset
+synchronizer and the snapshot request's), since the scan flop has only QN. The risks report
+of each layout lists every pair (``make risks``).
 
 The flop was simulated at SS (0.63 V, 100 C) from the kit's transistor netlist: tau =
 12.41 ps and T_w = 3.06 ps (``runs/metastability-1.rst``). The MTBF of each synchronizer is
@@ -63,17 +64,17 @@ eight instances together:
 ==========================  =====  ========================  ====================  ===============
 layout                      grade  least, one synchronizer   one instance, all 15  eight instances
 ==========================  =====  ========================  ====================  ===============
-``izumo_mdet`` (3.2)        800    ``u_enable_sync``, 8.5e8  3.9e8 years           4.9e7 years
-                            ps     years (t_s 646.2 ps)
-``izumo_mdet`` (3.2)        941    ``u_enable_sync``,        4.0e13 years          5.0e12 years
-                            ps     8.6e13 years
+``izumo_mdet`` (3.4)        800    ``u_enable_sync``, 9.5e8  4.4e8 years           5.5e7 years
+                            ps     years (t_s 647.6 ps)
+``izumo_mdet`` (3.4)        941    ``u_enable_sync``,        4.5e13 years          5.6e12 years
+                            ps     9.6e13 years
 ``izumo_mdet_compact``      941    ``u_enable_sync``,        4.0e13 years          5.0e12 years
-(3.3)                       ps     1.1e14 years (t_s
-                                   790.2 ps)
+(3.4)                       ps     8.9e13 years (t_s
+                                   787.6 ps)
 ==========================  =====  ========================  ====================  ===============
 
-The figures are from the risks reports of the final layouts (runs own-32 and own-34,
-``runs/risks-7.txt``). They
+The figures are from the risks reports of the final layouts (runs own-41 and own-42,
+``runs/risks-8.txt``). They
 rest on the cell's characterization with its stated load and slews, not on a measurement.
 
 Speed grades
@@ -259,16 +260,16 @@ order. The scan flops have only an inverted output, so a chain with an odd numbe
 flops inverts its pattern at ``scan_out``.
 
 =====  =========  =====  =====================================================
-chain  clock      flops  first flop (release 3.2)
+chain  clock      flops  first flop (``izumo_mdet``, release 3.4)
 =====  =========  =====  =====================================================
-0      ``clk``    1,369  ``u_gram_ingest.write_data[8]``
-1      ``clk``    1,369  ``g_lane[1].u_lane.transport[10]``
-2      ``clk``    1,370  ``g_lane[1].u_lane.product_real[20]``
-3      ``clk``    1,369  ``g_lane[4].u_lane.product_rr[22]``
-4      ``clk``    1,370  ``g_lane[2].u_lane.product_imag[23]``
-5      ``clk``    1,369  ``u_regs.u_snapshot.snapshot[80]``
-6      ``clk``    1,370  ``g_lane[0].u_lane.product_ii[5]``
-7      ``hclk``   163    ``u_regs.g_error_sync[1].u_sync.second_stage``
+0      ``clk``    1,369  ``u_gram_ingest.write_data[18]``
+1      ``clk``    1,369  ``g_lane[3].u_lane.transport[6]``
+2      ``clk``    1,370  ``u_regs.sat_update_count[2]``
+3      ``clk``    1,369  ``g_lane[2].u_lane.product_rr[10]``
+4      ``clk``    1,370  ``g_lane[1].u_lane.product_imag[24]``
+5      ``clk``    1,369  ``g_lane[4].u_lane.transport[11]``
+6      ``clk``    1,370  ``g_lane[4].u_lane.product_rr[21]``
+7      ``hclk``   163    ``u_regs.u_job_open_sync.second_stage``
 =====  =========  =====  =====================================================
 
 Chain 7 has 161 flops in releases 1.2 and 2.0 (160 in release 1.1), with
@@ -647,6 +648,50 @@ following figures rest on it and are estimates:
 * the IR drop, which takes that power, with the allowance of the limits on top.
 
 The port figures of the timing models pass no SRAM and are not estimates in this sense.
+
+Release 3.4
+-----------
+
+Release 3.4 mends two faults of the RTL (interface specification, section History) and lays
+both cells out again from the mended RTL (63e3ad7). The function at the ports changes only
+where the faults were: a matched-filter buffer is closed once, so every accepted subcarrier is
+solved and its symbol sent in order after an ``ENABLE`` fall or an ``hresetn`` pulse, and a
+core reset during a snapshot no longer reloads the snapshot register while the fabric side
+loads the counters (interface specification, sections Resets and Counter reads). The
+registers, ports, outline, pins, pin order, layers and supply pins of both cells are release
+3.3's, so each drops into its release 3.3 place. Every view of both cells is new and replaces
+release 3.3's:
+
+* the netlist, SPEF, GDS and timing models, since both layouts are new. The models agree with
+  the flat timing within 0.7 ps at every interface in both cells (release run signoff-48).
+* the LEF: the pins are unchanged, and the obstructions follow the new wires.
+* the scan description. The chains keep their lengths, and their order follows the new trees
+  (section Scan; the derivative's chain 7 now starts at ``u_regs.hresp``).
+* the spare list: 507 and 416 cells as before, at new places.
+
+The mean clock arrival at the registers, which the top's tree must deliver ahead of its own
+registers (section Timing models), is now 273.7 ps for ``clk`` and 123.9 ps for ``hclk`` at
+SS (165.8 and 75.6 ps at FF) in ``izumo_mdet``, and 269.5 and 116.7 ps (165.6 and 72.6 ps at
+FF) in the derivative.
+
+=============================  ======================  ======================  ======================  ======================
+item                           ``izumo_mdet`` (3.3)    ``izumo_mdet`` (3.4)    ``izumo_mdet_compact``  ``izumo_mdet_compact``
+                                                                               (3.3)                   (3.4)
+=============================  ======================  ======================  ======================  ======================
+setup at SS                    +37.9 ps (800 ps),      +37.1 ps (800 ps),      +43.5 ps                +47.1 ps
+                               +178.9 ps (941 ps)      +178.1 ps (941 ps)
+hold at FF                     +8.2 ps                 +8.3 ps                 +5.7 ps                 +7.35 ps
+power at SS, workload          62.83 and 53.79 mW      63.23 and 54.15 mW      52.66 mW                53.84 mW
+power at SS, idle              32.33 and 27.81 mW      32.51 and 28.01 mW      27.29 mW                27.45 mW
+port skew, sign-off            24.9 ps func, 26.3 ps   18.7 ps func, 36.6 ps   26.4 ps func, 27.9 ps   20.6 ps func, 32.1 ps
+                               shift                   shift                   shift                   shift
+static IR drop at SS, VDD      2.07% (800 ps)          2.07% (800 ps)          1.65%                   1.66%
+synchronizer stages apart      0.27 to 1.40 um         0.27 to 1.89 um         0.54 to 2.81 um         0.27 to 1.84 um
+=============================  ======================  ======================  ======================  ======================
+
+The figures of release 3.4 come from the release run signoff-48 and, for idle power, runs
+idle-35 to idle-37; release 3.3's from its release run signoff-37 and runs idle-32 and
+idle-34.
 
 Release 3.3
 -----------

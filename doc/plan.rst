@@ -1588,3 +1588,35 @@ most 40 ps in both modes, hold buffers at most 2,300, static IR drop at most 3% 
 SLVT cells at most 25%, solve rate at least 33.0 M/s, timing models within 1 ps of flat
 timing, spares and pins as in release 3.1, the capture test with its three planted faults,
 the synchronizer table passing and MTBF of eight instances at least 1,000 years.
+
+Release 3.4: two RTL mends, both cells laid out again
+-----------------------------------------------------
+
+Release 3.4 mends two faults of the RTL that every earlier release has (interface
+specification, section History) and lays both cells out again from the mended RTL with
+release 3.3's flow and the changes below. The limits are unchanged. The release bench is no
+longer locked, and its ``enable`` run gains the cases of the first fault.
+
+* The matched-filter ingest closes only the open buffer (section Buffers, sets and queues).
+  The test drops ``ENABLE``, or pulses ``hresetn``, right after the next subcarrier is
+  written into the second buffer while the first is still being solved.
+* In a core reset the snapshot handshake takes no snapshot and its acknowledge can only fall,
+  and the core reset clears neither its request synchronizer nor its acknowledge (section
+  Clocks and resets). ``make snapshot-sweep`` pulses ``rst_n`` at the clk edge that takes a
+  snapshot, over the hclk phase at both grades, and checks that the snapshot register stays
+  still from the fabric side's first sample of the acknowledge to its load.
+* The derivative places each synchronizer's second stage beside its first before the tree, as
+  release 3.0's layout does: placed as they fell, five of its pairs stood more than 3 um apart.
+* Where the symbol stream's output gate is clocked through the extra buffer, a root buffer of
+  the gate's own tree that drives a single tree buffer takes over that buffer's loads. On the
+  new RTL the output registers otherwise stood up to 46 ps after the register mean.
+* A late branch of the clock tree stage never moves onto a net fewer than three buffers below
+  the clock port (``late_branch_min_depth``). Moved past a leaf buffer that hangs from the
+  tree's first level, the b register file's gates stood 41 to 59 ps before the mean on the
+  extracted wires, where the tree stage's estimate had them 20 to 26 ps late.
+
+Targets of release 3.4: both layouts from a clean checkout, every own check of both layouts
+passing, and SIGNOFF PASS for ``izumo_mdet_1g25``, ``izumo_mdet`` and ``izumo_mdet_compact``
+with every goal of release 3.3 (section Release 3.3). The new final DEFs are the references for
+later rebuilds. ``runs/mends-1.rst`` gives the runs, and ``runs/release-3.4.rst`` the release run
+signoff-48, which met these targets.

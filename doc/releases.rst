@@ -5,7 +5,7 @@ izumo-mdet is released as a commit and a release run. Every release run was ``ma
 clean clone beside the lock of its time, and gave SIGNOFF PASS with the release bars for every
 configuration of its time. Every own check passed up to release 3.1; in release 3.2 the derivative's
 risks report failed its synchronizer rule, as listed in its section, and in release 3.3 every own
-check passed again. Where the release commit only records
+check passed again, as it did in release 3.4. Where the release commit only records
 that run, the figures come from the commit that was cloned, which is named too. Each release builds
 from its commit beside the lock of its time. The repository holds no tag for any release.
 
@@ -15,7 +15,8 @@ the run records in ``runs/`` give the verdicts and the whole tables.
 =======  =======  ============  ===========  ==========================
 release  commit   figures from  release run  record
 =======  =======  ============  ===========  ==========================
-3.3      current  f37005f       signoff-37   ``runs/release-3.3.rst``
+3.4      current  58f7c04       signoff-48   ``runs/release-3.4.rst``
+3.3      19c5df4  f37005f       signoff-37   ``runs/release-3.3.rst``
 3.2      c08c1ae  bd6081b       signoff-35   ``runs/release-3.2.rst``
 3.1      20872be  5cac7bc       signoff-32   ``runs/release-3.1.rst``
 3.0      6e717c2  914ae01       signoff-29   ``runs/release-3.0.rst``
@@ -26,11 +27,41 @@ release  commit   figures from  release run  record
 1.0      7edd195  7edd195       signoff-10   ``runs/release-1.rst``
 =======  =======  ============  ===========  ==========================
 
+Release 3.4
+-----------
+
+Release 3.4 is the commit that adds its release record, ``runs/release-3.4.rst``, with this section
+("current" in the table, until the next release names it). Its figures come from commit 58f7c04
+(release run signoff-48); the README gives its targets table and open items. It mends two faults
+of the RTL that every earlier release has, lays both cells out again from the mended RTL (RTL
+63e3ad7) and keeps the limits. Both final DEFs are new (55b72b88...9498 and d979f4c7...e2cb). It
+closed:
+
+- the matched-filter ingest asking for a close of a buffer that is already closed, after which a
+  subcarrier could go unsolved or a symbol come from another subcarrier's vector; the release
+  bench's ``enable`` run drops ``ENABLE``, or pulses ``hresetn``, right after the next subcarrier is
+  written into the second buffer, and drops ``ENABLE`` under traffic (``runs/mends-1.rst``)
+- the snapshot handshake taking a snapshot again after a core reset right behind its acknowledge,
+  while the fabric side loads the counters; ``make snapshot-sweep`` sweeps the ``hclk`` phase at
+  both grades with ``rst_n`` low at the snapshot edge and the next
+- the interface specification's five outcomes that a reader had to guess: when the readies stop
+  after ``ENABLE`` falls, a read right behind a ``CTRL`` write, ``hresetn`` and a core reset during
+  a snapshot, how long ``SNAP_BUSY`` lasts, and ``CLEAR`` while the core is in reset
+- the derivative placing each synchronizer's second stage beside its first before the tree, a
+  root buffer of the symbol stream's output gate that drives one tree buffer taking over its loads,
+  and a late branch never moving onto a net fewer than three buffers below the clock port
+- idle power, and power over the long job and the rate window, measured again on the new layouts
+  (runs idle-35 to idle-37, longjob-3 and ratewin-2)
+
+Its listed misses are the release bench's 27 of 30 at the default draw and the one cell between
+every synchronizer's stages (``signoff/pending``); the derivative's power stands 0.065 mW under its
+goal.
+
 Release 3.3
 -----------
 
-Release 3.3 is the commit that adds its release record, ``runs/release-3.3.rst``, with this section
-("current" in the table, until the next release names it). Its figures come from commit f37005f
+Release 3.3 is commit 19c5df4, which adds its release record, ``runs/release-3.3.rst``. Its figures
+come from commit f37005f
 (release run signoff-37); the README gives its targets table and open items. The RTL stays frozen at
 89e2dc9, the limits are unchanged and release 3.0's layout rebuilds byte for byte. It closed:
 

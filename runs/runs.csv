@@ -123,3 +123,30 @@ idle-34,89e2dc9,sign-off,,,,,,,idle power of the derivative's layout of release 
 ci-33,89e2dc9,ci,,,,,,,.ci/run on a clean clone of f37005f with an empty HOME: passed in 464 s beside the release run signoff-37
 signoff-37,89e2dc9,sign-off,+37.9,0.0,+8.2,,0,11043,release run of release 3.3: make release from a clean clone of f37005f beside the lock (72 min; CI beside it for 8 min): final DEFs as in signoff-33/34 (d547a27e...fe87f) and signoff-36 (a8ee5df4...0c74) byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 (goals 5 of 5; record 17 of 17; 52.66 mW; port skew 27.9 ps; hold +5.7 ps); own checks of both layouts passed; release passed
 ci-34,89e2dc9,ci,,,,,,,.ci/run on a clean clone of 19c5df4 with an empty HOME: passed in 405 s
+bench-enable-1,aeec0d1,rtl,,,,,,,release bench enable run with the ENABLE and hresetn drops right after an idle close (bench of 6087367): fails on the RTL of aeec0d1 at 941 and 800 ps (C never solved: 342 of 343 symbols out); passes on dddda29 and 63e3ad7 with the other eleven runs
+sweep-1,aeec0d1,rtl,,,,,,,make snapshot-sweep (rst_n low at the snapshot edge and the next; 100 hclk phases a grade): on aeec0d1 40 of 100 phases fail at 800 ps and 32 of 100 at 941 ps (snapshot register reloaded between the first acknowledge sample and the load); on dddda29 and 63e3ad7 every phase passes; SNAP_BUSY at most 9 hclk cycles
+own-35,dddda29,final,,,,,,,make PART=compact signoff-checks on the derivative laid out from dddda29 with placement left as it fell: risks failed: 5 of 15 synchronizer pairs 3.19 to 4.21 um apart; every other own check passed
+own-36,dddda29,final,,,,,,,make signoff-checks on release 3.0's layout laid out from dddda29: every own check passed; port skew 36.1 ps at SS in the skew check
+signoff-38,dddda29,sign-off,,,,,,,izumo_mdet with --record on the layout of own-36: coverage failed (extra bench core_reset seed 3: the snapshot register's clock gate open at clk edge 75 of a core reset); stopped when the RTL changed
+own-37,dddda29,final,,,,,,,make PART=compact signoff-checks with the pairs placed before the tree: every own check passed; 15 pairs within 3 um each on one leaf; MTBF 5.2e12 years (eight instances)
+own-38,63e3ad7,final,,,,,,,make signoff-checks on release 3.0's layout laid out from 63e3ad7: skew failed at SS (42.2 ps of port skew at u_output.sym_data[2]; output registers 31 to 46 ps after the mean behind the extra BUFx4 and a gated tree whose BUFx24 root drives one BUFx16f)
+skew-t1,63e3ad7,final,,,,,,,the output gate's gated-tree root buffer removed: 40.5 ps of port skew at SS in the skew check (the ICGx1 then drove the wire at 77 ps slew); not kept
+own-39,63e3ad7,final,,,,,,,make PART=compact signoff-checks on the derivative laid out from 63e3ad7 (DEF 62a80f5b...1495): every own check passed; MTBF 5.04e12 years (eight instances); 416 spares
+signoff-42,63e3ad7,sign-off,+51.9,0.0,+7.0,,0,,izumo_mdet_compact with --record on the layout of own-39: SIGNOFF FAIL on goals: power 53.953 mW (at most 53.9) and port skew 46.4 ps in shift at u_update.b_file[5][7][30] (17.1 ps in func); 27 checks passed; wire length 497435 um
+own-40,63e3ad7,final,,,,,,,make signoff-checks on release 3.0's layout with the single buffer below the output gate's root removed (c051e06; DEF ced42fbe...0ff1): every own check passed; port skew 21.8/20.7/19.7 ps at SS/TT/FF in the skew check
+signoff-43,63e3ad7,sign-off,+179.8,0.0,+6.3,,0,,izumo_mdet with --record on the layout of own-40: SIGNOFF FAIL on goals: port skew 58.8 ps in shift at u_update.b_file[3][5][29] (23.2 ps in func); 28 checks passed; 53.86 mW
+late-t1,63e3ad7,cts,,,,,,,the derivative's late branches moved only where the skipped tree buffer takes less than twice the lateness (tree stage's estimate): no move was held back (b register file slot 5: 43.7 ps for 22.2 ps late); not kept
+mutants-bench-34,63e3ad7,rtl,,,,,,,release bench alone (bench of 6087367) at the default draw and seeds 2 to 5: 27/30 and 20/20; 29/30 and 20/20; 29/30 and 18/20; 27/30 and 17/20; 27/30 and 20/20; survivors at the default draw 10 (gate SE pin) 18 (refresh tag) 25 (lane stage-valid reset) as before
+own-41,63e3ad7,final,,,,,,,make signoff-checks on release 3.0's layout laid out from a0f8e36 (late branches never onto a net fewer than three buffers below the port; final DEF 55b72b88...9498): every own check passed; port skew 19.9/16.6/16.5 ps at SS/TT/FF in the skew check; 15 pairs 0.27 to 1.89 um apart each on one leaf; MTBF 5.52e7 years at 800 ps and 5.58e12 at 941 ps (eight instances); 507 spares (1.01%); SLVT 23.1%; models within 0.7 ps
+own-42,63e3ad7,final,,,,,,,make PART=compact signoff-checks on the derivative laid out from a0f8e36 (final DEF d979f4c7...e2cb): every own check passed; 15 pairs 0.27 to 1.84 um apart each on one leaf; MTBF 4.96e12 years at 941 ps (eight instances); 416 spares (0.87%); SLVT 11.8%; models within 0.7 ps
+signoff-45,63e3ad7,sign-off,+47.1,0.0,+7.35,,0,,izumo_mdet_compact with --record on the layout of own-42: every goal met (53.84 mW against 53.9; port skew 32.1 ps in shift and 20.6 ps in func; hold +7.35 ps); SIGNOFF FAIL only because its two pending rows (the power and port skew goals that signoff-42 missed) named goals that now passed; the rows were removed in 58f7c04; figures written to runs/signoff.csv
+signoff-46,63e3ad7,sign-off,+178.1,0.0,+8.3,,0,,izumo_mdet with --record on the layout of own-41: SIGNOFF PASS 29 checks; goals met (54.15 mW; port skew 36.6 ps in shift at u_update.b_file[7][6][9] and 18.7 ps in func; hold +8.3 ps); IR 1.77% and 1.45%; figures written to runs/signoff.csv
+signoff-47,63e3ad7,sign-off,+37.1,0.0,+8.3,,0,,izumo_mdet_1g25 with --record on the layout of own-41: SIGNOFF PASS 28 checks; goals met (63.23 mW; setup +37.1 ps; hold +8.3 ps; port skew 36.6 ps); figures written to runs/signoff.csv
+hold-4,63e3ad7,final,,,,,,,make hold-report on the layout of own-41 (in the clone of the release run signoff-48): 1691 hold buffers (266 on scan inputs; 102 with an SRAM load)
+hold-5,63e3ad7,final,,,,,,,make hold-report PART=compact on the layout of own-42 (in the clone of signoff-48): 1952 hold buffers (283 on scan inputs; 264 with an SRAM load)
+signoff-48,63e3ad7,sign-off,+37.1,0.0,+8.3,,0,,release run of release 3.4: make release from a clean clone of 58f7c04 beside the lock (67 min): final DEFs as in own-41 (55b72b88...9498) and own-42 (d979f4c7...e2cb) byte for byte; izumo_mdet_1g25 SIGNOFF PASS 29 checks (goals 8 of 8; record 17 of 17); izumo_mdet SIGNOFF PASS 30 (goals 6 of 6; faults 1 of 1; record 17 of 17); izumo_mdet_compact SIGNOFF PASS 29 (goals 5 of 5; record 17 of 17; 53.84 mW; port skew 32.1 ps; hold +7.35 ps); own checks of both layouts passed; release passed
+idle-35,63e3ad7,sign-off,,,,,,,idle power of release 3.4's izumo_mdet at 800 ps (layout of signoff-48) with signoff/izumo_mdet_1g25_idle.toml --only power: 32.51 mW (release 3.3: 32.33 mW; idle-32)
+idle-36,63e3ad7,sign-off,,,,,,,idle power of release 3.4's izumo_mdet at 941 ps (layout of signoff-48) with signoff/izumo_mdet_idle.toml --only power: 28.01 mW (release 3.3: 27.81 mW; idle-32)
+idle-37,63e3ad7,sign-off,,,,,,,idle power of release 3.4's derivative (layout of signoff-48) with signoff/izumo_mdet_compact_idle.toml --only power: 27.45 mW (release 3.3: 27.29 mW; idle-34)
+longjob-3,63e3ad7,sign-off,,,,,,,power of release 3.4's izumo_mdet at 941 ps (layout of signoff-48) over the release bench's 16-RB job (signoff/izumo_mdet_longjob.toml --only power): 57.34 mW; SRAM macros 12.30 mW by Liberty (release 3.3: 56.91 mW; longjob-2)
+ratewin-2,63e3ad7,sign-off,,,,,,,power of release 3.4's izumo_mdet at 941 ps (layout of signoff-48) over the workload's rate window (signoff/izumo_mdet_rate_window.toml --only power): 57.27 mW; SRAM macros 12.75 mW by Liberty (release 3.3: 56.88 mW; ratewin-1)
