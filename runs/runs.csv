@@ -150,3 +150,4 @@ idle-36,63e3ad7,sign-off,,,,,,,idle power of release 3.4's izumo_mdet at 941 ps 
 idle-37,63e3ad7,sign-off,,,,,,,idle power of release 3.4's derivative (layout of signoff-48) with signoff/izumo_mdet_compact_idle.toml --only power: 27.45 mW (release 3.3: 27.29 mW; idle-34)
 longjob-3,63e3ad7,sign-off,,,,,,,power of release 3.4's izumo_mdet at 941 ps (layout of signoff-48) over the release bench's 16-RB job (signoff/izumo_mdet_longjob.toml --only power): 57.34 mW; SRAM macros 12.30 mW by Liberty (release 3.3: 56.91 mW; longjob-2)
 ratewin-2,63e3ad7,sign-off,,,,,,,power of release 3.4's izumo_mdet at 941 ps (layout of signoff-48) over the workload's rate window (signoff/izumo_mdet_rate_window.toml --only power): 57.27 mW; SRAM macros 12.75 mW by Liberty (release 3.3: 56.88 mW; ratewin-1)
+ci-35,63e3ad7,ci,,,,,,,.ci/run on a clean clone of 420b8c3 with an empty HOME: passed in 343 s; snapshot sweep 100 of 100 phases at each grade, SNAP_BUSY at most 9 hclk cycles
