@@ -27,6 +27,8 @@ uncertainty.
   the first ``hclk`` cycle after it rises is taken.
 * Either reset may be asserted alone, and the other domain keeps running.
 * Both resets must be held asserted while ``test_mode`` changes.
+* The power-up reset after which every output is known is stated once, in the interface
+  specification, section Outputs after reset.
 
 The core never arms on an ``ENABLE`` that is already 1 when it leaves reset. After
 power-up, and after every core reset, the software waits until ``CORE_RESET`` reads 0

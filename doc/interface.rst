@@ -499,9 +499,9 @@ reset are never sent.
 Outputs after reset
 -------------------
 
-Once ``rst_n`` has been low for four ``clk`` edges and ``hresetn`` for one
-``hclk`` edge, every output is 0 or 1, never unknown, except ``sym_data``,
-which is known whenever ``sym_valid`` is 1.
+Once ``rst_n`` has been low for four ``clk`` edges, and ``hresetn`` for two
+``hclk`` edges while ``clk`` runs, every output is 0 or 1, never unknown,
+except ``sym_data``, which is known whenever ``sym_valid`` is 1.
 
 History
 -------
